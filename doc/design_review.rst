@@ -1,0 +1,99 @@
+====================
+HDMC Design Review
+====================
+
+1 Findings
+==========
+
+The architecture of HDMC was reviewed before design work by reviewers who had
+no part in it and had only the requirements and the architecture. Each finding
+was shown with a failing case worked through the design. Findings R11 and R12
+came from a second review of the revised table load and packet rules. The
+architecture was then fixed as listed. The findings are listed in the following
+table with the testbench run (``+test=NAME``) or the sign-off or flow item that
+covers each.
+
++---------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| Finding | Failing case                             | Severity | Fix or reason for none                   | Covered by                     |
++=========+==========================================+==========+==========================================+================================+
+| R1      | A constant input keeps every vector in   | high     | The last four updates are held with      | forwarding: one bin streamed   |
+|         | bin 67. Each vector reads at E3 and      |          | their bins in U, LW, H1 and H2, and each | with freeze clear, then frozen |
+|         | writes at E8, so the next four read the  |          | update builds on the youngest of them    | and read back, with the step   |
+|         | word before its update and overwrite it. |          | with the same bin, else on its own W     | count checked against the      |
+|         | After 100 vectors the word has taken 20  |          | (HDMC Specification, section 4.4).       | update equation.               |
+|         | steps, and a load with freeze clear is   |          |                                          | load_readback: later words     |
+|         | lost the same way.                       |          |                                          | descend from a load.           |
++---------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R2      | With smp_in_valid high in every cycle, a | high     | Each bank has its own row register. A    | workload with readbacks of     |
+|         | readback waiting for a cycle without a   |          | readback is served by the idle bank, by  | both banks on an input that    |
+|         | vector is never served, and the in-order |          | a vector of the same bin or by a gap,    | crosses zero and on a constant |
+|         | command channel blocks.                  |          | and is answered 0x04 after 1,024 core    | input, at 1,000 vectors per    |
+|         |                                          |          | cycles (HDMC Specification, section      | 1,000 cycles. load_readback.   |
+|         |                                          |          | 6.2).                                    |                                |
++---------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R3      | A core reset alone in mid-traffic finds  | high     | Each clock-gate enable includes the      | core_reset and both_resets at  |
+|         | every valid at 0 and every clock gate    |          | synchronized reset. An ungated flag sets | the minimum length in          |
+|         | closed. The offsets and the previous X0  |          | D0 to 0 for the first valid vector after | mid-traffic with a vector in   |
+|         | keep their values, so the first vector   |          | a reset.                                 | the first cycle after the      |
+|         | after the reset is not passed unchanged  |          |                                          | reset. transparent.            |
+|         | and its D0 is stale.                     |          |                                          |                                |
++---------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R4      | With scan_en held at 1 no edge passes a  | high     | The flow SDC leaves scan_en and          | sign-off timing, mode shift,   |
+|         | clock gate, and with it at 0 the SDFH    |          | test_mode free. Only the sign-off modes  | fast corner                    |
+|         | scan-in checks are off. Either flow SDC  |          | hold them (HDMC Specification, section   |                                |
+|         | leaves the scan hops without hold        |          | 7.4).                                    |                                |
+|         | repair, and a hop between two gated      |          |                                          |                                |
+|         | subtrees fails in mode shift at the fast |          |                                          |                                |
+|         | corner.                                  |          |                                          |                                |
++---------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R5      | pkt_rst_n pulses after 6 of the 16       | medium   | Headers carry the code 0xA in bits 11 to | pkt_reset at each payload word |
+|         | payload words of a load. The sender      |          | 8. A bad code or an unknown opcode gets  | of a load, then resumed.       |
+|         | resumes with word 7, which parses as a   |          | a status and the parser discards words   | packet_errors with bin 200. No |
+|         | register write. A load header with bin   |          | until pkt_rst_n. A bin above 127 gets    | register or table word may     |
+|         | 200 writes bin 72.                       |          | status 0x03. After pkt_rst_n the parser  | change.                        |
+|         |                                          |          | expects a header.                        |                                |
++---------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R6      | 25 to 30 mW on 144 x 96 um is 1.8 to 2.2 | high     | Bumps on a 50 um grid per rail, each     | sign-off ir                    |
+|         | W/mm2. With one feed point per bump on a |          | modelled as the M9 strap points under a  |                                |
+|         | 50 um pitch the drop scales to about     |          | 16 um pad (about 1.5%), with a VDD and a |                                |
+|         | 3.05%, and to 3.5% over the table strip, |          | VSS bump column over the macro channels. |                                |
+|         | above the 3% limit.                      |          |                                          |                                |
++---------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R7      | For a single tone each X[k] equals a X0  | high     | No change to the update rule, since no   | transparent (freeze after      |
+|         | + b D0, so the LMS drives the visited    |          | pairing avoids it. Freeze is set by      | reset). The reference model    |
+|         | bins to y[k] = 0 and removes the tone    |          | reset, and adaptation runs only on the   | with a broadband input and     |
+|         | with the mismatch.                       |          | broadband calibration signal of the      | with a clean tone.             |
+|         |                                          |          | calibration sequencer and is frozen      |                                |
+|         |                                          |          | during traffic (HDMC Specification,      |                                |
+|         |                                          |          | section 5.4).                            |                                |
++---------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R8      | Component k holds bits 36(k-1) to 36k-1, | low      | The floorplan follows the actual layout. | placement run: longest W and U |
+|         | so wd[2], wd[4] and wp[6] straddle two   |          | Odd components face the middle of a      | nets per column                |
+|         | macro columns, and column 0 faced a band |          | macro pair and even components the gap   |                                |
+|         | without multipliers.                     |          | between two pairs (HDMC Specification,   |                                |
+|         |                                          |          | section 8.2).                            |                                |
++---------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R9      | An 18-bit offset of -40,000 read through | low      | Registers are 32 bits, read and written  | registers: an offset read      |
+|         | one 16-bit word returned +25,536, and    |          | as two words taken or loaded at one core | while it adapts around zero,   |
+|         | two separate reads of an adapting offset |          | edge (HDMC Interface, section 4.2).      | against the model. saturation. |
+|         | could tear.                              |          |                                          |                                |
++---------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R10     | The parts of the cell estimate summed to | low      | The sum is corrected to 31,500 and the   | first synthesis cell count     |
+|         | 30,000, not the 33,000 stated, and the   |          | planned size is set from the first       |                                |
+|         | placed figure assumed more growth than   |          | synthesis with an explicit hold-buffer   |                                |
+|         | the kit notes show.                      |          | allowance (HDMC Specification, section   |                                |
+|         |                                          |          | 10.5).                                   |                                |
++---------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R11     | A load meets the LMS update of the same  | high     | The load takes the place of the LMS      | load_readback: a load in       |
+|         | bin in one cycle. The load is written in |          | update in U, so it is written like an    | mid-stream on the bin being    |
+|         | place of the update, but the update      |          | update and enters the history. The       | streamed with freeze clear,    |
+|         | stays in the history, so the next update |          | update of that vector is dropped and all | then read back. forwarding.    |
+|         | of the bin builds on it and overwrites   |          | later updates build on the load (HDMC    |                                |
+|         | the load.                                |          | Specification, section 6.1).             |                                |
++---------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R12     | A load header with a bad bin is rejected | medium   | For a known opcode with a bad address or | packet_errors: a load with bin |
+|         | at once, so its 16 payload words are     |          | bin, the full payload is consumed before | 200 whose payload words are    |
+|         | parsed as headers and can execute as     |          | the one status 0x03. After a bad header  | valid headers. No register or  |
+|         | commands.                                |          | code or an unknown opcode, every word is | table word may change.         |
+|         |                                          |          | discarded until pkt_rst_n.               |                                |
++---------+------------------------------------------+----------+------------------------------------------+--------------------------------+

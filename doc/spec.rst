@@ -1,0 +1,659 @@
+==================
+HDMC Specification
+==================
+
+1 Design
+========
+
+HDMC (Hadamard-domain mismatch canceller) removes the gain, timing-skew and
+offset mismatch of an eight-way time-interleaved ADC sampling at 9 GS/s. In
+each core cycle it takes one vector of eight 12-bit samples, one from each
+sub-converter phase, and returns the corrected vector 9 cycles later. It is one
+flat level, the module ``hdmc``, built in ASAP7 with eight SRAM macros.
+
+The vector is rotated by an eight-point Walsh-Hadamard transform into eight
+components. Component 0 is the common component and carries the signal. The
+mismatch appears in the seven other components as a cross-term of the common
+component and of its first difference, and as a constant. A coefficient table,
+addressed by the amplitude bin of the common component, returns two weights for
+each of those seven components. The cancel stage subtracts the two weighted
+terms and a per-component offset. An inverse transform returns eight corrected
+samples. A sign-error LMS unit updates the weights of the addressed bin and the
+offsets from the residuals, and writes the weights back to the table. A packet
+channel on a separate clock sets the configuration registers and loads and reads
+back the table.
+
+With all weights and offsets zero the block is transparent. Reset clears the
+table and the offsets and sets freeze, so the block starts transparent.
+
+The ports, the packet format and the registers are specified in HDMC Interface.
+
+2 Arithmetic
+============
+
+2.1 Formats
+-----------
+
+All quantities are two's complement. The operator ``>>>`` is an arithmetic
+shift right, which is floor division by a power of two. The formats are listed
+in the following table.
+
+==========================  ======  ==============================================
+Quantity                    Bits    Format
+==========================  ======  ==============================================
+sample x[m], corrected x'   12      integer, lane m at bits [12m+11:12m]
+after level 1, level 2      13, 14  integer, exact
+component X[k]              15      integer, exact
+amplitude bin               7       unsigned, {~X0[14], X0[13:8]}
+first difference D0         16      integer, exact
+weight wp[k], wd[k]         18      fraction, value w * 2^-17, range [-1, 1)
+offset c[k]                 18      value c * 2^-8 X LSB, range +-512 X LSB
+residual y[k]               19      value y * 2^-3 X LSB
+inverse sum T[m]            22      units of 2^-3 X LSB, exact
+==========================  ======  ==============================================
+
+2.2 Forward transform and bin
+-----------------------------
+
+The forward transform is in natural (Sylvester) order and exact::
+
+    X[k] = sum over m of (-1)^popcount(k & m) * x[m]        k, m = 0..7
+
+Each butterfly maps the pair (a, b) to (a + b, a - b), with a the lower index.
+Level 1 pairs indices that differ in bit 0, level 2 in bit 1 and level 3 in
+bit 2. X0 stands for X[0].
+
+The bin is the top seven bits of X0 in offset binary, bin = {~X0[14], X0[13:8]}.
+Bit 6 is the bank and bits 5 to 0 are the row. Bank 0 holds bins 0 to 63
+(X0 < 0) and bank 1 holds bins 64 to 127 (X0 >= 0). Each bin spans 256 X LSB.
+
+D0 is X0 of this valid vector less X0 of the previous valid vector. D0 is 0
+for the first valid vector after a core reset. An ungated flag register marks
+that no previous X0 has been seen.
+
+2.3 Cancel
+----------
+
+The cancel sum is exact in units of 2^-17 X LSB and fits 36 bits::
+
+    S[k] = X[k] * 2^17 - wp[k] * X0 - wd[k] * D0 - c[k] * 2^9      k = 1..7
+    y[k] = sat19(S[k] >>> 14)
+    y[0] = X0 * 8
+
+The shift truncates toward minus infinity. sat19 clips to [-2^18, 2^18 - 1].
+y[0] is exact in the same 19-bit field.
+
+2.4 Inverse transform
+---------------------
+
+The inverse transform uses the same butterflies and scales by 1/64 with
+rounding half up::
+
+    T[m]  = sum over k of (-1)^popcount(k & m) * y[k]
+    x'[m] = sat12((T[m] + 32) >>> 6)
+
+sat12 clips to [-2048, 2047]. With all weights and offsets zero, x' = x for
+any input.
+
+3 Pipeline
+==========
+
+3.1 Stages
+----------
+
+Edges are counted from E0, the core_clk edge at which the input register
+captures ``smp_in_data`` and ``smp_in_valid``. The registers taken at each edge
+are listed in the following table.
+
+====  ==========================================================================
+Edge  Registered at this edge
+====  ==========================================================================
+E0    input register, 96 data bits and valid
+E1    butterfly levels 1 and 2 (8 x 14 bits) and valid
+E2    level 3, X[0..7] (15 bits) and valid, the bin register, one row
+      register for each bank (stream row or readback row), D0 preparation
+E3    macros capture the read rows. D0 register, X pipeline
+E4    weight register W (252 bits) from the bank select and forwarding mux,
+      X and D0 pipeline
+E5    14 products in carry-save form (sum and carry), X[k], X0 and D0
+E6    y[0..7] (19 bits) after the final adders and the offset subtraction.
+      The error signs e[k] are taken from these registers
+E7    inverse levels 1 and 2. LMS update register U (252-bit word, 7-bit bin,
+      write valid). Offsets updated
+E8    inverse level 3, scaling, rounding and saturation. Macros capture the
+      write of U, and LW takes U
+E9    output register ``smp_out_data`` and ``smp_out_valid``
+====  ==========================================================================
+
+3.2 Latency and throughput
+--------------------------
+
+A vector captured at E0 is launched on ``smp_out_data`` at E9, so the latency
+is 9 core_clk cycles for each vector. The pipeline has no stall, so the
+throughput is one vector per cycle with no limit on consecutive valid
+vectors. The testbench measures latency as the index of the edge after which
+``smp_out_valid`` is first seen high for a vector, less the index of the edge
+that captured it. The result must be 9.
+
+3.3 Valid rules and clock gating
+--------------------------------
+
+A vector with valid low reads no table entry for the stream, updates nothing
+and does not move D0. The output ports between valid vectors and in reset are
+specified in HDMC Interface, sections 2 and 6.
+
+Each stage register bank is clock-gated by the valid bit of its stage ORed
+with the synchronized core reset, through the wrapper ``hdmc_clock_gate``. The
+reset term is needed because a synchronous reset acts only on a clock edge. The
+valid bits are on the ungated clock.
+
+4 Coefficient table
+===================
+
+4.1 Organization
+----------------
+
+The table holds 128 bins of 252 bits in eight two-port macros
+fakeregfile_64x64 (64 words of 64 bits). Four macros side by side form one bank
+of 64 bins. Bank b holds bins 64b to 64b + 63 at row bin[5:0]. Both macro clocks
+are core_clk, ungated, and ``wmask_in`` is tied to all ones. Each macro sits in
+the wrapper ``hdmc_table_ram``, whose instance is
+``u_table.u_ram_b{bank}_c{col}`` with the macro inside named ``u_macro``. The
+flow finds the macros by their master name.
+
+4.2 Word layout
+---------------
+
+Component k (1 to 7) occupies word bits [36(k-1)+35 : 36(k-1)], with wp[k] in
+the lower 18 bits and wd[k] in the upper 18 bits. Macro column c holds word
+bits [64c+63 : 64c]. Bits 252 to 255 are written as 0 and never read. The bits
+of each component and their columns are listed in the following table.
+
+=========  ===========  ===========  ==========
+Component  wp[k] bits   wd[k] bits   Columns
+=========  ===========  ===========  ==========
+1          17:0         35:18        0
+2          53:36        71:54        0, 1
+3          89:72        107:90       1
+4          125:108      143:126      1, 2
+5          161:144      179:162      2
+6          197:180      215:198      2, 3
+7          233:216      251:234      3
+=========  ===========  ===========  ==========
+
+4.3 Read and forwarding
+-----------------------
+
+The E2 row registers take bin[5:0] of the vector, and the macros of both banks
+capture it at E3. The read data are valid 218 ps after that edge in the
+typical-only macro model. At E4 the W register takes the word of the vector's
+bank, or the word LW when the flag fwd is set.
+
+fwd is a register set at E3 when the write captured by the macros at that same
+edge goes to the vector's bin. It is formed from the registered read bin and the
+registered write bin and write valid. LW is the word written at that edge. A
+vector therefore reads the table as it stands after the writes of its E3 edge.
+
+The macro simulation model returns the bitwise inverse of the old word when one
+word is read and written at the same edge, so a missing forward fails the tests.
+
+4.4 Write and update base
+-------------------------
+
+The four macros of the bank that holds the bin of U capture U at the edge
+after U was taken (E8 of the vector), and LW takes U at the same edge. The
+write valid of U is 0 for a vector with valid 0 or freeze 1.
+
+Four words are held with their bins and valid flags. Vectors are counted here
+one per cycle, valid or not. During the cycle between E6 and E7 of vector v, the
+four words are U (update of vector v-1), LW (v-2), H1 (v-3) and H2 (v-4).
+They shift from U to LW to H1 to H2 in each cycle, and each word is gated by
+its valid. The base of the update of v is the youngest valid word of
+the four whose bin equals the bin of v, else the word W of v carried from E4 to
+E7. The bin compares are made one stage ahead, so the base select is one-hot
+from registers.
+
+No update is lost. The word W that v reads includes the updates of v-5 and
+older vectors, so the error of v is computed with weights that lack up to four
+updates. This is a delayed LMS.
+
+4.5 Clear
+---------
+
+While the synchronized core reset is asserted, a 6-bit row counter writes zero
+words to row r of all eight macros in each cycle, starting from row 0. The
+table is zero after a core reset that meets the minimum length of section 7.3.
+
+5 Adaptation
+============
+
+5.1 Weight update
+-----------------
+
+The error sign of component k is e[k] = -1 when y[k] < 0, else +1. A zero
+residual counts as positive, and only the sign bit of y[k] is used. For a
+valid vector with freeze 0, the update of component k is::
+
+    gp        = X0 >>> wstep                         15 bits
+    gd        = D0 >>> wstep                         16 bits
+    wp_new[k] = sat18(base_wp[k] + e[k] * gp)
+    wd_new[k] = sat18(base_wd[k] + e[k] * gd)
+
+wstep (0 to 15) is the register WSTEP. The product e[k] * g is g or -g. The
+base is the word of section 4.4. sat18 clips to [-2^17, 2^17 - 1].
+
+5.2 Offset update
+-----------------
+
+For a valid vector with freeze 0, each offset takes one step::
+
+    c_new[k] = sat18(c[k] + e[k] * 2^ostep)
+
+ostep (0 to 15) is the register OSTEP. The offset registers change at E7 of
+the vector. The next vector has its E6 at that edge and uses the value from
+before the update, so the cancel of vector v includes the offset steps of
+vector v-2 and older, counting one vector per cycle. A register write of OFFSETk at the same edge as an LMS
+step wins over the step for that component.
+
+5.3 Saturation
+--------------
+
+An update that clips sets a sticky bit in the register STATUS. Bit 0 records a
+clipped weight and bit 1 a clipped offset. Both stay set until a register write
+clears them, as given in HDMC Interface, section 4.
+
+5.4 Condition of adaptation
+---------------------------
+
+For a single tone each X[k] is exactly a linear combination of X0 and D0. With
+freeze 0 the LMS then drives each visited bin toward y[k] = 0 and cancels the
+tone itself, together with the mismatch. No pairing of components avoids this.
+
+Adaptation is therefore run only while the calibration sequencer injects a
+broadband calibration signal, and freeze is set during traffic. Reset sets
+freeze, so the block starts transparent and stays so until the sequencer clears
+freeze. The reference model must show both cases, convergence to a modelled
+mismatch on a broadband input and cancellation of a clean tone.
+
+6 Table load and readback
+=========================
+
+6.1 Load
+--------
+
+A load (opcode 3) arrives at the core side as a one-cycle pulse with the bin
+and the 252-bit word held stable. At the next core edge the load word and bin
+are put into U in place of the LMS update due there. The table update of that
+vector is dropped, and its offset update is not. The load is written at the
+following edge and enters LW, H1 and H2 like an update, so it is the newest word
+of its bin for all later vectors, and later updates of the bin build on
+it. Loads apply with freeze set or clear. The command is answered OK after the
+write edge.
+
+6.2 Readback
+------------
+
+A readback (opcode 4) of bin B uses bank b = B[6] and the row register of that
+bank. It is served at the first E2 edge at which one of these holds:
+
+* No valid vector is taken into the E2 registers.
+* The vector taken reads the other bank.
+* The vector taken reads bin B itself.
+
+At the serving edge the row register of bank b takes B[5:0]. The macros read at
+the following edge (the read edge), and at the edge after that the readback
+register takes LW when the write captured at the read edge goes to bin B, else
+the read data of bank b. The word returned is the table word as stored after
+the read edge. Updates still held in U, H1 or H2 are not included. The stream
+is not delayed by a readback.
+
+A readback that is not served within 1,024 core cycles of its request pulse is
+answered with status 0x04 and no data, and STATUS bit 2 is set. This can only
+happen when all vectors in that time read bank b at bins other than B. The
+outcome for a serving edge that falls on the 1,024th cycle itself is free.
+
+7 Clocks, resets and modes
+==========================
+
+7.1 Clocks
+----------
+
+core_clk is the 9 GS/s sample clock divided by eight outside the block.
+pkt_clk is asynchronous to it. The periods are listed in the following table.
+
+=========  ==========  ==========
+Clock      Mode func   Mode shift
+=========  ==========  ==========
+core_clk   0.889 ns    10 ns
+pkt_clk    2.5 ns      10 ns
+=========  ==========  ==========
+
+7.2 Resets
+----------
+
+Each reset pin is active low and asynchronous at the pin. It passes through
+``hdmc_reset_sync`` (two plain flops named ``sync_stage``, without reset) into
+an active-high synchronous reset, because no ASAP7 scan flop has an
+asynchronous reset. With test_mode = 1 the synchronizer is bypassed and the
+reset follows the pin directly. All registers use a synchronous reset. Each
+domain sees the reset of the other through ``hdmc_sync``.
+
+With test_mode = 0, a reset takes effect at the third rising edge of its clock
+after the pin falls and ends at the third rising edge after the pin rises. The third edge after the
+rise is the first that accepts a vector or a word. A pin change within the
+setup window of an edge can add one cycle. Both clocks must run during either
+reset. The resets may be applied alone or together, at any time, and released
+in either order. The state that each reset clears is listed in the following
+table.
+
+================  ==============================================================
+Reset             Cleared state
+================  ==============================================================
+core reset        pipeline valid bits (``smp_out_valid`` 0), ``smp_out_data``
+                  (0), the previous-X0 flag, the whole table (zero), the valid
+                  flags of U, LW, H1 and H2, the registers (reset values of
+                  HDMC Interface, section 4), the readback counter and the core
+                  side of the crossing. ``smp_in_valid`` is ignored
+pkt reset         the packet parser (next word is a header), the load buffer
+                  count, the responder (``cmd_out_valid`` 0), the error discard
+                  state and the pkt side of the crossing. The core side drops a
+                  request that it has not executed
+================  ==============================================================
+
+A core reset alone leaves the packet parser in place. The table, the registers
+and the datapath are untouched by a pkt reset alone, and the stream passes
+through it without a gap. After a core reset the first vector leaves the block
+unchanged, since the table and the offsets are zero and its D0 is 0. The effect
+of each reset on the ports and on a command in progress is given in HDMC
+Interface, sections 5 and 6.
+
+7.3 Minimum lengths
+-------------------
+
+The minimum lengths cover the synchronizer, the pipeline and the handshakes
+that each reset must clear. They are listed in the following table.
+
+===========  ===================  ==============================================
+Pin          Low for at least     Reason
+===========  ===================  ==============================================
+core_rst_n   80 core_clk cycles   2 synchronizer cycles, 64 clear rows and 14
+                                  cycles of margin. The margin also covers the
+                                  10 pipeline stages and the pkt side seeing the
+                                  reset (3 pkt_clk cycles, under 9 core cycles)
+pkt_rst_n    8 pkt_clk cycles     2 synchronizer cycles, the parser and the
+                                  crossing, and the core side seeing the reset
+                                  (3 core cycles, under 2 pkt cycles)
+===========  ===================  ==============================================
+
+The lengths hold with the resets alone or together and in either mode. In
+mode shift the counts apply at the 10 ns clocks.
+
+7.4 Modes
+---------
+
+The block has two modes, which are listed in the following table.
+
+=====  =======  =========  ======================================================
+Mode   scan_en  test_mode  Use
+=====  =======  =========  ======================================================
+func   0        0          operation at the clock periods of section 7.1
+shift  1        1          scan shift at 100 MHz on both clocks
+=====  =======  =========  ======================================================
+
+The flow's SDC leaves scan_en and test_mode free. With scan_en held at 1 the
+timer passes no edge through a clock gate, and with it held at 0 the scan-in
+checks are off, so either way the shift paths would get no hold repair. Only the
+sign-off modes hold the two pins.
+
+7.5 Clock gating and scan
+-------------------------
+
+The clock gates are ICGx1_ASAP7_75t_R cells behind ``hdmc_clock_gate`` (clk,
+enable, test_enable, gated_clk), with test_enable tied to scan_en. Each enable
+includes the synchronized reset (section 3.3).
+
+Every flop is scanned except those whose name contains ``sync_stage``. After
+synthesis the flow swaps DFFHQN cells for SDFH cells and stitches eight chains
+by location after global placement. Chains 0 to 6 are on core_clk and chain 7
+on pkt_clk. In the RTL ``scan_in`` is unread and ``scan_out`` is tied to 0.
+
+8 Floorplan and power
+=====================
+
+8.1 Core and regions
+--------------------
+
+The core is a 3:2 rectangle, 144 um high and 96 um wide, with the long edge on
+the west, where all wide interfaces enter and leave. Lane and component index i
+runs from south to north in eight bands of 18 um, so the data flow stays
+horizontal. The regions are listed in the following table.
+
+=============  ===========  ====================================================
+Region         From west    Contents
+=============  ===========  ====================================================
+edge band      0 to 22 um   port registers and both transforms, interleaved by
+                            lane
+cancel array   22 to 64 um  component k in band k: two multipliers, cancel sum
+                            and LMS update. The X0 and D0 trunk runs north-south
+table          64 to 96 um  four macro pairs, column c = 0 to 3 from south to
+                            north
+=============  ===========  ====================================================
+
+Both transforms connect all eight lanes, so the edge band is the most congested
+region. It gets a lower placement density than the cancel array.
+
+8.2 Table columns
+-----------------
+
+Each macro pair holds one column. The bank 0 macro is mirrored (MY) so that its
+pins face east, and the bank 1 macro stands at the east edge in R0 with its pins
+facing west. The 12 um channel between them holds the bank select, the
+forwarding mux and the slices of W and LW of that column. The pairs stand on a
+36 um pitch. Their positions are listed in the following table.
+
+======  ==============  =========================  =============================
+Column  Macro rows      Facing                     Weights
+======  ==============  =========================  =============================
+0       4 to 32 um      component 1 band (27 um)   1, part of 2
+1       40 to 68 um     component 3 band (63 um)   rest of 2, 3, part of 4
+2       76 to 104 um    component 5 band (99 um)   rest of 4, 5, part of 6
+3       112 to 140 um   component 7 band (135 um)  rest of 6, 7
+======  ==============  =========================  =============================
+
+Odd components face the middle of a pair. Even components face the 8 um gap
+between two pairs and take their split weights from both. Each cancel row is
+then within 9 um of the lane band of the same index at the pin edge. The macros
+block M1 to M4 only, so the weight and write buses cross the bank 0 macros on M5
+to M7.
+
+8.3 Pin order
+-------------
+
+All wide interfaces are on the west edge in the phase-interleaved order of the
+converter back end, from south to north. Each phase p places its 12 input bits
+and then its 12 output bits, so both transforms see lane p at the same height.
+``smp_in_valid``, ``smp_out_valid`` and core_clk sit between phases 3 and 4. The
+command channel and pkt_clk are at the north end. The resets and the scan ports
+are on the south edge.
+
+8.4 Power grid
+--------------
+
+Signals route on M1 to M7, and M8 and M9 carry power only. The grid has M1 and
+M2 rails, M5 and M6 straps, via stacks through M7 and an M8 and M9 mesh. The
+macros connect to their M4 supply pins through M5 straps. The table strip needs
+the densest grid, as derived in section 8.5.
+
+8.5 Bumps and IR drop
+---------------------
+
+The static IR drop limit is 3% per rail. It is judged with the supplies fed as
+the chip's bumps feed them. Each rail has bumps on a 50 um grid, and each bump
+is modelled as the points of the M9 straps under its 16 um pad. The bump
+columns stand 50 um apart, one over the macro channels (about 82 um from the
+west edge) and one about 32 um from it. In each column the VDD and VSS bumps
+alternate 25 um apart, so each rail keeps a 50 um grid and the column over the
+macro channels feeds both rails where the macros draw most.
+
+The estimated power is 25 to 30 mW, of which the eight macros take 9.6 mW at
+1.2 mW each at full rate. On 144 x 96 um this is 1.8 to 2.2 W/mm2, and the
+table strip alone carries about 2.1 W/mm2 from the macros. Scaled from the kit
+notes (2.7% at 1.6 W/mm2 with one feed point per bump on a 50 um pitch), a
+single point per bump would give about 3.05% at this density and 3.5% over the
+table strip. The pad model lowers this to about 1.5%. These figures are
+estimates and rest on the macro power figure, not on an analysis.
+
+9 Limits
+========
+
+The limits of this specification are listed in the following table. They are
+the figures that sign-off and the testbench judge.
+
+==================================  ============================================
+Limit                               Value
+==================================  ============================================
+core_clk                            0.889 ns (1.125 GHz) at SS, 0.63 V, 100 C
+                                    with 5% OCV
+hold                                met at SS and FF
+uncertainty                         setup 27 ps, hold 8 ps, both modes
+sample input delay                  355 ps
+sample output delay                 400 ps
+packet channel in and out           1.25 ns of 2.5 ns
+scan ports                          50% of the period
+latency                             constant, at most 12 core cycles
+throughput                          1,000 vectors per 1,000 core cycles
+static IR drop                      3% per rail
+signal layers                       M1 to M7 (M8 and M9 for power)
+SLVT cells                          at most 28% of cells
+starting utilization                47%
+core shape                          3:2, long edge west
+==================================  ============================================
+
+10 Sizes and margins
+====================
+
+The figures in this section are derived from the kit's Liberty and LEF and the
+tool notes. None of them comes from a run. Figures that rest on the macro model
+are estimates, because the kit gives that model at the typical corner only
+(218 ps read, 50 ps setup and hold).
+
+10.1 Core size
+--------------
+
+The eight macros cover 8 x 8.36 x 28.0 um = 1,873 um2. The standard cells are
+estimated at 4,600 um2 (section 10.5). At 47% utilization the core needs
+(4,600 + 1,873) / 0.47 = 13,770 um2. A 3:2 rectangle of that area is
+95.8 um wide and 143.7 um high, which is rounded to 96 x 144 um (13,824 um2,
+46.8% utilization).
+
+A macro pair is 8.36 + 12 + 8.36 = 28.7 um wide, so the bank 0 macros begin
+about 67 um from the west edge and the channel centre lies at about 82 um. Four
+28 um macros on a 36 um pitch leave 8 um between pairs and 4 um at each end.
+
+The west edge carries 232 pins (192 sample bits, 2 valids, core_clk and 37
+command-channel pins) on 144 um, an average pitch of 0.62 um, or about 13 M4
+tracks (48 nm) per pin. Pin access is not the limit at the edge. The wires of
+the transforms are.
+
+10.2 Pipeline budget
+--------------------
+
+The stage delays are estimated at the slow corner. The margin is the period
+less the 27 ps setup uncertainty and the estimate, and it must also hold the
+5% OCV derate. The budgets are listed in the following table.
+
+==========================  ========  ==========  ======  ======================
+Path                        Edges     Estimate    Margin  Basis
+==========================  ========  ==========  ======  ======================
+table read to W             E3 to E4  400 ps      462 ps  SRAM model, estimate
+W to carry-save products    E4 to E5  550 ps      312 ps  cell Liberty
+carry-save to y[k]          E5 to E6  450 ps      412 ps  cell Liberty
+two butterfly levels        E0 to E1  450 ps      412 ps  cell Liberty
+U to macro write pins       E7 to E8  350 ps      512 ps  SRAM model, estimate
+==========================  ========  ==========  ======  ======================
+
+The table read takes 218 ps with a 10% derate, the channel wire, the bank select,
+the forwarding mux and the setup of W. The products include about 40 um of wire
+from W, and the cancel stage the final compression, the 36-bit adder and the
+offset. The butterfly levels cross up to 75 um of lanes, which also bounds the
+inverse levels at E7. The write path ends at the 50 ps setup of the macro, with
+the same derate.
+
+Placed timing at the slow corner, with scan flops, clock gates, OCV and
+uncertainty included, must be within 5% of the period (44 ps) before routing
+starts.
+
+10.3 Latency
+------------
+
+The pipeline of section 3 has a latency of 9 cycles against the limit of 12.
+The three spare cycles allow a stage that misses timing to be split. The table
+read from E3 to E4 is not split, because the forwarding rule of section 4.3
+depends on it.
+
+10.4 Macro hold buffers
+-----------------------
+
+The macro model requires 50 ps of hold on each input. At the fast corner the
+launching flop (DFFHQNx1) gives about 35 ps. With the 8 ps hold uncertainty and
+up to about 40 ps of clock skew between the flop and the macro, about 60 ps must
+be added, which is four to five buffers of about 14 ps (BUFx2). Each macro has
+78 timed inputs (64 data, 12 address and 2 enable pins), except that the four
+top data bits of column 3 are tied to 0. Buffers on the shared nets (252 data
+bits to two macros each, 18 address nets and the enables) come to about 1,400,
+and buffers on each pin to about 3,000. This allowance is an estimate that
+rests on the typical-only macro model.
+
+10.5 Cell count
+---------------
+
+The cell count is estimated from its parts in the following table.
+
+=============================================  ========  ==========
+Part                                           Cells     Area
+=============================================  ========  ==========
+14 multipliers at about 1,000 cells            14,000
+flops, including U, LW, H1, H2 and W carries   4,500     1,310 um2
+transforms, LMS, muxes and control             13,000
+total at synthesis                             31,500    4,600 um2
+=============================================  ========  ==========
+
+The flops are counted at 0.29 um2 (DFFHQNx1) and the other 27,000 cells at
+about 0.12 um2. Repair, the macro hold buffers of section 10.4, the clock tree
+and the scan hold buffers add an estimated 30 to 50%, so 41,000 to 47,000 cells
+are expected after placement. The added cells are mostly buffers of about
+0.08 um2, and the swap to SDFH adds about 330 um2, so the placed utilization is
+estimated at 55 to 58%.
+
+The planned size is corrected from the first synthesis, with the hold-buffer
+allowance of section 10.4 stated explicitly. No logic is added or removed to
+reach a size. A third term per component would make the word 378 bits, which
+needs six macro columns and twelve macros, so the table is sized for two terms.
+
+10.6 Size at first synthesis
+----------------------------
+
+The measured size at first synthesis is recorded in the following table against
+the estimates above.
+
+**Size at first synthesis**
+
+==================================  ================  ================
+Figure                              Estimate          Measured
+==================================  ================  ================
+cells at synthesis                  31,500            to be measured
+flops at synthesis                  4,500             to be measured
+standard-cell area                  4,600 um2         to be measured
+utilization with the macros         46.8%             to be measured
+macro hold buffers                  1,400 to 3,000    to be measured
+cells after placement               41,000 to 47,000  to be measured
+placed utilization                  55 to 58%         to be measured
+core size                           96 x 144 um       to be measured
+==================================  ================  ================
+
+10.7 RTL freeze
+---------------
+
+**RTL freeze.** To be recorded at RTL freeze: the frozen revision, its cell
+count and area at synthesis, the core size that follows from them, and the
+revision at which the limits of section 9 are joined with the sign-off outline.

@@ -1,0 +1,148 @@
+# ============================================================================
+# Makefile : hdmc block from RTL to hand-off views
+# ============================================================================
+
+ROOT      := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON    ?= python3
+NUM_CORES := 8
+
+BUILD     := $(ROOT)/build
+PLATFORM  := $(BUILD)/platform
+ORFS_WORK := $(BUILD)/orfs
+STAMPS    := $(BUILD)/stamps
+HANDOFF   := $(BUILD)/handoff
+RESULTS   := $(ORFS_WORK)/results/asap7/hdmc/base
+LOGS      := $(ORFS_WORK)/logs/asap7/hdmc/base
+
+# The platform sets its own list, so the scan-less DFFHQx4 is barred from the
+# command line.
+DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS      := TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+             DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
+             NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
+STAMP     := $(PYTHON) $(ROOT)/flow/stamp.py
+WITHDRAWN := $(PYTHON) $(ROOT)/tech/check_withdrawn.py
+OPENROAD  := openroad -exit -no_init -no_splash -threads $(NUM_CORES)
+
+FLOW_COMMON := flow/config.mk flow/stamp.py constraints/hdmc_flow.sdc $(STAMPS)/tech.sha
+
+.PHONY: all tech synth floorplan place cts route final views signoff \
+        check-floorplan check-withdrawn clean FORCE
+all: views
+
+# ---------------------------------------------------------------------------
+# Stage inputs
+# ---------------------------------------------------------------------------
+# A stage runs again when the content of its inputs changes. Each .sha is
+# remade on every call but rewritten only when the hash moves.
+INPUTS_tech      := tech/make_platform.py tech/check_withdrawn.py $(FLOW_HOME)/platforms/asap7
+INPUTS_synth     := $(FLOW_COMMON) rtl
+INPUTS_floorplan := $(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl \
+                    $(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc
+INPUTS_place     := $(FLOW_COMMON) flow/global_place_post.tcl flow/scan_stitch.tcl $(RESULTS)/2_floorplan.odb
+INPUTS_cts       := $(FLOW_COMMON) flow/cts_pre.tcl flow/cts_post.tcl flow/vt_share.tcl \
+                    $(RESULTS)/3_place.odb
+INPUTS_route     := $(FLOW_COMMON) flow/grt_post.tcl flow/vt_share.tcl $(RESULTS)/4_cts.odb
+INPUTS_final     := $(FLOW_COMMON) flow/final_pre.tcl $(RESULTS)/5_route.odb
+INPUTS_views     := constraints/hdmc_func.sdc constraints/hdmc_shift.sdc $(RESULTS)/6_final.odb
+
+$(STAMPS)/%.sha: FORCE
+	@cd $(ROOT) && $(STAMP) $@ $(INPUTS_$*)
+
+$(STAMPS)/synth.sha:     $(STAMPS)/tech.done
+$(STAMPS)/floorplan.sha: $(STAMPS)/synth.done
+$(STAMPS)/place.sha:     $(STAMPS)/floorplan.done
+$(STAMPS)/cts.sha:       $(STAMPS)/place.done
+$(STAMPS)/route.sha:     $(STAMPS)/cts.done
+$(STAMPS)/final.sha:     $(STAMPS)/route.done
+$(STAMPS)/views.sha:     $(STAMPS)/final.done
+
+# ---------------------------------------------------------------------------
+# Stages
+# ---------------------------------------------------------------------------
+tech:      $(STAMPS)/tech.done
+synth:     $(STAMPS)/synth.done
+floorplan: $(STAMPS)/floorplan.done
+place:     $(STAMPS)/place.done
+cts:       $(STAMPS)/cts.done
+route:     $(STAMPS)/route.done
+final:     $(STAMPS)/final.done
+views:     $(STAMPS)/views.done
+
+# run-time platform without the withdrawn shape, and its memory list
+$(STAMPS)/tech.done: $(STAMPS)/tech.sha
+	cd $(ROOT) && $(PYTHON) tech/make_platform.py --out build/platform/asap7 --list build/platform/memories.txt
+	$(WITHDRAWN) $(PLATFORM)/asap7
+	touch $@
+
+# Every stage ends with the scan for the withdrawn shape over the logs and the
+# stage's own outputs, so a build that read or placed it fails there.
+$(STAMPS)/synth.done: $(STAMPS)/synth.sha
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	$(WITHDRAWN) $(LOGS) $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.odb
+	touch $@
+
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.sha
+	$(ORFS) do-floorplan
+	$(WITHDRAWN) $(LOGS) $(RESULTS)/2_floorplan.odb
+	touch $@
+
+$(STAMPS)/place.done: $(STAMPS)/place.sha
+	$(ORFS) do-place
+	$(WITHDRAWN) $(LOGS) $(RESULTS)/3_place.odb
+	touch $@
+
+$(STAMPS)/cts.done: $(STAMPS)/cts.sha
+	$(ORFS) do-cts
+	$(WITHDRAWN) $(LOGS) $(RESULTS)/4_cts.odb
+	touch $@
+
+$(STAMPS)/route.done: $(STAMPS)/route.sha
+	$(ORFS) do-route
+	$(WITHDRAWN) $(LOGS) $(RESULTS)/5_route.odb
+	touch $@
+
+$(STAMPS)/final.done: $(STAMPS)/final.sha
+	$(ORFS) do-finish do-gds
+	$(WITHDRAWN) $(LOGS) $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds $(RESULTS)/6_final.def $(RESULTS)/6_final.v
+	touch $@
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+# Timing views are written in one session a corner, since with both corners
+# loaded the fast view takes the slow clock-to-output.
+$(STAMPS)/views.done: $(STAMPS)/views.sha
+	$(ORFS) do-generate_abstract CORNERS=slow
+	$(ORFS) do-generate_abstract CORNERS=fast
+	mkdir -p $(HANDOFF)
+	cp $(RESULTS)/6_final.gds  $(HANDOFF)/hdmc.gds
+	cp $(RESULTS)/6_final.v    $(HANDOFF)/hdmc.v
+	cp $(RESULTS)/6_final.spef $(HANDOFF)/hdmc.spef
+	cp $(RESULTS)/hdmc.lef     $(HANDOFF)/hdmc.lef
+	cp $(RESULTS)/hdmc_slow.lib $(HANDOFF)/hdmc_slow.lib
+	cp $(RESULTS)/hdmc_fast.lib $(HANDOFF)/hdmc_fast.lib
+	cp $(ROOT)/constraints/hdmc_func.sdc $(ROOT)/constraints/hdmc_shift.sdc $(HANDOFF)/
+	$(WITHDRAWN) $(HANDOFF)
+	touch $@
+
+# ---------------------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------------------
+CHECK_ODB ?= $(RESULTS)/3_place.odb
+
+check-floorplan:
+	cd $(ROOT) && HDMC_CHECK_ODB=$(CHECK_ODB) HDMC_PLATFORM=$(PLATFORM)/asap7 \
+	  $(OPENROAD) flow/check_floorplan.tcl
+
+check-withdrawn:
+	$(WITHDRAWN) $(PLATFORM)/asap7 $(LOGS) $(wildcard $(RESULTS)/*.odb $(RESULTS)/*.v $(RESULTS)/*.gds $(RESULTS)/*.def)
+
+signoff: views
+	@echo "signoff: no sign-off configuration yet" >&2
+	@exit 1
+
+clean:
+	rm -rf $(ORFS_WORK) $(STAMPS) $(HANDOFF) $(PLATFORM)

@@ -94,10 +94,9 @@ set_output_delay {*}$pkt_outside -min 0                [get_ports {scan_out[7]}]
 # ---------------------------------------------------------------------------
 # Resets
 # ---------------------------------------------------------------------------
-# In shift the tester drives the resets through the test bypass, in step with
-# the chain clocks, so each is an ordinary input of its own clock.
-set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
-set_input_delay {*}$pkt_outside  0 [get_ports pkt_rst_n]
+# The tester holds both resets inactive while it shifts, so they are constant
+# in this mode.
+set_case_analysis 1 [get_ports {core_rst_n pkt_rst_n}]
 
 # ---------------------------------------------------------------------------
 # Clock domain crossings

@@ -142,7 +142,7 @@ def unpack_word(value):
 
 class Vector:
     __slots__ = ("lanes", "components", "bin", "d0", "read_data", "forward",
-                 "weights", "y", "negative", "corrected")
+                 "weights", "y", "negative", "gains", "corrected")
 
     def __init__(self, lanes):
         self.lanes = lanes
@@ -154,6 +154,7 @@ class Vector:
         self.weights = None
         self.y = None
         self.negative = None
+        self.gains = None
         self.corrected = None
 
 
@@ -205,6 +206,7 @@ class HdmcModel:
         self.hold1 = INVALID_ENTRY
         self.hold2 = INVALID_ENTRY
         self.load_written = False
+        self.weight_clipped = False
 
         self.freeze = RESET_FREEZE
         self.wstep = RESET_WSTEP
@@ -293,8 +295,7 @@ class HdmcModel:
         offset_clipped = [False] * COMPONENTS
         if vector is not None and not self.freeze:
             base = self.update_base(vector)
-            gp = vector.components[0] >> self.wstep
-            gd = vector.d0 >> self.wstep
+            gp, gd = vector.gains
             word, weight_clipped = update_word(base, vector.negative, gp, gd)
             next_update = (True, vector.bin, word)
             offset_step = 1 << self.ostep
@@ -302,11 +303,12 @@ class HdmcModel:
                 step = -offset_step if vector.negative[k] else offset_step
                 next_offsets[k], offset_clipped[k] = saturate(self.offsets[k] + step, 18)
 
-        # E6 cancel
+        # E6 cancel and step magnitudes (WSTEP is read at this edge)
         vector = stage[5]
         if vector is not None:
             vector.y = cancel(vector.components, vector.d0, vector.weights, self.offsets)
             vector.negative = [value < 0 for value in vector.y[1:]]
+            vector.gains = (vector.components[0] >> self.wstep, vector.d0 >> self.wstep)
 
         # E4 bank select and forwarding
         vector = stage[3]
@@ -378,7 +380,9 @@ class HdmcModel:
             elif kind != "readback":
                 raise ValueError("unknown command %r" % (kind,))
 
-        status_set = (1 if weight_clipped else 0) | (2 if any(offset_clipped) else 0)
+        # the weight-saturated bit is set one edge after the update
+        status_set = (1 if self.weight_clipped else 0) | (2 if any(offset_clipped) else 0)
+        self.weight_clipped = weight_clipped
         if "timeout" in events:
             status_set |= 4
 

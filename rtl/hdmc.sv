@@ -106,8 +106,9 @@ module hdmc (
   logic        valid_e6;
   logic [14:0] x0_e3;
   logic [15:0] d0_e3;
-  logic [14:0] x0_e6;
-  logic [15:0] d0_e6;
+  logic [14:0] x0_e5;
+  logic [15:0] d0_e5;
+  logic [18:0] y0_e6;
 
   hdmc_bin u_bin (
     .core_clk   (core_clk),
@@ -121,8 +122,9 @@ module hdmc (
     .valid_e6   (valid_e6),
     .x0_e3      (x0_e3),
     .d0_e3      (d0_e3),
-    .x0_e6      (x0_e6),
-    .d0_e6      (d0_e6)
+    .x0_e5      (x0_e5),
+    .d0_e5      (d0_e5),
+    .y0_e6      (y0_e6)
   );
 
   // ==========================================================================
@@ -179,8 +181,8 @@ module hdmc (
     .weights_e4        (weights_e4),
     .lms_valid_e6      (valid_e6),
     .error_sign_e6     (error_sign_e6),
-    .x0_e6             (x0_e6),
-    .d0_e6             (d0_e6),
+    .x0_e5             (x0_e5),
+    .d0_e5             (d0_e5),
     .freeze            (freeze),
     .wstep             (wstep),
     .load_start        (load_start),
@@ -233,7 +235,7 @@ module hdmc (
     .core_reset   (core_reset),
     .scan_en      (scan_en),
     .valid_e6     (valid_e6),
-    .x0_e6        (x0_e6),
+    .y0_e6        (y0_e6),
     .cancel_e6    (cancel_e6),
     .valid_e8     (valid_e8),
     .corrected_e8 (corrected_e8)

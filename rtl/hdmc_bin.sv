@@ -14,8 +14,9 @@ module hdmc_bin (
   output logic        valid_e6,
   output logic [14:0] x0_e3,
   output logic [15:0] d0_e3,
-  output logic [14:0] x0_e6,
-  output logic [15:0] d0_e6
+  output logic [14:0] x0_e5,
+  output logic [15:0] d0_e5,
+  output logic [18:0] y0_e6
 );
 
   // ==========================================================================
@@ -102,8 +103,6 @@ module hdmc_bin (
 
   logic [14:0] x0_e4;
   logic [15:0] d0_e4;
-  logic [14:0] x0_e5;
-  logic [15:0] d0_e5;
 
   always_ff @(posedge clock_e4) begin
     x0_e4 <= x0_e3;
@@ -115,9 +114,11 @@ module hdmc_bin (
     d0_e5 <= d0_e4;
   end
 
+  // y[0] = 8 * X0 carries the +32 of the output rounding, because y[0]
+  // enters every inverse sum with a plus sign. This keeps the constant out
+  // of the E8 adders.
   always_ff @(posedge clock_e6) begin
-    x0_e6 <= x0_e5;
-    d0_e6 <= d0_e5;
+    y0_e6 <= {16'($signed(x0_e5)) + 16'd4, 3'b000};
   end
 
 endmodule

@@ -61,7 +61,6 @@ module hdmc_cancel (
 
   logic [14:0] component_e3;
   logic [14:0] component_e4;
-  logic [14:0] component_e5;
   logic [14:0] x0_e4;
   logic [15:0] d0_e4;
 
@@ -78,123 +77,62 @@ module hdmc_cancel (
   end
 
   // ==========================================================================
-  // Products to carry-save form (E5)
+  // Products and component to carry-save form (E5)
   // ==========================================================================
 
-  logic [32:0] product_x0_sum;
-  logic [32:0] product_x0_carry;
-  logic [33:0] product_d0_sum;
-  logic [33:0] product_d0_carry;
+  // The tree adds the plus-one of the negated offset row as well, so that
+  // E6 has only three rows to reduce.
+  localparam logic [35:0] OFFSET_PLUS_ONE = 36'd1 << 9;
+
+  logic [35:0] partial_sum;
+  logic [35:0] partial_carry;
 
   hdmc_multiplier #(
-    .A_WIDTH (18),
-    .B_WIDTH (15)
-  ) u_product_x0 (
-    .multiplicand  (weights_e4[17:0]),
-    .multiplier    (x0_e4),
-    .product_sum   (product_x0_sum),
-    .product_carry (product_x0_carry)
+    .WIDTH  (36),
+    .ADDEND (OFFSET_PLUS_ONE)
+  ) u_products (
+    .weight_x0     (weights_e4[17:0]),
+    .x0            (x0_e4),
+    .weight_d0     (weights_e4[35:18]),
+    .d0            (d0_e4),
+    .component     (component_e4),
+    .partial_sum   (partial_sum),
+    .partial_carry (partial_carry)
   );
 
-  hdmc_multiplier #(
-    .A_WIDTH (18),
-    .B_WIDTH (16)
-  ) u_product_d0 (
-    .multiplicand  (weights_e4[35:18]),
-    .multiplier    (d0_e4),
-    .product_sum   (product_d0_sum),
-    .product_carry (product_d0_carry)
-  );
-
-  logic [32:0] product_x0_sum_e5;
-  logic [32:0] product_x0_carry_e5;
-  logic [33:0] product_d0_sum_e5;
-  logic [33:0] product_d0_carry_e5;
+  logic [35:0] partial_sum_e5;
+  logic [35:0] partial_carry_e5;
 
   always_ff @(posedge clock_e5) begin
-    product_x0_sum_e5   <= product_x0_sum;
-    product_x0_carry_e5 <= product_x0_carry;
-    product_d0_sum_e5   <= product_d0_sum;
-    product_d0_carry_e5 <= product_d0_carry;
-    component_e5        <= component_e4;
+    partial_sum_e5   <= partial_sum;
+    partial_carry_e5 <= partial_carry;
   end
 
   // ==========================================================================
-  // Cancel sum (E6)
+  // Offset and final adder (E6)
   // ==========================================================================
 
-  // S = X*2^17 - wp*X0 - wd*D0 - c*2^9, modulo 2^36. Each negated row is the
-  // inverse of its bits plus one, and each product carries its bias. The
-  // constant collects the four plus-ones and the offset's plus-one (4 + 2^9),
-  // the biases (2^32 + 2^33), the ones above the inverted product rows
-  // (-2^34 - 2^35) and the inverted sign bit of X (-2^32).
-  localparam logic [35:0] CANCEL_CONSTANT = 36'd4 + 36'd512
-                                          + (36'd1 << 32) + (36'd1 << 33)
-                                          - (36'd1 << 34) - (36'd1 << 35)
-                                          - (36'd1 << 32);
-
-  function automatic logic [35:0] majority(input logic [35:0] in_a, input logic [35:0] in_b, input logic [35:0] in_c);
-    majority = (in_a & in_b) | (in_a & in_c) | (in_b & in_c);
-  endfunction
-
-  // Rows
-  // X[k] enters as a 16-bit field with an inverted sign bit, which frees
-  // bits 35:33 and 16:0 for the constant (bits 34, 33, 9 and 2), so that six
-  // rows are reduced instead of seven.
-  logic [35:0] row_component;
+  // S = X*2^17 - wp*X0 - wd*D0 - c*2^9, modulo 2^36, with -c = ~c + 1
   logic [35:0] row_offset;
-  logic [35:0] row_x0_sum;
-  logic [35:0] row_x0_carry;
-  logic [35:0] row_d0_sum;
-  logic [35:0] row_d0_carry;
+  logic [35:0] offset_sum;
+  logic [35:0] offset_carry;
+  logic [34:0] offset_majority;
 
-  assign row_component = CANCEL_CONSTANT
-                       | {3'b000, ~component_e5[14], component_e5[14], component_e5[13:0], 17'd0};
-  assign row_offset    = {{9{~offset[17]}}, ~offset, 9'd0};
-  assign row_x0_sum    = {3'b000, ~product_x0_sum_e5};
-  assign row_x0_carry  = {3'b000, ~product_x0_carry_e5};
-  assign row_d0_sum    = {2'b00, ~product_d0_sum_e5};
-  assign row_d0_carry  = {2'b00, ~product_d0_carry_e5};
+  assign row_offset      = {{9{~offset[17]}}, ~offset, 9'd0};
+  assign offset_sum      = partial_sum_e5 ^ partial_carry_e5 ^ row_offset;
+  assign offset_majority = 35'((partial_sum_e5 & partial_carry_e5)
+                             | (partial_sum_e5 & row_offset)
+                             | (partial_carry_e5 & row_offset));
+  assign offset_carry    = {offset_majority, 1'b0};
 
-  // Three carry-save levels
-  logic [35:0] level1_sum_a;
-  logic [35:0] level1_carry_a;
-  logic [35:0] level1_sum_b;
-  logic [35:0] level1_carry_b;
-  logic [35:0] level2_sum;
-  logic [35:0] level2_carry;
-  logic [35:0] level3_sum;
-  logic [35:0] level3_carry;
-  logic [34:0] level1_majority_a;
-  logic [34:0] level1_majority_b;
-  logic [34:0] level2_majority;
-  logic [34:0] level3_majority;
-
-  assign level1_sum_a      = row_x0_sum ^ row_x0_carry ^ row_d0_sum;
-  assign level1_majority_a = 35'(majority(row_x0_sum, row_x0_carry, row_d0_sum));
-  assign level1_carry_a    = {level1_majority_a, 1'b0};
-
-  assign level1_sum_b      = row_d0_carry ^ row_component ^ row_offset;
-  assign level1_majority_b = 35'(majority(row_d0_carry, row_component, row_offset));
-  assign level1_carry_b    = {level1_majority_b, 1'b0};
-
-  assign level2_sum        = level1_sum_a ^ level1_carry_a ^ level1_sum_b;
-  assign level2_majority   = 35'(majority(level1_sum_a, level1_carry_a, level1_sum_b));
-  assign level2_carry      = {level2_majority, 1'b0};
-
-  assign level3_sum        = level2_sum ^ level2_carry ^ level1_carry_b;
-  assign level3_majority   = 35'(majority(level2_sum, level2_carry, level1_carry_b));
-  assign level3_carry      = {level3_majority, 1'b0};
-
-  // Final adder
   logic [35:14] cancel_sum;
 
   hdmc_prefix_adder #(
     .WIDTH      (36),
     .RESULT_LOW (14)
   ) u_final_adder (
-    .augend (level3_sum),
-    .addend (level3_carry),
+    .augend (offset_sum),
+    .addend (offset_carry),
     .total  (cancel_sum)
   );
 

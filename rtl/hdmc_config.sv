@@ -35,6 +35,10 @@ module hdmc_config
   logic [COMPONENTS:1]     write_offset;
   logic                    offset_step;
   logic [OFFSET_WIDTH:0]   step_size;
+  logic [COMPONENTS:1]     saturated_plus;
+  logic [COMPONENTS:1]     saturated_minus;
+  logic [OFFSET_WIDTH-1:0] offset_plus [COMPONENTS:1];
+  logic [OFFSET_WIDTH-1:0] offset_minus [COMPONENTS:1];
   logic [COMPONENTS:1]     step_saturated;
   logic [COMPONENTS:1]     step_applied;
   logic [OFFSET_WIDTH-1:0] offset_next [COMPONENTS:1];
@@ -64,31 +68,33 @@ module hdmc_config
   // Offset step
   // --------------------------------------------------------------------------
 
-  // c += e * 2^ostep, saturated to 18 bits
+  // c += e * 2^ostep, saturated to 18 bits. Both results come from
+  // registers only, and the error sign from E6 picks one at the end.
   assign offset_step = lms_valid_e6 && !freeze_q;
   assign step_size   = (OFFSET_WIDTH + 1)'(1) << ostep_q;
 
   always_comb begin
     for (int k = 1; k <= COMPONENTS; k++) begin
-      logic [OFFSET_WIDTH:0] sum;
+      logic [OFFSET_WIDTH:0]   sum_plus;
+      logic [OFFSET_WIDTH:0]   sum_minus;
+      logic [OFFSET_WIDTH-1:0] limit;
 
-      if (error_sign_e6[k]) begin
-        sum = {offset_q[k][OFFSET_WIDTH-1], offset_q[k]} - step_size;
-      end else begin
-        sum = {offset_q[k][OFFSET_WIDTH-1], offset_q[k]} + step_size;
-      end
+      sum_plus  = {offset_q[k][OFFSET_WIDTH-1], offset_q[k]} + step_size;
+      sum_minus = {offset_q[k][OFFSET_WIDTH-1], offset_q[k]} - step_size;
+      limit     = {offset_q[k][OFFSET_WIDTH-1], {(OFFSET_WIDTH - 1){~offset_q[k][OFFSET_WIDTH-1]}}};
 
-      step_saturated[k] = sum[OFFSET_WIDTH] != sum[OFFSET_WIDTH-1];
+      saturated_plus[k]  = sum_plus[OFFSET_WIDTH] != sum_plus[OFFSET_WIDTH-1];
+      saturated_minus[k] = sum_minus[OFFSET_WIDTH] != sum_minus[OFFSET_WIDTH-1];
+      offset_plus[k]     = saturated_plus[k] ? limit : sum_plus[OFFSET_WIDTH-1:0];
+      offset_minus[k]    = saturated_minus[k] ? limit : sum_minus[OFFSET_WIDTH-1:0];
+    end
+  end
 
-      if (!step_saturated[k]) begin
-        offset_next[k] = sum[OFFSET_WIDTH-1:0];
-      end else if (sum[OFFSET_WIDTH]) begin
-        offset_next[k] = {1'b1, {(OFFSET_WIDTH - 1){1'b0}}};
-      end else begin
-        offset_next[k] = {1'b0, {(OFFSET_WIDTH - 1){1'b1}}};
-      end
-
-      step_applied[k] = offset_step && !write_offset[k];
+  always_comb begin
+    for (int k = 1; k <= COMPONENTS; k++) begin
+      offset_next[k]    = error_sign_e6[k] ? offset_minus[k] : offset_plus[k];
+      step_saturated[k] = error_sign_e6[k] ? saturated_minus[k] : saturated_plus[k];
+      step_applied[k]   = offset_step && !write_offset[k];
     end
   end
 

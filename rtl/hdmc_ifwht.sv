@@ -7,7 +7,7 @@ module hdmc_ifwht (
   input  logic             core_reset,
   input  logic             scan_en,
   input  logic             valid_e6,
-  input  logic [14:0]      x0_e6,
+  input  logic [18:0]      y0_e6,
   input  logic [7:1][18:0] cancel_e6,
   output logic             valid_e8,
   output logic [7:0][11:0] corrected_e8
@@ -50,10 +50,11 @@ module hdmc_ifwht (
   // Levels 1 and 2 (E7)
   // ==========================================================================
 
-  // y[0] = 8 * X0
+  // y[0] arrives as 8 * X0 + 32, so every T[m] comes with its rounding
+  // constant
   logic [7:0][18:0] cancel;
 
-  assign cancel = {cancel_e6, x0_e6[14], x0_e6, 3'b000};
+  assign cancel = {cancel_e6, y0_e6};
 
   logic [7:0][19:0] level1;
   logic [7:0][20:0] level2;
@@ -86,17 +87,15 @@ module hdmc_ifwht (
   // ==========================================================================
 
   // x'[m] = sat12((T[m] + 32) >>> 6)
-  localparam logic [21:0] ROUNDING = 22'd32;
-
   logic [7:0][21:0] rounded;
   logic [7:0][11:0] corrected;
 
   for (genvar lane = 0; lane < 8; lane++) begin : g_level3
     if ((lane & 4) == 0) begin : g_sum
-      assign rounded[lane] = 22'($signed(level2_e7[lane])) + 22'($signed(level2_e7[lane + 4])) + ROUNDING;
+      assign rounded[lane] = 22'($signed(level2_e7[lane])) + 22'($signed(level2_e7[lane + 4]));
     end
     else begin : g_difference
-      assign rounded[lane] = 22'($signed(level2_e7[lane - 4])) - 22'($signed(level2_e7[lane])) + ROUNDING;
+      assign rounded[lane] = 22'($signed(level2_e7[lane - 4])) - 22'($signed(level2_e7[lane]));
     end
 
     logic overflow;

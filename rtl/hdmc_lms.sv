@@ -13,8 +13,8 @@ module hdmc_lms
   input  logic [WORD_WIDTH-1:0]       weights_e4,
   input  logic                        lms_valid_e6,
   input  logic [7:1]                  error_sign_e6,
-  input  logic [COMPONENT_WIDTH-1:0]  x0_e6,
-  input  logic [DIFFERENCE_WIDTH-1:0] d0_e6,
+  input  logic [COMPONENT_WIDTH-1:0]  x0_e5,
+  input  logic [DIFFERENCE_WIDTH-1:0] d0_e5,
   input  logic                        freeze,
   input  logic [3:0]                  wstep,
   input  logic                        load_start,
@@ -41,17 +41,17 @@ module hdmc_lms
   logic [WORD_WIDTH-1:0] weights_e6_q;
 
   logic [4:0] base_select_next;
-  logic [4:0] base_select_q;
   logic       match_update;
   logic       match_last;
   logic       match_hold1;
   logic       match_hold2;
 
-  logic        [WORD_WIDTH-1:0]       base_word;
-  logic signed [COMPONENT_WIDTH-1:0]  gain_p;
-  logic signed [DIFFERENCE_WIDTH-1:0] gain_d;
-  logic        [WORD_WIDTH-1:0]       step_word;
-  logic        [COMPONENTS-1:0]       step_saturated;
+  logic [COMPONENT_WIDTH-1:0]  gain_p_q;
+  logic [DIFFERENCE_WIDTH-1:0] gain_d_q;
+  logic [WEIGHT_WIDTH-1:0]     gain_p;
+  logic [WEIGHT_WIDTH-1:0]     gain_d;
+  logic [WORD_WIDTH-1:0]       step_word;
+  logic [2*COMPONENTS-1:0]     field_saturated;
 
   logic                  lms_write;
   logic                  update_valid_q;
@@ -65,9 +65,10 @@ module hdmc_lms
   logic [WORD_WIDTH-1:0] hold1_word_q;
   logic [WORD_WIDTH-1:0] hold2_word_q;
 
-  logic load_written_q;
-  logic load_done_q;
-  logic weight_saturated_q;
+  logic                    load_written_q;
+  logic                    load_done_q;
+  logic                    step_taken_q;
+  logic [2*COMPONENTS-1:0] field_saturated_q;
 
   logic clock_e4;
   logic clock_e5;
@@ -181,53 +182,82 @@ module hdmc_lms
   assign base_select_next[4] = ~match_update & ~match_last & ~match_hold1 & ~match_hold2;
 
   always_ff @(posedge clock_e6) begin
-    if (core_reset) begin
-      base_select_q <= '0;
-    end
-    else begin
-      base_select_q <= base_select_next;
-    end
     bin_e6_q     <= bin_e5_q;
     weights_e6_q <= weights_e5_q;
+  end
+
+  // --------------------------------------------------------------------------
+  // Step magnitudes E6
+  // --------------------------------------------------------------------------
+
+  // WSTEP is read here, one edge before the update, to keep the shifter out
+  // of the E7 adders.
+  always_ff @(posedge clock_e6) begin
+    gain_p_q <= COMPONENT_WIDTH'(signed'(x0_e5) >>> wstep);
+    gain_d_q <= DIFFERENCE_WIDTH'(signed'(d0_e5) >>> wstep);
   end
 
   // --------------------------------------------------------------------------
   // Weight update E7
   // --------------------------------------------------------------------------
 
-  assign base_word = ({WORD_WIDTH{base_select_q[0]}} & update_word_q)
-                   | ({WORD_WIDTH{base_select_q[1]}} & last_word_q)
-                   | ({WORD_WIDTH{base_select_q[2]}} & hold1_word_q)
-                   | ({WORD_WIDTH{base_select_q[3]}} & hold2_word_q)
-                   | ({WORD_WIDTH{base_select_q[4]}} & weights_e6_q);
+  // sat18(base + gain) and sat18(base - gain) are formed in parallel, and
+  // the error sign picks one at the end. An overflow always has the sign
+  // of the base.
+  function automatic logic [WEIGHT_WIDTH:0] step_field(input logic [WEIGHT_WIDTH-1:0] base,
+                                                       input logic [WEIGHT_WIDTH-1:0] gain,
+                                                       input logic                    negate);
+    logic [WEIGHT_WIDTH:0]   sum_plus;
+    logic [WEIGHT_WIDTH:0]   sum_minus;
+    logic                    overflow_plus;
+    logic                    overflow_minus;
+    logic [WEIGHT_WIDTH-1:0] limit;
+    logic [WEIGHT_WIDTH-1:0] result_plus;
+    logic [WEIGHT_WIDTH-1:0] result_minus;
 
-  assign gain_p = signed'(x0_e6) >>> wstep;
-  assign gain_d = signed'(d0_e6) >>> wstep;
+    sum_plus       = {base[WEIGHT_WIDTH-1], base} + {gain[WEIGHT_WIDTH-1], gain};
+    sum_minus      = {base[WEIGHT_WIDTH-1], base} - {gain[WEIGHT_WIDTH-1], gain};
+    overflow_plus  = sum_plus[WEIGHT_WIDTH] ^ sum_plus[WEIGHT_WIDTH-1];
+    overflow_minus = sum_minus[WEIGHT_WIDTH] ^ sum_minus[WEIGHT_WIDTH-1];
+    limit          = {base[WEIGHT_WIDTH-1], {(WEIGHT_WIDTH - 1){~base[WEIGHT_WIDTH-1]}}};
+    result_plus    = overflow_plus ? limit : sum_plus[WEIGHT_WIDTH-1:0];
+    result_minus   = overflow_minus ? limit : sum_minus[WEIGHT_WIDTH-1:0];
+    step_field     = negate ? {overflow_minus, result_minus} : {overflow_plus, result_plus};
+  endfunction
 
-  // Each term adds or subtracts its gain through an inverted operand and a
-  // carry-in, then saturates the 19-bit sum to 18 bits.
+  assign gain_p = WEIGHT_WIDTH'(signed'(gain_p_q));
+  assign gain_d = WEIGHT_WIDTH'(signed'(gain_d_q));
+
   for (genvar k = 0; k < COMPONENTS; k++) begin : component
-    logic        negate;
-    logic [18:0] sum_p;
-    logic [18:0] sum_d;
-    logic        overflow_p;
-    logic        overflow_d;
+    logic [4:0]              base_select_q;
+    logic [SLICE_WIDTH-1:0]  base_slice;
+    logic                    negate;
+
+    // Each component has its own copy of the base select, so that one copy
+    // drives 36 bits of the base mux. The keep attribute on the process
+    // stops synthesis from merging the copies (on the variable it does not).
+    (* keep *)
+    always_ff @(posedge clock_e6) begin
+      if (core_reset) begin
+        base_select_q <= '0;
+      end
+      else begin
+        base_select_q <= base_select_next;
+      end
+    end
+
+    assign base_slice = ({SLICE_WIDTH{base_select_q[0]}} & update_word_q[SLICE_WIDTH * k +: SLICE_WIDTH])
+                      | ({SLICE_WIDTH{base_select_q[1]}} & last_word_q[SLICE_WIDTH * k +: SLICE_WIDTH])
+                      | ({SLICE_WIDTH{base_select_q[2]}} & hold1_word_q[SLICE_WIDTH * k +: SLICE_WIDTH])
+                      | ({SLICE_WIDTH{base_select_q[3]}} & hold2_word_q[SLICE_WIDTH * k +: SLICE_WIDTH])
+                      | ({SLICE_WIDTH{base_select_q[4]}} & weights_e6_q[SLICE_WIDTH * k +: SLICE_WIDTH]);
 
     assign negate = error_sign_e6[k + 1];
 
-    assign sum_p = {base_word[SLICE_WIDTH * k + 17], base_word[SLICE_WIDTH * k +: WEIGHT_WIDTH]}
-                 + ({{4{gain_p[14]}}, gain_p} ^ {19{negate}})
-                 + 19'(negate);
-    assign sum_d = {base_word[SLICE_WIDTH * k + 35], base_word[SLICE_WIDTH * k + WEIGHT_WIDTH +: WEIGHT_WIDTH]}
-                 + ({{3{gain_d[15]}}, gain_d} ^ {19{negate}})
-                 + 19'(negate);
-
-    assign overflow_p = sum_p[18] ^ sum_p[17];
-    assign overflow_d = sum_d[18] ^ sum_d[17];
-
-    assign step_word[SLICE_WIDTH * k +: WEIGHT_WIDTH]               = overflow_p ? {sum_p[18], {17{~sum_p[18]}}} : sum_p[17:0];
-    assign step_word[SLICE_WIDTH * k + WEIGHT_WIDTH +: WEIGHT_WIDTH] = overflow_d ? {sum_d[18], {17{~sum_d[18]}}} : sum_d[17:0];
-    assign step_saturated[k] = overflow_p | overflow_d;
+    assign {field_saturated[k], step_word[SLICE_WIDTH * k +: WEIGHT_WIDTH]} =
+      step_field(base_slice[WEIGHT_WIDTH-1:0], gain_p, negate);
+    assign {field_saturated[COMPONENTS + k], step_word[SLICE_WIDTH * k + WEIGHT_WIDTH +: WEIGHT_WIDTH]} =
+      step_field(base_slice[SLICE_WIDTH-1:WEIGHT_WIDTH], gain_d, negate);
   end
 
   // --------------------------------------------------------------------------
@@ -286,16 +316,20 @@ module hdmc_lms
   // Load handshake and saturation flag
   // --------------------------------------------------------------------------
 
+  // The saturation bits are registered at E7 and combined after it, so
+  // the STATUS bit is set one edge after the update.
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
-      load_written_q     <= 1'b0;
-      load_done_q        <= 1'b0;
-      weight_saturated_q <= 1'b0;
+      load_written_q    <= 1'b0;
+      load_done_q       <= 1'b0;
+      step_taken_q      <= 1'b0;
+      field_saturated_q <= '0;
     end
     else begin
-      load_written_q     <= load_start;
-      load_done_q        <= load_written_q;
-      weight_saturated_q <= lms_write & ~load_start & (|step_saturated);
+      load_written_q    <= load_start;
+      load_done_q       <= load_written_q;
+      step_taken_q      <= lms_write & ~load_start;
+      field_saturated_q <= field_saturated;
     end
   end
 
@@ -304,7 +338,7 @@ module hdmc_lms
   // --------------------------------------------------------------------------
 
   assign load_done        = load_done_q;
-  assign weight_saturated = weight_saturated_q;
+  assign weight_saturated = step_taken_q & (|field_saturated_q);
   assign update_word      = update_word_q;
   assign last_word        = last_word_q;
 

@@ -1,43 +1,76 @@
 // ============================================================================
-// hdmc_multiplier.sv : signed Dadda multiplier to carry-save form
+// hdmc_multiplier.sv : Dadda tree of both cancel products
 // ============================================================================
 
-// product_sum + product_carry equals multiplicand * multiplier + 2^(WIDTH-1)
-// as unsigned numbers. The Baugh-Wooley term -2^(WIDTH-1) is left to the
-// consumer, so every matrix bit is positive and no carry leaves the top column.
+// partial_sum + partial_carry equals
+//   component * 2^17 - weight_x0 * x0 - weight_d0 * d0 + ADDEND  (mod 2^WIDTH).
+// A subtracted partial product bit enters inverted with -1 in its column,
+// except the Baugh-Wooley mixed-sign bits, which are negative in the product
+// and so enter plain. These -1s, the sign bit of the component and ADDEND
+// are folded into one constant row.
 
-module hdmc_multiplier #(
-  parameter int A_WIDTH = 18,
-  parameter int B_WIDTH = 15
+module hdmc_multiplier
+  import hdmc_pkg::*;
+#(
+  parameter int               WIDTH  = 36,
+  parameter logic [WIDTH-1:0] ADDEND = '0
 ) (
-  input  logic [A_WIDTH-1:0]         multiplicand,
-  input  logic [B_WIDTH-1:0]         multiplier,
-  output logic [A_WIDTH+B_WIDTH-1:0] product_sum,
-  output logic [A_WIDTH+B_WIDTH-1:0] product_carry
+  input  logic [WEIGHT_WIDTH-1:0]     weight_x0,
+  input  logic [COMPONENT_WIDTH-1:0]  x0,
+  input  logic [WEIGHT_WIDTH-1:0]     weight_d0,
+  input  logic [DIFFERENCE_WIDTH-1:0] d0,
+  input  logic [COMPONENT_WIDTH-1:0]  component,
+  output logic [WIDTH-1:0]            partial_sum,
+  output logic [WIDTH-1:0]            partial_carry
 );
 
-  localparam int WIDTH = A_WIDTH + B_WIDTH;
-
-  // Baugh-Wooley correction bits
-  localparam logic [WIDTH-1:0] CORRECTION = (WIDTH'(1) << (A_WIDTH - 1))
-                                          + (WIDTH'(1) << (B_WIDTH - 1));
+  localparam int A_WIDTH         = WEIGHT_WIDTH;
+  localparam int COMPONENT_SHIFT = WEIGHT_WIDTH - 1;
+  localparam int COMPONENT_TOP   = COMPONENT_SHIFT + COMPONENT_WIDTH - 1;
 
   // ==========================================================================
   // Matrix shape
   // ==========================================================================
 
-  function automatic int lowest_index(input int column);
-    lowest_index = (column >= B_WIDTH) ? column - B_WIDTH + 1 : 0;
+  function automatic int lowest_index(input int column, input int b_width);
+    lowest_index = (column >= b_width) ? column - b_width + 1 : 0;
   endfunction
 
-  function automatic int product_count(input int column);
+  function automatic int product_count(input int column, input int b_width);
     int highest;
     highest = (column < A_WIDTH) ? column : A_WIDTH - 1;
-    product_count = highest - lowest_index(column) + 1;
+    product_count = (highest >= lowest_index(column, b_width)) ? highest - lowest_index(column, b_width) + 1 : 0;
+  endfunction
+
+  function automatic bit mixed_sign(input int i, input int j, input int b_width);
+    mixed_sign = (i == A_WIDTH - 1) != (j == b_width - 1);
+  endfunction
+
+  function automatic logic [WIDTH-1:0] inversion_constant(input int b_width);
+    inversion_constant = '0;
+    for (int i = 0; i < A_WIDTH; i++) begin
+      for (int j = 0; j < b_width; j++) begin
+        if (!mixed_sign(i, j, b_width)) begin
+          inversion_constant = inversion_constant - (WIDTH'(1) << (i + j));
+        end
+      end
+    end
+  endfunction
+
+  localparam logic [WIDTH-1:0] CONSTANT = ADDEND
+                                        + inversion_constant(COMPONENT_WIDTH)
+                                        + inversion_constant(DIFFERENCE_WIDTH)
+                                        - (WIDTH'(1) << COMPONENT_TOP);
+
+  function automatic int component_count(input int column);
+    component_count = (column >= COMPONENT_SHIFT && column <= COMPONENT_TOP) ? 1 : 0;
   endfunction
 
   function automatic int initial_height(input int column);
-    initial_height = product_count(column) + int'(CORRECTION[column]);
+    initial_height = product_count(column, COMPONENT_WIDTH)
+                   + product_count(column, DIFFERENCE_WIDTH)
+                   + component_count(column)
+                   + int'(CONSTANT[column]);
   endfunction
 
   function automatic int tallest_column();
@@ -55,7 +88,7 @@ module hdmc_multiplier #(
   // Dadda schedule
   // ==========================================================================
 
-  // Height sequence 2, 3, 4, 6, 9, 13, 19, ...
+  // Height sequence 2, 3, 4, 6, 9, 13, 19, 28, 42, ...
   function automatic int dadda_height(input int level);
     dadda_height = 2;
     for (int step = 1; step < level; step++) begin
@@ -138,27 +171,53 @@ module hdmc_multiplier #(
   end
 
   // ==========================================================================
-  // Partial products
+  // Matrix rows
   // ==========================================================================
 
-  for (genvar column = 0; column < WIDTH; column++) begin : g_product_column
-    localparam int LOWEST = lowest_index(column);
-    localparam int COUNT  = product_count(column);
+  for (genvar column = 0; column < WIDTH; column++) begin : g_matrix_column
+    localparam int X0_LOWEST      = lowest_index(column, COMPONENT_WIDTH);
+    localparam int X0_COUNT       = product_count(column, COMPONENT_WIDTH);
+    localparam int D0_LOWEST      = lowest_index(column, DIFFERENCE_WIDTH);
+    localparam int D0_COUNT       = product_count(column, DIFFERENCE_WIDTH);
+    localparam int COMPONENT_BITS = component_count(column);
+    localparam int CONSTANT_ROW   = X0_COUNT + D0_COUNT + COMPONENT_BITS;
 
-    for (genvar row = 0; row < COUNT; row++) begin : g_product
-      localparam int I = LOWEST + row;
+    // Product with X0
+    for (genvar row = 0; row < X0_COUNT; row++) begin : g_product_x0
+      localparam int I = X0_LOWEST + row;
       localparam int J = column - I;
 
-      if ((I == A_WIDTH - 1) != (J == B_WIDTH - 1)) begin : g_inverted
-        assign level[0].matrix[column][row] = ~(multiplicand[I] & multiplier[J]);
+      if (mixed_sign(I, J, COMPONENT_WIDTH)) begin : g_plain
+        assign level[0].matrix[column][row] = weight_x0[I] & x0[J];
       end
-      else begin : g_plain
-        assign level[0].matrix[column][row] = multiplicand[I] & multiplier[J];
+      else begin : g_inverted
+        assign level[0].matrix[column][row] = ~(weight_x0[I] & x0[J]);
       end
     end
 
-    if (CORRECTION[column]) begin : g_correction
-      assign level[0].matrix[column][COUNT] = 1'b1;
+    // Product with D0
+    for (genvar row = 0; row < D0_COUNT; row++) begin : g_product_d0
+      localparam int I = D0_LOWEST + row;
+      localparam int J = column - I;
+
+      if (mixed_sign(I, J, DIFFERENCE_WIDTH)) begin : g_plain
+        assign level[0].matrix[column][X0_COUNT + row] = weight_d0[I] & d0[J];
+      end
+      else begin : g_inverted
+        assign level[0].matrix[column][X0_COUNT + row] = ~(weight_d0[I] & d0[J]);
+      end
+    end
+
+    // Component, sign bit inverted
+    if (column == COMPONENT_TOP) begin : g_component_sign
+      assign level[0].matrix[column][X0_COUNT + D0_COUNT] = ~component[column - COMPONENT_SHIFT];
+    end
+    else if (COMPONENT_BITS > 0) begin : g_component
+      assign level[0].matrix[column][X0_COUNT + D0_COUNT] = component[column - COMPONENT_SHIFT];
+    end
+
+    if (CONSTANT[column]) begin : g_constant
+      assign level[0].matrix[column][CONSTANT_ROW] = 1'b1;
     end
   end
 
@@ -223,17 +282,17 @@ module hdmc_multiplier #(
     localparam int FINAL_HEIGHT = lookup(HEIGHTS, STAGES, column);
 
     if (FINAL_HEIGHT > 0) begin : g_sum
-      assign product_sum[column] = level[STAGES].matrix[column][0];
+      assign partial_sum[column] = level[STAGES].matrix[column][0];
     end
     else begin : g_no_sum
-      assign product_sum[column] = 1'b0;
+      assign partial_sum[column] = 1'b0;
     end
 
     if (FINAL_HEIGHT > 1) begin : g_carry
-      assign product_carry[column] = level[STAGES].matrix[column][1];
+      assign partial_carry[column] = level[STAGES].matrix[column][1];
     end
     else begin : g_no_carry
-      assign product_carry[column] = 1'b0;
+      assign partial_carry[column] = 1'b0;
     end
   end
 

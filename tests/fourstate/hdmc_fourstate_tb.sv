@@ -18,7 +18,7 @@ module hdmc_fourstate_tb;
   localparam int CORE_RESET_MIN   = 80;
   localparam int PKT_RESET_MIN    = 8;
   localparam int LATENCY          = 9;
-  localparam int D0_STAGE         = 6;
+  localparam int D0_STAGE         = 5;
   localparam int TRAFFIC_CYCLES   = 400;
   localparam int RESPONSE_TIMEOUT = 4000;
   localparam int ERROR_PRINTS     = 10;
@@ -260,8 +260,8 @@ module hdmc_fourstate_tb;
 
     // D0 of the first vector after a core reset is zero
     repeat (D0_STAGE) @(negedge core_clk);
-    if (dut.valid_e6 !== 1'b1 || dut.d0_e6 !== '0) begin
-      $display("ERROR %0t %s: at E6 valid %b d0 %h", $time, name, dut.valid_e6, dut.d0_e6);
+    if (dut.valid_e5 !== 1'b1 || dut.d0_e5 !== '0) begin
+      $display("ERROR %0t %s: at E5 valid %b d0 %h", $time, name, dut.valid_e5, dut.d0_e5);
       passed = 1'b0;
     end
 

@@ -115,8 +115,11 @@ E2    level 3, X[0..7] (15 bits) and valid, the bin register, one row
 E3    macros capture the read rows. D0 register, X pipeline
 E4    weight register W (252 bits) from the bank select and forwarding mux,
       X and D0 pipeline
-E5    14 products in carry-save form (sum and carry), X[k], X0 and D0
-E6    y[0..7] (19 bits) after the final adders and the offset subtraction.
+E5    one carry-save pair (36 bits) for each component k, reduced in one Dadda
+      tree from both products, X[k] * 2^17 and the constants. Step
+      magnitudes gp and gd for the LMS
+E6    y[0..7] (19 bits) after one 3:2 level with the offset row, the final
+      adder and the saturation.
       The error signs e[k] are taken from these registers
 E7    inverse levels 1 and 2. LMS update register U (252-bit word, 7-bit bin,
       write valid). Offsets updated
@@ -239,8 +242,10 @@ valid vector with freeze 0, the update of component k is::
     wp_new[k] = sat18(base_wp[k] + e[k] * gp)
     wd_new[k] = sat18(base_wd[k] + e[k] * gd)
 
-wstep (0 to 15) is the register WSTEP. The product e[k] * g is g or -g. The
-base is the word of section 4.4. sat18 clips to [-2^17, 2^17 - 1].
+wstep (0 to 15) is the register WSTEP, read at E6 of the vector, where gp and
+gd are registered. The product e[k] * g is g or -g. The base is the word of
+section 4.4. sat18 clips to [-2^17, 2^17 - 1]. Both sums are formed in
+parallel and the error sign selects one, to keep the E7 stage short.
 
 5.2 Offset update
 -----------------
@@ -260,7 +265,10 @@ step wins over the step for that component.
 
 An update that clips sets a sticky bit in the register STATUS. Bit 0 records a
 clipped weight and bit 1 a clipped offset. Both stay set until a register write
-clears them, as given in HDMC Interface, section 4.
+clears them, as given in HDMC Interface, section 4. The offset bit is set at
+E7 of the clipping vector, with the offset itself. The weight bit is set one
+edge later, at E8, because the fourteen field flags are registered before they
+are combined.
 
 5.4 Condition of adaptation
 ---------------------------
@@ -272,8 +280,18 @@ tone itself, together with the mismatch. No pairing of components avoids this.
 Adaptation is therefore run only while the calibration sequencer injects a
 broadband calibration signal, and freeze is set during traffic. Reset sets
 freeze, so the block starts transparent and stays so until the sequencer clears
-freeze. The reference model must show both cases, convergence to a modelled
-mismatch on a broadband input and cancellation of a clean tone.
+freeze. The reference model shows both cases (``model/adaptation.py``).
+
+On a broadband input with a modelled mismatch of 4% gain, 4% skew and 4 LSB
+offset spread, 1,048,576 training vectors (WSTEP 7, OSTEP 0) brought the table
+weights of bins 60 to 67 3.6 dB closer to the least-squares optimum, the offset
+spurs of a frozen test tone from -54.2 to -65.8 dBFS and its image spurs from
+-33.4 to -37.2 dBc. The gain and skew correction is weak. The weights that
+minimise the residual are biased, because X0 itself carries the mismatch, and a
+band-limited calibration signal is partly predictable from X0 and D0, so the LMS
+also removes some of it. A clean tone with freeze 0 lost 25.9 dB of its power
+outside the common component within 65,536 vectors, which is the cancellation
+of signal described above.
 
 6 Table load and readback
 =========================
@@ -633,23 +651,32 @@ needs six macro columns and twelve macros, so the table is sized for two terms.
 10.6 Size at first synthesis
 ----------------------------
 
-The measured size at first synthesis is recorded in the following table against
-the estimates above.
+The measured size is recorded in the following table against the estimates
+above. The first synthesis is of revision e1bb47a. The second column of
+measurements is of revision 0a77b2a, after the E5 to E7 rework of section 10.2,
+and is the planned size from here on. Synthesis counts are Yosys's, placement
+counts are standard cells without taps, fill and macros.
 
 **Size at first synthesis**
 
-==================================  ================  ================
-Figure                              Estimate          Measured
-==================================  ================  ================
-cells at synthesis                  31,500            to be measured
-flops at synthesis                  4,500             to be measured
-standard-cell area                  4,600 um2         to be measured
-utilization with the macros         46.8%             to be measured
-macro hold buffers                  1,400 to 3,000    to be measured
-cells after placement               41,000 to 47,000  to be measured
-placed utilization                  55 to 58%         to be measured
-core size                           96 x 144 um       to be measured
-==================================  ================  ================
+==================================  ================  ================  ================
+Figure                              Estimate          e1bb47a           0a77b2a
+==================================  ================  ================  ================
+cells at synthesis                  31,500            43,753            40,899
+flops and clock gates               4,500             5,082             4,617
+standard-cell area                  4,600 um2         7,620 um2         7,207 um2
+utilization with the macros         46.8%             47.0%             47.0%
+cells after placement               41,000 to 47,000  45,311            41,402
+placed utilization                  55 to 58%         50.6%             50.0%
+core size                           96 x 144 um       104.2 x 156.3 um  101.4 x 152.0 um
+==================================  ================  ================  ================
+
+The multipliers and the 252-bit history took more cells than the plan allowed.
+One cancel slice alone came to about 3,400 cells. The planned size is therefore
+corrected to 41,000 cells at synthesis. The clock tree, the hold buffers at the
+macro inputs (the macro asks for 50 ps of hold on each of its 142 inputs) and
+the scan hold repair are allowed 20% on top, so about 50,000 placed cells are
+expected at the end of the flow.
 
 10.7 RTL freeze
 ---------------

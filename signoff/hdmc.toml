@@ -2,7 +2,7 @@
 # hdmc.toml : sign-off configuration of the hdmc block
 # ============================================================================
 
-include = "signoff/hdmc.limits.toml"
+include = ["signoff/hdmc.limits.toml", "signoff/bumps.toml"]
 design  = "design.json"
 patience = 4
 

@@ -21,21 +21,21 @@ covers each.
 |         | writes at E8, so the next four read the  |          | update builds on the youngest of them    | and read back, with the step   |
 |         | word before its update and overwrite it. |          | with the same bin, else on its own W     | count checked against the      |
 |         | After 100 vectors the word has taken 20  |          | (HDMC Specification, section 4.4).       | update equation.               |
-|         | steps, and a load with freeze clear is   |          |                                          | load_readback: later words     |
+|         | steps, and a load with freeze clear is   |          |                                          | readback: later words          |
 |         | lost the same way.                       |          |                                          | descend from a load.           |
 +---------+------------------------------------------+----------+------------------------------------------+--------------------------------+
 | R2      | With smp_in_valid high in every cycle, a | high     | Each bank has its own row register. A    | workload with readbacks of     |
 |         | readback waiting for a cycle without a   |          | readback is served by the idle bank, by  | both banks on an input that    |
 |         | vector is never served, and the in-order |          | a vector of the same bin or by a gap,    | crosses zero and on a constant |
 |         | command channel blocks.                  |          | and is answered 0x04 after 1,024 core    | input, at 1,000 vectors per    |
-|         |                                          |          | cycles (HDMC Specification, section      | 1,000 cycles. load_readback.   |
+|         |                                          |          | cycles (HDMC Specification, section      | 1,000 cycles. readback.        |
 |         |                                          |          | 6.2).                                    |                                |
 +---------+------------------------------------------+----------+------------------------------------------+--------------------------------+
 | R3      | A core reset alone in mid-traffic finds  | high     | Each clock-gate enable includes the      | core_reset and both_resets at  |
 |         | every valid at 0 and every clock gate    |          | synchronized reset. An ungated flag sets | the minimum length in          |
 |         | closed. The offsets and the previous X0  |          | D0 to 0 for the first valid vector after | mid-traffic with a vector in   |
 |         | keep their values, so the first vector   |          | a reset.                                 | the first cycle after the      |
-|         | after the reset is not passed unchanged  |          |                                          | reset. transparent.            |
+|         | after the reset is not passed unchanged  |          |                                          | reset. identity.               |
 |         | and its D0 is stale.                     |          |                                          |                                |
 +---------+------------------------------------------+----------+------------------------------------------+--------------------------------+
 | R4      | With scan_en held at 1 no edge passes a  | high     | The flow SDC leaves scan_en and          | sign-off timing, mode shift,   |
@@ -59,7 +59,7 @@ covers each.
 |         | 3.05%, and to 3.5% over the table strip, |          | VSS bump column over the macro channels. |                                |
 |         | above the 3% limit.                      |          |                                          |                                |
 +---------+------------------------------------------+----------+------------------------------------------+--------------------------------+
-| R7      | For a single tone each X[k] equals a X0  | high     | No change to the update rule, since no   | transparent (freeze after      |
+| R7      | For a single tone each X[k] equals a X0  | high     | No change to the update rule, since no   | identity (freeze after         |
 |         | + b D0, so the LMS drives the visited    |          | pairing avoids it. Freeze is set by      | reset). The reference model    |
 |         | bins to y[k] = 0 and removes the tone    |          | reset, and adaptation runs only on the   | with a broadband input and     |
 |         | with the mismatch.                       |          | broadband calibration signal of the      | with a clean tone.             |
@@ -82,9 +82,9 @@ covers each.
 |         | 30,000, not the 33,000 stated, and the   |          | planned size is set from the first       |                                |
 |         | placed figure assumed more growth than   |          | synthesis with an explicit hold-buffer   |                                |
 |         | the kit notes show.                      |          | allowance (HDMC Specification, section   |                                |
-|         |                                          |          | 10.5).                                   |                                |
+|         |                                          |          | 10.6).                                   |                                |
 +---------+------------------------------------------+----------+------------------------------------------+--------------------------------+
-| R11     | A load meets the LMS update of the same  | high     | The load takes the place of the LMS      | load_readback: a load in       |
+| R11     | A load meets the LMS update of the same  | high     | The load takes the place of the LMS      | readback: a load in            |
 |         | bin in one cycle. The load is written in |          | update in U, so it is written like an    | mid-stream on the bin being    |
 |         | place of the update, but the update      |          | update and enters the history. The       | streamed with freeze clear,    |
 |         | stays in the history, so the next update |          | update of that vector is dropped and all | then read back. forwarding.    |
@@ -97,3 +97,18 @@ covers each.
 |         | commands.                                |          | code or an unknown opcode, every word is | table word may change.         |
 |         |                                          |          | discarded until pkt_rst_n.               |                                |
 +---------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+
+2 Weaknesses found later
+========================
+
+The following weaknesses were found by running the design and are not fixed.
+They are listed in the following table with the run that showed them.
+
++---------------------------------------------+------------------------------------------+----------------------------------+
+| Weakness                                    | Effect                                   | Shown by                         |
++=============================================+==========================================+==================================+
+| The LMS converges only weakly on a          | Gain and skew spurs fall by about 4 dB,  | ``model/adaptation.py``          |
+| broadband input. The weights that minimise  | offset spurs by about 12 dB, after       | (1,048,576 vectors)              |
+| the residual are biased, because X0 itself  | 1,048,576 training vectors.              |                                  |
+| carries the mismatch.                       |                                          |                                  |
++---------------------------------------------+------------------------------------------+----------------------------------+

@@ -348,6 +348,7 @@ package hdmc_reference;
     longint      record_x0       [HISTORY];
     longint      record_d0       [HISTORY];
     bit   [7:1]  record_negative [HISTORY];
+    int          record_wstep    [HISTORY];
 
     // First difference
     longint      previous_x0;
@@ -411,6 +412,7 @@ package hdmc_reference;
       other.record_x0 = record_x0;
       other.record_d0 = record_d0;
       other.record_negative = record_negative;
+      other.record_wstep = record_wstep;
       other.previous_x0 = previous_x0;
       other.first = first;
       other.choice = choice;
@@ -586,8 +588,8 @@ package hdmc_reference;
         bin = record_bin[index];
         base = table_word[bin];
         update = base;
-        gp = record_x0[index] >>> wstep;
-        gd = record_d0[index] >>> wstep;
+        gp = record_x0[index] >>> record_wstep[index];
+        gd = record_d0[index] >>> record_wstep[index];
         for (int k = 1; k <= 7; k++) begin
           sign = record_negative[index][k] ? -1 : 1;
           value = weight_p(base, k) + sign * gp;
@@ -604,6 +606,9 @@ package hdmc_reference;
       end
       if (weight_clamped) set_status(0, e + 2);
       if (offset_clamped) set_status(1, e + 2);
+
+      // Step magnitudes of vector e-6 take WSTEP at its E6 edge, before this edge's writes
+      record_wstep[int'(e - 6) & HISTORY_MASK] = wstep;
 
       // Register writes at this edge (after the LMS step, so a write wins)
       foreach (requests[i]) begin
@@ -712,6 +717,7 @@ package hdmc_reference;
           hash = mix(hash, record_x0[index]);
           hash = mix(hash, record_d0[index]);
           hash = mix(hash, longint'(record_negative[index]));
+          if (vector < e - 5) hash = mix(hash, longint'(record_wstep[index]));
         end
       end
       hash = mix(hash, previous_x0);

@@ -20,6 +20,7 @@ module hdmc_tb;
   localparam real PKT_PERIOD     = 2.5;
   localparam int  TIMEOUT_CYCLES = 1024;
   localparam int  WORKLOAD_SIZE  = 2048;
+  localparam int  EDGE_VECTORS   = 24000;
 
   localparam int STATUS_OK       = 8'h00;
   localparam int STATUS_CODE     = 8'h01;
@@ -37,6 +38,7 @@ module hdmc_tb;
   localparam int STREAM_QUEUE    = 5;
   localparam int STREAM_FILE     = 6;
   localparam int STREAM_BINS     = 7;
+  localparam int STREAM_EDGE     = 8;
 
   localparam int CORE_RUNNING   = 0;
   localparam int CORE_IN_RESET  = 1;
@@ -183,6 +185,12 @@ module hdmc_tb;
   longint      stream_phase     = 0;
   int          file_index       = 0;
   logic [191:0] workload_memory [WORKLOAD_SIZE];
+  longint      last_valid_x0    = 0;
+  word_t       edge_table [128];
+  longint      edge_wp [128][8];
+  longint      edge_wd [128][8];
+  longint      edge_offset [8];
+  longint      edge_hits        = 0;
 
   // Output monitor
   bit          judging          = 1'b0;
@@ -206,6 +214,47 @@ module hdmc_tb;
 
   candidate_pool pool;
   initial pool = new();
+
+  // Low 14 bits of the cancel sum S[k] (X[k] * 2^17 adds nothing there)
+  function automatic int cancel_residue(int bin, int k, longint x0, longint d0);
+    return int'((-edge_wp[bin][k] * x0 - edge_wd[bin][k] * d0 - edge_offset[k] * 512) & 16383);
+  endfunction
+
+  // Full-scale vector whose X0 puts some S[k] within 4 of a multiple of 2^14, so that an
+  // error in a low column of the product tree moves y[k] across the >>>14 truncation
+  function automatic logic [95:0] edge_vector();
+    eight_t      lanes;
+    logic [95:0] vector;
+    longint      target;
+    longint      low;
+    longint      high;
+    longint      delta;
+    longint      x0;
+    int          lane;
+    int          residue;
+    int          bin;
+    target = random_range(-16384, 16376);
+    vector = vector_for_x0(target, 1500);
+    for (int m = 0; m < 8; m++) lanes[m] = lane_of(vector, m);
+    lane = int'(random_range(0, 7));
+    low  = -2048 - lanes[lane];
+    high = 2047 - lanes[lane];
+    delta = random_range(low, high);
+    for (int tries = 0; tries <= high - low; tries++) begin
+      x0 = target + delta;
+      bin = bin_of_x0(x0);
+      for (int k = 1; k < 8; k++) begin
+        residue = cancel_residue(bin, k, x0, x0 - last_valid_x0);
+        if (residue < 4 || residue >= 16380) begin
+          lanes[lane] += delta;
+          edge_hits++;
+          return pack_lanes(lanes);
+        end
+      end
+      delta = (delta == high) ? low : delta + 1;
+    end
+    return vector;
+  endfunction
 
   function automatic logic [95:0] next_vector(output bit valid);
     eight_t      lanes;
@@ -245,6 +294,10 @@ module hdmc_tb;
         pick = stream_bin_list[pick];
         return vector_in_bin(pick, stream_spread);
       end
+      STREAM_EDGE: begin
+        valid = 1'b1;
+        return edge_vector();
+      end
       STREAM_QUEUE: begin
         if (stream_queue.size() > 0) begin
           item = stream_queue.pop_front();
@@ -279,6 +332,7 @@ module hdmc_tb;
     trace_file_check[int'(n + LATENCY) & TRACE_MASK] = 1'b0;
     trace_out_check[int'(n + LATENCY) & TRACE_MASK]  = 1'b0;
     if (trace_in_valid[index]) begin
+      last_valid_x0 = x0_of(data);
       accepted_edges.push_back(n);
       inputs_accepted++;
       if (stream_mode == STREAM_FILE) begin
@@ -437,6 +491,16 @@ module hdmc_tb;
   longint      response_core [$];
   longint      response_pkt  [$];
 
+  // Header of the next command, offered right after the last word of the current one
+  bit          chain_armed     = 1'b0;
+  logic [15:0] chain_header    = '0;
+  bit          chain_pending   = 1'b0;
+  logic [15:0] chain_offered   = '0;
+  int          chain_count     = 0;
+  bit          chain_guard     = 1'b0;
+  int          chain_pairs     = 0;
+  longint      chain_release   = 0;
+
   function automatic void pkt_pins_fall();
     pkt_rst_n = 1'b0;
     pkt_pin_low = 1'b1;
@@ -445,6 +509,9 @@ module hdmc_tb;
     pkt_reset_count++;
     cmd_in_valid = 1'b0;
     hold_pending = 1'b0;
+    chain_armed = 1'b0;
+    chain_pending = 1'b0;
+    chain_guard = 1'b0;
     settle_open_requests(core_cycle + 32);
 
     // Words in the two edges before the reset acts may or may not arrive
@@ -505,6 +572,10 @@ module hdmc_tb;
 
   always @(posedge pkt_clk) begin : pkt_transfers
     pkt_cycle = pkt_cycle + 1;
+    if (cmd_in_valid && ready_seen === 1'b1 && chain_guard) begin
+      fail($sformatf("word %h taken at pkt edge %0d before the response of the previous command was complete",
+                     cmd_in_data, pkt_cycle));
+    end
     if (cmd_in_valid && ready_seen === 1'b1) begin
       in_transfers++;
       in_core_edge = core_cycle;
@@ -549,6 +620,7 @@ module hdmc_tb;
     int     count;
     int     waited;
     bit     presenting;
+    bit     chained;
     int     resets;
     index = 0;
     presenting = 1'b0;
@@ -558,6 +630,14 @@ module hdmc_tb;
     resets = pkt_reset_count;
     accepted_core.delete();
     accepted_pkt.delete();
+    chained = chain_pending;
+    if (chain_pending) begin
+      if (words[0] !== chain_offered) fail($sformatf("chained header %h, but the command starts with %h", chain_offered, words[0]));
+      presenting = 1'b1;
+      count = chain_count;
+      chain_pending = 1'b0;
+      chain_pairs++;
+    end
     while (index < words.size()) begin
       @(negedge pkt_clk);
       if (pkt_reset_count != resets) begin
@@ -566,6 +646,10 @@ module hdmc_tb;
         return;
       end
       if (presenting && in_transfers != count) begin
+        if (chained && index == 0 && in_pkt_edge != chain_release + 1) begin
+          fail($sformatf("held header %h taken at pkt edge %0d, not at the edge after the last response word (%0d)",
+                         words[0], in_pkt_edge, chain_release));
+        end
         accepted_core.push_back(in_core_edge);
         accepted_pkt.push_back(in_pkt_edge);
         index++;
@@ -584,6 +668,16 @@ module hdmc_tb;
       end
       waited++;
       if (waited > 4000) fail($sformatf("word %0d of a command (%h) not accepted within 4000 pkt cycles", index, words[0]));
+    end
+    if (chain_armed) begin
+      chain_armed = 1'b0;
+      chain_pending = 1'b1;
+      chain_guard = 1'b1;
+      chain_count = in_transfers;
+      chain_offered = chain_header;
+      cmd_in_valid = 1'b1;
+      cmd_in_data = chain_header;
+      return;
     end
     cmd_in_valid = 1'b0;
     cmd_in_data = 16'(random_next());
@@ -646,6 +740,8 @@ module hdmc_tb;
       if (aborted) status = STATUS_ABORTED;
     end
     expecting = 1'b0;
+    if (chain_guard && response_pkt.size() > 0) chain_release = response_pkt[response_pkt.size() - 1];
+    chain_guard = 1'b0;
   endtask
 
   task automatic command(logic [15:0] words [$], int data_words, output logic [7:0] status);
@@ -831,50 +927,75 @@ module hdmc_tb;
     bit          aborted;
     bit          done;
     string       name;
+    command_item chain;
   endclass
 
   command_item command_queue [$];
   bit          engine_busy = 1'b0;
 
-  initial begin : command_engine
-    command_item item;
+  function automatic logic [15:0] first_word(command_item item);
+    case (item.action)
+      ACTION_WRITE:    return header(1, item.address);
+      ACTION_READ:     return header(2, item.address);
+      ACTION_LOAD:     return header(3, item.address);
+      ACTION_READBACK: return header(4, item.address);
+      default:         return item.words[0];
+    endcase
+  endfunction
+
+  task automatic run_item(command_item item);
     logic [31:0] value;
     word_t       word;
     logic [7:0]  status;
     bit          aborted;
+    case (item.action)
+      ACTION_WRITE: execute_write(item.address, item.value, item.expected);
+      ACTION_READ: begin
+        execute_read(item.address, value, item.expected);
+        item.value = value;
+      end
+      ACTION_LOAD: execute_load(item.address, item.word, item.expected);
+      ACTION_READBACK: begin
+        execute_readback(item.address, word, status, item.expected_status);
+        item.word = word;
+        item.status = status;
+      end
+      ACTION_RAW: execute_raw(item.words, item.expected, item.name);
+      default: begin
+        while (expecting) @(negedge pkt_clk);
+        response_data.delete();
+        response_core.delete();
+        response_pkt.delete();
+        expecting = item.action == ACTION_SEND;
+        send_words(item.words, aborted);
+        item.aborted = aborted;
+      end
+    endcase
+    if (verbose) begin
+      $display("command %0d 0x%02h value %h status %h at core edge %0d", item.action, item.address,
+               item.value, item.status, core_cycle);
+    end
+  endtask
+
+  initial begin : command_engine
+    command_item head;
+    command_item item;
     forever begin
       while (command_queue.size() == 0) @(negedge pkt_clk);
-      item = command_queue.pop_front();
+      head = command_queue.pop_front();
       engine_busy = 1'b1;
-      case (item.action)
-        ACTION_WRITE: execute_write(item.address, item.value, item.expected);
-        ACTION_READ: begin
-          execute_read(item.address, value, item.expected);
-          item.value = value;
+      item = head;
+      while (item != null) begin
+        if (item.chain != null) begin
+          chain_header = first_word(item.chain);
+          chain_armed = 1'b1;
         end
-        ACTION_LOAD: execute_load(item.address, item.word, item.expected);
-        ACTION_READBACK: begin
-          execute_readback(item.address, word, status, item.expected_status);
-          item.word = word;
-          item.status = status;
-        end
-        ACTION_RAW: execute_raw(item.words, item.expected, item.name);
-        default: begin
-          while (expecting) @(negedge pkt_clk);
-          response_data.delete();
-          response_core.delete();
-          response_pkt.delete();
-          expecting = item.action == ACTION_SEND;
-          send_words(item.words, aborted);
-          item.aborted = aborted;
-        end
-      endcase
-      engine_busy = 1'b0;
-      item.done = 1'b1;
-      if (verbose) begin
-        $display("command %0d 0x%02h value %h status %h at core edge %0d", item.action, item.address,
-                 item.value, item.status, core_cycle);
+        run_item(item);
+        chain_armed = 1'b0;
+        item = item.chain;
       end
+      engine_busy = 1'b0;
+      head.done = 1'b1;
     end
   end
 
@@ -957,6 +1078,18 @@ module hdmc_tb;
     item.name = name;
     submit(item);
   endtask
+
+  function automatic command_item new_command(int action, int address, logic [31:0] value = '0, word_t word = '0);
+    command_item item;
+    item = new();
+    item.action = action;
+    item.address = address;
+    item.value = value;
+    item.word = word;
+    item.expected = STATUS_OK;
+    item.expected_status = -1;
+    return item;
+  endfunction
 
   // Words only; the caller cuts the command with a reset, or no answer may come
   task automatic send_only(logic [15:0] words [$], bit answer_allowed = 1'b1);
@@ -1130,6 +1263,29 @@ module hdmc_tb;
     stream_mode = STREAM_RANDOM;
     stream_gap = 10;
     core_cycles(300);
+
+    // Frozen table with full-range weights in every bin, long stream at the rounding edges
+    stream_drain();
+    expect_identity = 1'b0;
+    for (int bin = 0; bin < 128; bin++) begin
+      edge_table[bin] = random_word(131071);
+      for (int k = 1; k < 8; k++) begin
+        edge_wp[bin][k] = weight_p(edge_table[bin], k);
+        edge_wd[bin][k] = weight_d(edge_table[bin], k);
+      end
+      load_table(bin, edge_table[bin]);
+    end
+    edge_offset[0] = 0;
+    for (int k = 1; k < 8; k++) begin
+      edge_offset[k] = random_range(-131072, 131071);
+      write_register(8'h10 + k, 32'(edge_offset[k]));
+    end
+    expect_register(ADDRESS_CONTROL, 32'h1);
+    stream_mode = STREAM_EDGE;
+    core_cycles(EDGE_VECTORS);
+    stream_drain();
+    $display("edge stream: %0d of %0d vectors put a cancel sum at a rounding edge", edge_hits, EDGE_VECTORS);
+    if (edge_hits < EDGE_VECTORS / 2) fail($sformatf("only %0d edge vectors found", edge_hits));
     finish_test();
   endtask
 
@@ -1143,6 +1299,7 @@ module hdmc_tb;
     word_t      word;
     logic [7:0] status;
     logic [31:0] value;
+    status_event timeout_event;
     wait_ready();
     stream_gap = 0;
     stream_amplitude = 1800;
@@ -1169,6 +1326,22 @@ module hdmc_tb;
     expect_readback(40, loaded[1]);
     readback(126, word, status, STATUS_TIMEOUT);
     expect_register(ADDRESS_STATUS, 32'h4);
+    write_register(ADDRESS_STATUS, 32'h4);
+    expect_register(ADDRESS_STATUS, 32'h0);
+
+    // A readback that the core has started runs on through a pkt reset and times out,
+    // although the next command names a bin that could be served
+    send_only('{header(4, 126)});
+    timeout_event = new();
+    timeout_event.mask = 4;
+    timeout_event.low = core_cycle + 1;
+    timeout_event.high = core_cycle + TIMEOUT_CYCLES + 40;
+    status_events.push_back(timeout_event);
+    pkt_cycles(20);
+    pkt_reset();
+    expect_readback(3, loaded[0]);
+    read_register(ADDRESS_STATUS, value);
+    if (value[2] !== 1'b1) fail($sformatf("STATUS reads 0x%08h after a readback overtaken by a pkt reset timed out", value));
     write_register(ADDRESS_STATUS, 32'h4);
     expect_register(ADDRESS_STATUS, 32'h0);
 
@@ -1570,11 +1743,42 @@ module hdmc_tb;
 
   task automatic run_registers();
     logic [31:0] value;
+    command_item chain [6];
+    logic [31:0] written;
+    word_t       word;
+    int          bin;
+    eight_t      component;
+    longint      limit;
     wait_ready();
     stream_gap = 0;
     stream_amplitude = 1800;
     stream_spread = 400;
     stream_mode = STREAM_RANDOM;
+
+    // Commands back to back, each next header held valid through the response before it
+    input_gaps = 1'b1;
+    out_backpressure = 1'b1;
+    for (int round = 0; round < 6; round++) begin
+      bin = int'(random_range(0, 127));
+      word = random_word(100000);
+      written = 32'(random_range(-131072, 131071));
+      chain[0] = new_command(ACTION_WRITE, 8'h14, written);
+      chain[1] = new_command(ACTION_READ, 8'h14);
+      chain[2] = new_command(ACTION_LOAD, bin, '0, word);
+      chain[3] = new_command(ACTION_READBACK, bin);
+      chain[4] = new_command(ACTION_WRITE, 8'h14, 32'(round));
+      chain[5] = new_command(ACTION_READ, 8'h14);
+      for (int i = 0; i < 5; i++) chain[i].chain = chain[i + 1];
+      submit(chain[0]);
+      if (chain[1].value !== written) fail($sformatf("chained read of OFFSET4: 0x%08h, written 0x%08h", chain[1].value, written));
+      if (chain[3].status == STATUS_OK && chain[3].word !== word) begin
+        fail($sformatf("chained readback of bin %0d: %h, loaded %h", bin, chain[3].word, word));
+      end
+      if (chain[5].value !== 32'(round)) fail($sformatf("chained read of OFFSET4: 0x%08h, written %0d", chain[5].value, round));
+    end
+    input_gaps = 1'b0;
+    out_backpressure = 1'b0;
+    if (chain_pairs != 30) fail($sformatf("%0d of 30 commands started from a held header", chain_pairs));
 
     // Widths, sign extension and unused bits
     write_register(8'h13, 32'(-40000));
@@ -1642,6 +1846,34 @@ module hdmc_tb;
     if (value[1] !== 1'b1) fail("a STATUS write of 0 cleared bit 1");
     write_register(ADDRESS_STATUS, 32'h2);
     expect_register(ADDRESS_STATUS, 32'h0);
+
+    // Every offset saturates alone, upwards and downwards, with STATUS read and cleared between
+    for (int k = 1; k < 8; k++) write_register(8'h10 + k, 0);
+    load_table(64, '0);
+    write_register(ADDRESS_WSTEP, 10);
+    write_register(ADDRESS_OSTEP, 4);
+    write_register(ADDRESS_CONTROL, 0);
+    for (int k = 1; k < 8; k++) begin
+      for (int up = 0; up < 2; up++) begin
+        limit = up ? 131071 : -131072;
+        for (int j = 0; j < 8; j++) component[j] = 0;
+        component[k] = up ? 2000 : -2000;
+        write_register(8'h10 + k, 32'(up ? limit - 16 : limit + 16));
+        queue_vector(vector_from_components(component), 1);
+        run_queue();
+        expect_register(8'h10 + k, 32'(limit));
+        expect_register(ADDRESS_STATUS, 32'h0);
+        queue_vector(vector_from_components(component), 1);
+        run_queue();
+        expect_register(8'h10 + k, 32'(limit));
+        read_register(ADDRESS_STATUS, value);
+        if (value !== 32'h2) fail($sformatf("STATUS reads 0x%08h after offset %0d saturated %0swards", value, k, up ? "up" : "down"));
+        write_register(ADDRESS_STATUS, 32'h2);
+        expect_register(ADDRESS_STATUS, 32'h0);
+        write_register(8'h10 + k, 0);
+      end
+    end
+    write_register(ADDRESS_CONTROL, 1);
     finish_test();
   endtask
 

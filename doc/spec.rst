@@ -681,6 +681,9 @@ expected at the end of the flow.
 10.7 RTL freeze
 ---------------
 
-**RTL freeze.** To be recorded at RTL freeze: the frozen revision, its cell
-count and area at synthesis, the core size that follows from them, and the
-revision at which the limits of section 9 are joined with the sign-off outline.
+**RTL freeze.** The RTL is frozen at revision 0a77b2a, the revision that was
+first taken through the whole flow. It synthesizes to 40,899 cells and
+7,207 um2, which sets the core at 101.4 x 152.0 um. The limits of section 9 are
+the specification's and were joined with the sign-off configuration before this
+revision. From here on an RTL change needs a reason from a report, a review or
+a failing test.

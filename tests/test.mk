@@ -14,7 +14,7 @@ test: test-function test-model fourstate test-flow
 
 test-function:
 	cd $(ROOT) && signoff lock
-	cd $(ROOT) && signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(TEST_OUT)/function
+	cd $(ROOT) && signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(TEST_OUT)/function
 
 test-model:
 	cd $(ROOT) && $(PYTHON) model/test_model.py

@@ -58,3 +58,40 @@ input_pct  = [0, 50]
 output_pct = [0, 50]
 driver     = "BUFx4_ASAP7_75t_L"
 load_ff    = 5
+
+# ---------------------------------------------------------------------------
+# Clock-domain crossings
+# ---------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_reset_sync.sync_stage"]
+modes  = ["func"]
+reason = "asynchronous core reset pin, synchronized by two flops into a synchronous reset"
+
+[[crossing]]
+scheme = "reset"
+from   = ["pkt_rst_n"]
+to     = ["u_pkt_reset_sync.sync_stage"]
+modes  = ["func"]
+reason = "asynchronous packet reset pin, synchronized by two flops into a synchronous reset"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core_reset_sync.sync_stage[1]", "u_pkt_reset_sync.sync_stage[1]"]
+reason = "each domain sees the other's synchronized reset through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_packet.request_toggle", "u_cross_core.acknowledge_toggle"]
+reason = "request and acknowledge toggles of the packet crossing, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_packet.request_opcode", "u_packet.request_address", "u_packet.request_data", "u_packet.buffer_q"]
+reason = "request words held stable by the packet side from the request toggle until the acknowledge returns; the core samples them only after the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cross_core.answer_data", "u_cross_core.answer_timeout", "u_table.readback_word"]
+reason = "answer words held stable by the core side from the acknowledge toggle until the next request; the packet side samples them only after the synchronized acknowledge"

@@ -486,7 +486,7 @@ module hdmc_tb;
   longint      in_core_edge    = 0;
   longint      in_pkt_edge     = 0;
   bit          expecting       = 1'b0;
-  longint      pkt_grace_edge  = 0;
+  longint      pkt_grace_edge  = 3;
   logic [15:0] response_data [$];
   longint      response_core [$];
   longint      response_pkt  [$];

@@ -5,12 +5,16 @@
 ROOT      := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON    ?= python3
-NUM_CORES := 8
+NUM_CORES ?= 8
 
 BUILD     := $(ROOT)/build
 PLATFORM  := $(BUILD)/platform
-ORFS_WORK := $(BUILD)/orfs
-STAMPS    := $(BUILD)/stamps
+
+# A second work folder lets a trial run stand beside the main one
+# (make route ORFS_WORK=build/orfs-trial).
+ORFS_WORK ?= $(BUILD)/orfs
+override ORFS_WORK := $(abspath $(if $(filter /%,$(ORFS_WORK)),,$(ROOT)/)$(ORFS_WORK))
+STAMPS    := $(ORFS_WORK)/stamps
 HANDOFF   := $(BUILD)/handoff
 RESULTS   := $(ORFS_WORK)/results/asap7/hdmc/base
 LOGS      := $(ORFS_WORK)/logs/asap7/hdmc/base
@@ -41,11 +45,13 @@ INPUTS_tech      := tech/make_platform.py tech/check_withdrawn.py $(FLOW_HOME)/p
 INPUTS_synth     := $(FLOW_COMMON) rtl
 INPUTS_floorplan := $(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl \
                     $(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc
-INPUTS_place     := $(FLOW_COMMON) flow/global_place_post.tcl flow/scan_stitch.tcl $(RESULTS)/2_floorplan.odb
+INPUTS_place     := $(FLOW_COMMON) flow/global_place_post.tcl flow/scan_stitch.tcl flow/supply_connect.tcl \
+                    $(RESULTS)/2_floorplan.odb
 INPUTS_cts       := $(FLOW_COMMON) flow/cts_pre.tcl flow/cts_post.tcl flow/vt_share.tcl \
                     $(RESULTS)/3_place.odb
-INPUTS_route     := $(FLOW_COMMON) flow/grt_post.tcl flow/vt_share.tcl $(RESULTS)/4_cts.odb
-INPUTS_final     := $(FLOW_COMMON) flow/final_pre.tcl $(RESULTS)/5_route.odb
+INPUTS_route     := $(FLOW_COMMON) flow/grt_post.tcl flow/vt_share.tcl flow/supply_connect.tcl \
+                    $(RESULTS)/4_cts.odb
+INPUTS_final     := $(FLOW_COMMON) flow/final_pre.tcl flow/final_post.tcl $(RESULTS)/5_route.odb
 INPUTS_views     := constraints/hdmc_func.sdc constraints/hdmc_shift.sdc $(RESULTS)/6_final.odb
 
 $(STAMPS)/%.sha: FORCE
@@ -140,9 +146,19 @@ check-floorplan:
 check-withdrawn:
 	$(WITHDRAWN) $(PLATFORM)/asap7 $(LOGS) $(wildcard $(RESULTS)/*.odb $(RESULTS)/*.v $(RESULTS)/*.gds $(RESULTS)/*.def)
 
+# The own checks run even when the sign-off command fails, and the target then
+# fails with its status. The checks are called through CHECKS_MAKE, so that
+# make -n lists the recipe without starting the sign-off run.
+CHECKS_MAKE := $(MAKE) --no-print-directory
 signoff: views
-	@echo "signoff: no sign-off configuration yet" >&2
-	@exit 1
+	cd $(ROOT) && { signoff run signoff/hdmc.toml; status=$$?; \
+	  $(CHECKS_MAKE) fourstate scan-shift vt-share ORFS_WORK=$(ORFS_WORK) || status=1; \
+	  $(WITHDRAWN) $(RESULTS)/6_final.gds || status=1; \
+	  exit $$status; }
+
+CHECKS_RESULTS := $(RESULTS)
+include $(ROOT)/tests/checks.mk
 
 clean:
 	rm -rf $(ORFS_WORK) $(STAMPS) $(HANDOFF) $(PLATFORM)
+include $(ROOT)/tests/test.mk

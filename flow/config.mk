@@ -70,6 +70,7 @@ export PDN_TCL           = $(HDMC_ROOT)/flow/pdn.tcl
 # ---------------------------------------------------------------------------
 export PLACE_DENSITY        = 0.62
 export POST_GLOBAL_PLACE_TCL = $(HDMC_ROOT)/flow/global_place_post.tcl
+export POST_DETAIL_PLACE_TCL = $(HDMC_ROOT)/flow/supply_connect.tcl
 
 # ---------------------------------------------------------------------------
 # Clock tree and repair
@@ -89,8 +90,10 @@ export SETUP_SLACK_MARGIN     = 0
 export MIN_ROUTING_LAYER      = M2
 export MAX_ROUTING_LAYER      = M7
 export POST_GLOBAL_ROUTE_TCL  = $(HDMC_ROOT)/flow/grt_post.tcl
+export POST_DETAIL_ROUTE_TCL  = $(HDMC_ROOT)/flow/supply_connect.tcl
 
 # ---------------------------------------------------------------------------
 # Final
 # ---------------------------------------------------------------------------
 export PRE_FINAL_REPORT_TCL   = $(HDMC_ROOT)/flow/final_pre.tcl
+export POST_FINAL_REPORT_TCL  = $(HDMC_ROOT)/flow/final_post.tcl

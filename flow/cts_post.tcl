@@ -36,52 +36,82 @@ proc clock_root {net} {
 # ---------------------------------------------------------------------------
 # Macro clock pins
 # ---------------------------------------------------------------------------
-# Leaf nets of the ungated tree, each with the place of its buffer
+# Leaf buffers of the ungated tree that clock the clock gates
 set leaves {}
 foreach inst [$block getInsts] {
   if {![string match clkbuf* [$inst getName]]} {
     continue
   }
   set net [[$inst findITerm Y] getNet]
-  set drives_flops 0
+  set drives_gates 0
   foreach load [$net getITerms] {
-    if {[[$load getMTerm] getName] eq "CLK" && [string match *DF* [[[$load getInst] getMaster] getName]]} {
-      set drives_flops 1
+    if {[[$load getMTerm] getName] eq "CLK" && [string match ICG* [[[$load getInst] getMaster] getName]]} {
+      set drives_gates 1
       break
     }
   }
-  if {$drives_flops && [clock_root $net] eq "core_clk"} {
-    lappend leaves [list $net {*}[$inst getLocation]]
+  if {$drives_gates && [clock_root $net] eq "core_clk"} {
+    lappend leaves $inst
   }
 }
 if {![llength $leaves]} {
-  utl::error FLW 932 "cts_post: no leaf net of the ungated core_clk tree"
+  utl::error FLW 932 "cts_post: no leaf net of the core_clk clock gates"
 }
 
-# Each macro clock pin joins the nearest leaf net of the register tree.
-foreach entry $::macro_clock_pins {
-  lassign $entry inst_name pin old_net
-  set inst [$block findInst $inst_name]
-  if {[clock_root [$block findNet $old_net]] ne "core_clk"} {
-    utl::error FLW 933 "cts_post: $inst_name/$pin was not on the ungated core_clk"
+# Each macro gets a buffer of its own beside its clock pins, fed from the
+# nearest leaf net of the clock gates. The macro is then clocked with the gate
+# outputs, about one gated subtree ahead of the flops that drive its inputs,
+# which covers most of its 50 ps input hold and adds to the read path. A leaf
+# net stretched out to the macro had cost about 180 ps of wire.
+set macro_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set macro_count 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
   }
-  set box [[$inst findITerm $pin] getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best ""
-  set best_distance 1e18
-  foreach leaf $leaves {
-    lassign $leaf net leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$distance < $best_distance} {
-      set best $net
-      set best_distance $distance
+  foreach entry $::macro_clock_pins {
+    lassign $entry inst_name pin old_net
+    if {$inst_name eq [$inst getName] && [clock_root [$block findNet $old_net]] ne "core_clk"} {
+      utl::error FLW 933 "cts_post: $inst_name/$pin was not on the ungated core_clk"
     }
   }
-  [$inst findITerm $pin] connect $best
-  puts [format "cts_post: %s/%s on %s, %.1f um from its buffer" $inst_name $pin [$best getName] \
-    [expr {double($best_distance) / [$block getDefUnits]}]]
+
+  set box [[$inst findITerm rclk] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set nearest ""
+  set nearest_distance 1e18
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $nearest_distance} {
+      set nearest $leaf
+      set nearest_distance $distance
+    }
+  }
+  set feed [[$nearest findITerm Y] getNet]
+
+  # buffer in the channel on the pin side of the macro
+  set buffer [odb::dbInst_create $block $macro_buffer "clkbuf_macro_$macro_count"]
+  set net [odb::dbNet_create $block "clknet_macro_$macro_count"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  [$inst findITerm rclk] connect $net
+  [$inst findITerm wclk] connect $net
+  set macro_box [$inst getBBox]
+  set gap [expr {[$block getDefUnits] / 2}]
+  if {$x > ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+    set buffer_x [expr {[$macro_box xMax] + $gap}]
+  } else {
+    set buffer_x [expr {[$macro_box xMin] - $gap - [$macro_buffer getWidth]}]
+  }
+  $buffer setLocation $buffer_x [expr {$y - [$macro_buffer getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  puts [format "cts_post: %s clocked by clkbuf_macro_%d from %s" [$inst getName] $macro_count [$feed getName]]
+  incr macro_count
 }
+detailed_placement
 
 # ---------------------------------------------------------------------------
 # Timing repair with the built tree
@@ -103,3 +133,6 @@ estimate_parasitics -placement
 report_tns
 report_wns
 report_worst_slack -min
+
+# supplies of the tree and repair buffers
+global_connect

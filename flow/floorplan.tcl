@@ -106,8 +106,10 @@ foreach inst $macros {
 # ---------------------------------------------------------------------------
 # Both transforms and the port registers sit at the pin edge, which is the most
 # congested region, so that band is held to a lower density than the array.
+# The limit acts on top of the target density, and 70% left the band far
+# emptier than the array, so 88% is used.
 set edge_band    22.0
-set edge_density 70
+set edge_density 88
 create_blockage \
   -region [list $core_left $core_bottom [expr {$core_left + $edge_band}] $core_top] \
   -max_density $edge_density

@@ -10,7 +10,7 @@ PLACED_ODB      = $(RESULTS)/3_place.odb
 
 # signoff's function group, then the own checks, then the flow to placement
 test: test-function test-model fourstate test-flow
-	@echo "test: PASS"
+	@echo "test: 4 passed, 0 failed"
 
 test-function:
 	cd $(ROOT) && signoff lock

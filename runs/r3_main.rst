@@ -67,9 +67,9 @@ reached +0.005 ps, and the legalization after it left five endpoints failing::
 
 The stage took 13.6 minutes.
 
-Detailed routing was still running when this record was written. Its first
-pass took 15.5 minutes and left 10,490 markers, most of them on M2 and M3, much
-as in run r2. Fill, the final report and the GDS had not run yet.
+The first detailed route of this database, with 8 threads, was ended after
+its first pass when the process group that ran it stopped. It was started
+again from the same global-route database with 14 threads.
 
 4 Figures
 ---------
@@ -95,3 +95,34 @@ wall time (min)          15.5          9.5           13.6
 Hold before the tree is with ideal clocks. The clock tree figures use the M5
 clock wire model of the tree step. At global routing, hold is the repair's own
 count of failing endpoints (none) over both corners.
+
+5 Detailed routing and final
+----------------------------
+
+Detailed routing with 14 threads took 43 minutes and ended clean::
+
+   [INFO DRT-0199]   Number of violations = 10490.
+   [INFO DRT-0199]   Number of violations = 1398.
+   [INFO DRT-0199]   Number of violations = 958.
+   [INFO DRT-0199]   Number of violations = 23.
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 234216 um.
+   Total number of vias = 437696.
+
+The final stage wrote the GDS, and the withdrawn-shape scan passed on it. With
+the SPEF read once for each corner, the flow's own final report reads::
+
+   slow  max  worst      5.75 ps   total        0.00 ps
+   slow  min  worst     19.16 ps   total        0.00 ps
+   fast  max  worst    313.42 ps   total        0.00 ps
+   fast  min  worst      3.24 ps   total        0.00 ps
+
+The flow's own IR report of the final stage gave 14.9% on VDD and 11.9% on VSS.
+That analysis feeds the grid at the flow's default points with the flow's
+default activity, not at the bumps, so it does not stand for the sign-off
+figure. Sign-off's own run on this database is recorded in the README.
+
+.. image:: img/r3_route.png
+
+The routed layout above shows the signal wires without the supply grid.

@@ -1,6 +1,6 @@
 run,commit or RTL stamp,stage reached,wns_ps,tns_ps,hold_wns_ps,overflow,drc_count,cell_area_um2,placed_cells,utilization_pct,slvt_pct,notes
 r1_place,319e76b,place,-148.2,-20149,-10.3,,,6284,45311,51.0,8.5,first placement; LMS and cancel stages too long; edge band at 70% left nearly empty; buffers without supply
 r2_trial,319e76b (old RTL on r1 placement),detailed route pass 1 (stopped),-59.4,-3850,met,0,11365 (pass 1),7070,54576,55.4,12.0,hook trial; area and utilization after the tree; macro clock hook rewritten after 7393 hold buffers; final hooks tried on the global-route database
-r3_main,0a77b2a,global route,-2.08,-3.35,met,0,,6183,46097,53,10.4,shortened LMS and cancel stages; edge band at 88%; placed WNS -0.53 ps TNS -0.9 ps; cell area after the tree; own macro clock buffers; 3015 hold buffers at the tree and 295 at global route; detailed route running
+r3_main,0a77b2a,final (GDS),+5.75,0,+3.24,0,0,6183,46097,53,10.4,shortened LMS and cancel stages; edge band at 88%; placed WNS -0.53 ps TNS -0.9 ps; cell area after the tree; own macro clock buffers; 3015 hold buffers at the tree and 295 at global route; detailed route clean after 6 passes (43 min, 14 threads); figures of the flow's final report with per-corner SPEF
 r4_no_band,0a77b2a,global place (stopped),-64.3,-889.6,,,,,,,,r3 floorplan without the edge band limit; ends of the band as empty as in r3; timing worse; band kept at 88%
 ci_clean_clone,7ed16b2,place (make test),,,,,,,41402,50.0,,make test from a fresh clone passed in about 28 minutes at low priority beside a routing run; placement equal to r3_main (41402 cells); signoff --early passed lock placement constrained exceptions sdc

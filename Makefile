@@ -32,7 +32,7 @@ OPENROAD  := openroad -exit -no_init -no_splash -threads $(NUM_CORES)
 
 FLOW_COMMON := flow/config.mk flow/stamp.py constraints/hdmc_flow.sdc $(STAMPS)/tech.sha
 
-.PHONY: all tech synth floorplan place cts route final views signoff \
+.PHONY: all tech synth floorplan place cts route final eco views signoff \
         check-floorplan check-withdrawn clean FORCE
 all: views
 
@@ -52,6 +52,7 @@ INPUTS_cts       := $(FLOW_COMMON) flow/cts_pre.tcl flow/cts_post.tcl flow/vt_sh
 INPUTS_route     := $(FLOW_COMMON) flow/grt_post.tcl flow/vt_share.tcl flow/supply_connect.tcl \
                     $(RESULTS)/4_cts.odb
 INPUTS_final     := $(FLOW_COMMON) flow/final_pre.tcl flow/final_post.tcl $(RESULTS)/5_route.odb
+INPUTS_eco       := flow/eco_names.tcl $(RESULTS)/6_final.odb
 INPUTS_views     := constraints/hdmc_func.sdc constraints/hdmc_shift.sdc $(RESULTS)/6_final.odb
 
 $(STAMPS)/%.sha: FORCE
@@ -63,6 +64,7 @@ $(STAMPS)/place.sha:     $(STAMPS)/floorplan.done
 $(STAMPS)/cts.sha:       $(STAMPS)/place.done
 $(STAMPS)/route.sha:     $(STAMPS)/cts.done
 $(STAMPS)/final.sha:     $(STAMPS)/route.done
+$(STAMPS)/eco.sha:       $(STAMPS)/final.done
 $(STAMPS)/views.sha:     $(STAMPS)/final.done
 
 # ---------------------------------------------------------------------------
@@ -75,6 +77,7 @@ place:     $(STAMPS)/place.done
 cts:       $(STAMPS)/cts.done
 route:     $(STAMPS)/route.done
 final:     $(STAMPS)/final.done
+eco:       $(STAMPS)/eco.done
 views:     $(STAMPS)/views.done
 
 # run-time platform without the withdrawn shape, and its memory list
@@ -150,7 +153,13 @@ check-withdrawn:
 # fails with its status. The checks are called through CHECKS_MAKE, so that
 # make -n lists the recipe without starting the sign-off run.
 CHECKS_MAKE := $(MAKE) --no-print-directory
-signoff: views
+# ECO on the routed database: instance names that break SPEF
+$(STAMPS)/eco.done: $(STAMPS)/eco.sha
+	cd $(ROOT) && HDMC_ECO_IN=$(RESULTS)/6_final.odb HDMC_ECO_OUT=$(RESULTS)/7_eco.odb \
+	  $(OPENROAD) flow/eco_names.tcl
+	touch $@
+
+signoff: views eco
 	cd $(ROOT) && { signoff run signoff/hdmc.toml; status=$$?; \
 	  $(CHECKS_MAKE) fourstate scan-shift vt-share ORFS_WORK=$(ORFS_WORK) || status=1; \
 	  $(WITHDRAWN) $(RESULTS)/6_final.gds || status=1; \

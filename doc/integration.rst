@@ -153,16 +153,16 @@ edges carry no pins. The pin layers and exact positions are given in the LEF.
 8 Hand-off views
 ================
 
-``make handoff`` builds the hand-off views from the routed database into
+``make views`` builds the hand-off views from the routed database into
 ``build/handoff/``. The views are listed in the following table.
 
 =========  =====================  ================================================
 View       File                   Content
 =========  =====================  ================================================
-GDS        hdmc.gds               layout with the macros merged
+GDS        hdmc.gds               layout; the macros are black boxes, no layout
 LEF        hdmc.lef               abstract with pins, obstructions and supply pins
-Liberty    hdmc_ss.lib            timing model at SS, 0.63 V, 100 C, mode func
-Liberty    hdmc_ff.lib            timing model at FF, mode func
+Liberty    hdmc_slow.lib          timing model at SS, 0.63 V, 100 C, mode func
+Liberty    hdmc_fast.lib          timing model at FF, mode func
 netlist    hdmc.v                 routed netlist with scan chains and macros
 SPEF       hdmc.spef              extracted parasitics of the routed block
 SDC        hdmc_func.sdc          constraints of mode func

@@ -4,3 +4,4 @@ r2_trial,319e76b (old RTL on r1 placement),detailed route pass 1 (stopped),-59.4
 r3_main,0a77b2a,final (GDS),+5.75,0,+3.24,0,0,6183,46097,53,10.4,shortened LMS and cancel stages; edge band at 88%; placed WNS -0.53 ps TNS -0.9 ps; cell area after the tree; own macro clock buffers; 3015 hold buffers at the tree and 295 at global route; detailed route clean after 6 passes (43 min, 14 threads); figures of the flow's final report with per-corner SPEF
 r4_no_band,0a77b2a,global place (stopped),-64.3,-889.6,,,,,,,,r3 floorplan without the edge band limit; ends of the band as empty as in r3; timing worse; band kept at 88%
 ci_clean_clone,7ed16b2,place (make test),,,,,,,41402,50.0,,make test from a fresh clone passed in about 28 minutes at low priority beside a routing run; placement equal to r3_main (41402 cells); signoff --early passed lock placement constrained exceptions sdc
+s1_signoff,0a77b2a (r3_main database),sign-off,+5.8,0,+3.2,0,0,6227,46097,53.1,10.4,SIGNOFF FAIL with 24 passed; parasitics power ir failed on bracketed scan buffer names (ECO stage added); 16 pins over slew by 6.9 ps; record had no earlier row

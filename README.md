@@ -9,7 +9,7 @@ corrected vector 9 cycles later. A sign-error LMS adapts 128 amplitude bins
 of weights held in eight fakeregfile_64x64 macros. The block is one flat
 level, `hdmc`, in ASAP7, built with OpenROAD-flow-scripts.
 
-<img src="runs/img/r3_placement.png" width="200" alt="placed layout">
+<img src="runs/img/r3_route.png" width="200" alt="routed layout">
 
 ## Targets and results
 
@@ -18,47 +18,61 @@ requirements). Each figure names the run that measured it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C, setup with 5% OCV | 889 ps, WNS >= 0 | -2.08 ps WNS, -3.35 ps TNS at global route (5 endpoints) | r3_main, global route |
-| placed timing before routing | within 5% of the period (-44 ps) | -0.53 ps WNS, -0.93 ps TNS | r3_main, placement |
-| hold at SS and FF | >= 0 | +15.5 ps SS, +9.4 ps FF after the tree; met at global route | r3_main, clock tree |
-| input-to-output latency | constant, <= 12 cycles | 9 cycles in every run | bench, all twelve runs |
-| throughput | 1,000 vectors per 1,000 cycles | 1,000 | bench, `+test=workload` |
-| cells at synthesis | planned 41,000 (limit: 1.5 x 100,000) | 40,899 | sign-off `size`, commit 0a77b2a |
-| placed cells | about 50,000 | 41,402 placed, 46,097 after tree and repair | r3_main |
-| outline | 3:2, long edge west | 101.4 x 152.0 um core | r3_main, floorplan |
-| starting utilization | 47% | 47.0% (53% after tree and repair) | r3_main |
-| SLVT share | <= 28% of cells | 10.4% | r3_main, global route (`tests/vt_share.tcl`) |
-| signal layers | M1 to M7, M8 and M9 for power | M2 to M7 signal, M8 and M9 mesh | flow settings, `flow/check_floorplan.tcl` |
-| static IR drop | <= 3% per rail | not measured yet | |
-| withdrawn 128x64 macro | none read or placed | none, in every stage's logs and databases | `tech/check_withdrawn.py` |
-| mutants | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | sign-off `mutants` |
-| coverage | 90% lines and branches | 99.4% lines, 98.4% branches | sign-off `coverage` |
-| gate simulation, equivalence | pass | gatesim 24 of 24, equiv and rtl pass | sign-off on the database after the tree |
-| scan | 8 chains | 7 x 669 to 670 on core_clk, 331 on pkt_clk, flushed | `tests/scan` on the placed netlist |
-
+| setup at SS 0.63 V 100 C, 5% OCV, extracted | 889 ps, slack >= 0 | +5.8 ps func, +164 ps shift | s1 sign-off, `slack` |
+| hold at SS and FF | >= 0 | +19.2 ps SS, +3.2 ps FF (func and shift) | s1 sign-off, `slack` |
+| setup and hold uncertainty | 27 ps, 8 ps | in both SDCs | s1 sign-off, `sdc` |
+| port budgets | 355 ps in, 400 ps out, 1.25 ns packet | met; port skew 22.5 ps | s1 sign-off, `slack`, `clocks` |
+| modes | func and shift | both timed at SS, TT, FF | s1 sign-off, `corners` |
+| slew, capacitance, fanout | Liberty's | 16 pins over slew by 6.9 ps | s1 sign-off, `electrical` (open) |
+| placed timing before routing | within 5% of the period (-44 ps) | -0.53 ps WNS | r3_main, placement |
+| input-to-output latency | constant, <= 12 cycles | 9 cycles, spread 0 | s1 sign-off, `goals` |
+| throughput | 1,000 vectors per 1,000 cycles | 1,000 | s1 sign-off, `goals` |
+| cells | planned 41,000 at synthesis, about 50,000 placed | 40,891 at synthesis, 46,097 placed | s1 sign-off, `size`, `placement` |
+| outline | 3:2, long edge west | 101.4 x 152.0 um core, pins on the west edge | s1 sign-off, `placement`; `flow/check_floorplan.tcl` |
+| starting utilization | 47% | 47.0% at floorplan, 53.1% final | r3_main; s1 sign-off |
+| SLVT share | <= 28% of cells | 10.4% | `tests/vt_share.tcl` on the final database |
+| signal and supply layers | M1 to M7, M8 and M9 for power | signals M2 to M7 (1,097 um on M7) | s1 sign-off, `routing` |
+| static IR drop | <= 3% per rail | IR_FIGURE | IR_RUN |
+| DRC and LVS | no marker beyond a stock block's | 0 DRC violations, LVS pass | s1 sign-off, `drc`, `lvs` |
+| withdrawn 128x64 macro | none read or placed | none in any stage or the GDS | `tech/check_withdrawn.py` |
+| mutants | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | s1 sign-off, `mutants` |
+| coverage | 90% lines and branches | 99.4% lines, 98.4% branches | s1 sign-off, `coverage` |
+| gate simulation, equivalence | pass | gatesim, equiv and rtl pass | s1 sign-off |
+| scan | 8 chains, flushed | 603 flops in six chains and 604 in one on core_clk, 331 on pkt_clk | `tests/scan` on the final netlist |
 
 Figures come from the runs named in the last column, recorded in
 `runs/runs.csv` and `runs/*.rst`. They were made at commit 7ed16b2.
 
 ## Status
 
-The design is **not signed off**. No `make signoff` has run to a verdict
-yet. The frozen RTL (0a77b2a) has been taken through placement, the clock tree
-and global routing with no overflow. Its detailed routing, the GDS and the
-sign-off checks that need a routed database (slack with extracted parasitics,
-routing, antennas, power, IR drop, DRC and LVS) have not been run to the end.
+The design is **not signed off**. The frozen RTL (0a77b2a) was taken through
+the whole flow to GDS (run r3_main) and the sign-off command was run on it
+(run s1). Run s1 ended SIGNOFF FAIL with 24 checks passed, among them setup
+and hold in both modes at every corner, DRC, LVS, routing, equivalence, gate
+simulation, crossings, mutants, coverage and the goals. It failed on:
+
+- `parasitics`, `power` and `ir`: the scan port buffers were named with bare
+  brackets, which the SPEF reader takes for a bus index. An ECO stage
+  (`flow/eco_names.tcl`, `make eco`) renames them on the routed database;
+  on its output `parasitics` passes. POWER_LINE
+- `electrical`: 16 pins on one net of 47 loads have a slew of 0.3269 ns against
+  Liberty's 0.32 ns at SS. This is listed in `signoff/pending`.
+- `record`: no earlier recorded run existed. RECORD_LINE
+
+No `make signoff` has yet run from a clean checkout; runs r3_main and s1 were
+made stage by stage in one build folder. Run r3_main used 14 threads for
+detailed routing and the Makefile uses 8, so a rebuild may route differently.
 
 Closed: the specification, interface, integration notes and review table
-(`doc/`); the cycle-exact reference model and its self-checks; the full RTL;
-the self-checking testbench (twelve runs, all passing, mutants and coverage
-above their bars); the technology script and its check; the constraints of
-both modes; the flow through global routing; CI (`make test`).
+(`doc/`); the cycle-exact reference model; the full RTL, frozen at 0a77b2a;
+the self-checking testbench; the technology script and its check; the
+constraints of both modes; the flow to GDS; the scan chains and their shift
+simulation; CI (`make test`).
 
-Open: detailed routing to GDS and the full sign-off run; static IR drop; the
-five endpoints at -2.1 ps after global routing; the empty north and south ends
-of the pin-edge band; weak LMS convergence on a broadband input (see
-`doc/design_review.rst`, section 2).
-
+Open: the slew ECO and a clean full sign-off run; a run of `make signoff`
+from a clean checkout; the empty north and south ends of the pin-edge band;
+the weak LMS convergence on a broadband input (`doc/design_review.rst`,
+section 2).
 
 ## Use
 

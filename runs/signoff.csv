@@ -1,0 +1,2 @@
+name,figure,value
+hdmc,power_mw,91.0116

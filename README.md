@@ -32,7 +32,7 @@ requirements). Each figure names the run that measured it.
 | starting utilization | 47% | 47.0% at floorplan, 53.1% final | r3_main; s1 sign-off |
 | SLVT share | <= 28% of cells | 10.4% | `tests/vt_share.tcl` on the final database |
 | signal and supply layers | M1 to M7, M8 and M9 for power | signals M2 to M7 (1,097 um on M7) | s1 sign-off, `routing` |
-| static IR drop | <= 3% per rail | IR_FIGURE | IR_RUN |
+| static IR drop | <= 3% per rail | 3.30% VDD, 3.72% VSS at 91.0 mW (open) | s2 sign-off on the ECO database, `ir` |
 | DRC and LVS | no marker beyond a stock block's | 0 DRC violations, LVS pass | s1 sign-off, `drc`, `lvs` |
 | withdrawn 128x64 macro | none read or placed | none in any stage or the GDS | `tech/check_withdrawn.py` |
 | mutants | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | s1 sign-off, `mutants` |
@@ -41,7 +41,8 @@ requirements). Each figure names the run that measured it.
 | scan | 8 chains, flushed | 603 flops in six chains and 604 in one on core_clk, 331 on pkt_clk | `tests/scan` on the final netlist |
 
 Figures come from the runs named in the last column, recorded in
-`runs/runs.csv` and `runs/*.rst`. They were made at commit 7ed16b2.
+`runs/runs.csv` and `runs/*.rst`. They were made from the frozen RTL 0a77b2a
+with the flow scripts of commit 7ed16b2, and the ECO stage of commit fce0fc9.
 
 ## Status
 
@@ -54,10 +55,16 @@ simulation, crossings, mutants, coverage and the goals. It failed on:
 - `parasitics`, `power` and `ir`: the scan port buffers were named with bare
   brackets, which the SPEF reader takes for a bus index. An ECO stage
   (`flow/eco_names.tcl`, `make eco`) renames them on the routed database;
-  on its output `parasitics` passes. POWER_LINE
+  on its output `parasitics` and `power` pass (run s2, 91.0 mW on the workload).
 - `electrical`: 16 pins on one net of 47 loads have a slew of 0.3269 ns against
   Liberty's 0.32 ns at SS. This is listed in `signoff/pending`.
-- `record`: no earlier recorded run existed. RECORD_LINE
+- `record`: no earlier recorded run existed. Run s2 wrote `runs/signoff.csv`
+  with its power figure.
+
+Run s2 found the static IR drop over the limit on both rails: 3.30% on VDD and
+3.72% on VSS, worst at the macro clock buffers in the channels between the
+macro pairs. The workload power of 91.0 mW is about three times the plan's
+estimate. This is listed in `signoff/pending`.
 
 No `make signoff` has yet run from a clean checkout; runs r3_main and s1 were
 made stage by stage in one build folder. Run r3_main used 14 threads for
@@ -69,7 +76,7 @@ the self-checking testbench; the technology script and its check; the
 constraints of both modes; the flow to GDS; the scan chains and their shift
 simulation; CI (`make test`).
 
-Open: the slew ECO and a clean full sign-off run; a run of `make signoff`
+Open: the IR drop (a denser grid over the table strip, or more feed points per bump); the slew ECO and a clean full sign-off run; a run of `make signoff`
 from a clean checkout; the empty north and south ends of the pin-edge band;
 the weak LMS convergence on a broadband input (`doc/design_review.rst`,
 section 2).

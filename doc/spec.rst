@@ -671,7 +671,7 @@ placed utilization                  55 to 58%         50.6%             50.0%
 core size                           96 x 144 um       104.2 x 156.3 um  101.4 x 152.0 um
 ==================================  ================  ================  ================
 
-The multipliers and the 252-bit history took more cells than the plan allowed.
+The multipliers and the 252-bit history took more cells than the estimate allowed.
 One cancel slice alone came to about 3,400 cells. The planned size is therefore
 corrected to 41,000 cells at synthesis. The clock tree, the hold buffers at the
 macro inputs (the macro asks for 50 ps of hold on each of its 142 inputs) and

@@ -63,8 +63,8 @@ simulation, crossings, mutants, coverage and the goals. It failed on:
 
 Run s2 found the static IR drop over the limit on both rails: 3.30% on VDD and
 3.72% on VSS, worst at the macro clock buffers in the channels between the
-macro pairs. The workload power of 91.0 mW is about three times the plan's
-estimate. This is listed in `signoff/pending`.
+macro pairs. The workload power of 91.0 mW is about three times the
+estimate of the specification. This is listed in `signoff/pending`.
 
 No `make signoff` has yet run from a clean checkout; runs r3_main and s1 were
 made stage by stage in one build folder. Run r3_main used 14 threads for

@@ -5,7 +5,7 @@
 ROOT      := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON    ?= python3
-NUM_CORES ?= 8
+NUM_CORES ?= 12
 
 BUILD     := $(ROOT)/build
 PLATFORM  := $(BUILD)/platform
@@ -18,6 +18,8 @@ STAMPS    := $(ORFS_WORK)/stamps
 HANDOFF   := $(BUILD)/handoff
 RESULTS   := $(ORFS_WORK)/results/asap7/hdmc/base
 LOGS      := $(ORFS_WORK)/logs/asap7/hdmc/base
+ECO_RESULTS := $(ORFS_WORK)/results/asap7/hdmc/eco
+ECO_LOGS    := $(ORFS_WORK)/logs/asap7/hdmc/eco
 
 # The platform sets its own list, so the scan-less DFFHQx4 is barred from the
 # command line.
@@ -52,8 +54,8 @@ INPUTS_cts       := $(FLOW_COMMON) flow/cts_pre.tcl flow/cts_post.tcl flow/vt_sh
 INPUTS_route     := $(FLOW_COMMON) flow/grt_post.tcl flow/vt_share.tcl flow/supply_connect.tcl \
                     $(RESULTS)/4_cts.odb
 INPUTS_final     := $(FLOW_COMMON) flow/final_pre.tcl flow/final_post.tcl $(RESULTS)/5_route.odb
-INPUTS_eco       := flow/eco_names.tcl $(RESULTS)/6_final.odb
-INPUTS_views     := constraints/hdmc_func.sdc constraints/hdmc_shift.sdc $(RESULTS)/6_final.odb
+INPUTS_eco       := $(FLOW_COMMON) flow/eco.tcl flow/final_pre.tcl flow/final_post.tcl $(RESULTS)/6_final.odb
+INPUTS_views     := constraints/hdmc_func.sdc constraints/hdmc_shift.sdc $(ECO_RESULTS)/6_final.odb
 
 $(STAMPS)/%.sha: FORCE
 	@cd $(ROOT) && $(STAMP) $@ $(INPUTS_$*)
@@ -65,7 +67,7 @@ $(STAMPS)/cts.sha:       $(STAMPS)/place.done
 $(STAMPS)/route.sha:     $(STAMPS)/cts.done
 $(STAMPS)/final.sha:     $(STAMPS)/route.done
 $(STAMPS)/eco.sha:       $(STAMPS)/final.done
-$(STAMPS)/views.sha:     $(STAMPS)/final.done
+$(STAMPS)/views.sha:     $(STAMPS)/eco.done
 
 # ---------------------------------------------------------------------------
 # Stages
@@ -119,20 +121,31 @@ $(STAMPS)/final.done: $(STAMPS)/final.sha
 	touch $@
 
 # ---------------------------------------------------------------------------
+# ECO on the routed database
+# ---------------------------------------------------------------------------
+# Variant eco takes the routed design of variant base, repairs it in place and
+# runs the flow's final report and GDS steps on the result.
+$(STAMPS)/eco.done: $(STAMPS)/eco.sha
+	$(ORFS) FLOW_VARIANT=eco HDMC_ECO_FROM=base run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	$(WITHDRAWN) $(ECO_LOGS) $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.v
+	touch $@
+
+# ---------------------------------------------------------------------------
 # Hand-off views
 # ---------------------------------------------------------------------------
 # Timing views are written in one session a corner, since with both corners
 # loaded the fast view takes the slow clock-to-output.
 $(STAMPS)/views.done: $(STAMPS)/views.sha
-	$(ORFS) do-generate_abstract CORNERS=slow
-	$(ORFS) do-generate_abstract CORNERS=fast
+	$(ORFS) FLOW_VARIANT=eco do-generate_abstract CORNERS=slow
+	$(ORFS) FLOW_VARIANT=eco do-generate_abstract CORNERS=fast
 	mkdir -p $(HANDOFF)
-	cp $(RESULTS)/6_final.gds  $(HANDOFF)/hdmc.gds
-	cp $(RESULTS)/6_final.v    $(HANDOFF)/hdmc.v
-	cp $(RESULTS)/6_final.spef $(HANDOFF)/hdmc.spef
-	cp $(RESULTS)/hdmc.lef     $(HANDOFF)/hdmc.lef
-	cp $(RESULTS)/hdmc_slow.lib $(HANDOFF)/hdmc_slow.lib
-	cp $(RESULTS)/hdmc_fast.lib $(HANDOFF)/hdmc_fast.lib
+	cp $(ECO_RESULTS)/6_final.gds   $(HANDOFF)/hdmc.gds
+	cp $(ECO_RESULTS)/6_final.v     $(HANDOFF)/hdmc.v
+	cp $(ECO_RESULTS)/6_final.spef  $(HANDOFF)/hdmc.spef
+	cp $(ECO_RESULTS)/hdmc.lef      $(HANDOFF)/hdmc.lef
+	cp $(ECO_RESULTS)/hdmc_slow.lib $(HANDOFF)/hdmc_slow.lib
+	cp $(ECO_RESULTS)/hdmc_fast.lib $(HANDOFF)/hdmc_fast.lib
 	cp $(ROOT)/constraints/hdmc_func.sdc $(ROOT)/constraints/hdmc_shift.sdc $(HANDOFF)/
 	$(WITHDRAWN) $(HANDOFF)
 	touch $@
@@ -153,16 +166,11 @@ check-withdrawn:
 # fails with its status. The checks are called through CHECKS_MAKE, so that
 # make -n lists the recipe without starting the sign-off run.
 CHECKS_MAKE := $(MAKE) --no-print-directory
-# ECO on the routed database: instance names that break SPEF
-$(STAMPS)/eco.done: $(STAMPS)/eco.sha
-	cd $(ROOT) && HDMC_ECO_IN=$(RESULTS)/6_final.odb HDMC_ECO_OUT=$(RESULTS)/7_eco.odb \
-	  $(OPENROAD) flow/eco_names.tcl
-	touch $@
-
 signoff: views eco
 	cd $(ROOT) && { signoff run signoff/hdmc.toml; status=$$?; \
-	  $(CHECKS_MAKE) fourstate scan-shift vt-share ORFS_WORK=$(ORFS_WORK) || status=1; \
-	  $(WITHDRAWN) $(RESULTS)/6_final.gds || status=1; \
+	  $(CHECKS_MAKE) fourstate scan-shift vt-share ORFS_WORK=$(ORFS_WORK) \
+	    SCAN_NETLIST=$(ECO_RESULTS)/6_final.v VT_SHARE_DB=$(ECO_RESULTS)/6_final.odb || status=1; \
+	  $(WITHDRAWN) $(ECO_RESULTS)/6_final.gds || status=1; \
 	  exit $$status; }
 
 CHECKS_RESULTS := $(RESULTS)

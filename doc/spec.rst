@@ -498,9 +498,27 @@ are on the south edge.
 --------------
 
 Signals route on M1 to M7, and M8 and M9 carry power only. The grid has M1 and
-M2 rails, M5 and M6 straps, via stacks through M7 and an M8 and M9 mesh. The
-macros connect to their M4 supply pins through M5 straps. The table strip needs
-the densest grid, as derived in section 8.5.
+M2 rails, M5 and M6 straps, M7 straps and an M8 and M9 mesh, joined by via
+stacks. Each layer carries VDD and VSS side by side at the pitch given in the
+following table.
+
+=======  ==========  ==========  ==========  ====================================
+Layer    Direction   Width (um)  Pitch (um)  Role
+=======  ==========  ==========  ==========  ====================================
+M1, M2   horizontal  0.018       0.54        cell rails
+M5       vertical    0.12        5.4         straps, two pairs in the channel
+M6       horizontal  0.288       5.4         straps
+M7       vertical    0.544       10.8        straps
+M8       horizontal  1.6         5.4         mesh
+M9       vertical    1.6         5.4         mesh and block supply pins
+=======  ==========  ==========  ==========  ====================================
+
+The macros connect to their M4 supply pins through their own M5 straps at a
+2.16 um pitch. The core M5 straps are offset so that two pairs stand in the
+12 um channel between the macro banks, half a pitch either side of its centre.
+With one pair there, the macro clock buffers at the channel's edges read the
+worst drop of the block. The M8 and M9 pitch of 5.4 um puts about three straps
+of each rail under every 16 um bump pad.
 
 8.5 Bumps and IR drop
 ---------------------

@@ -80,7 +80,12 @@ export POST_CTS_TCL           = $(HDMC_ROOT)/flow/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 export HOLD_SLACK_MARGIN      = 10
-export SETUP_SLACK_MARGIN     = 0
+export SETUP_SLACK_MARGIN     = 5
+
+# Slew and load are repaired to 90% of the Liberty limits. With no margin, one
+# buffer with 47 loads ended 7 ps over the 320 ps limit after extraction.
+export SLEW_MARGIN            = 10
+export CAP_MARGIN             = 10
 
 # ---------------------------------------------------------------------------
 # Routing

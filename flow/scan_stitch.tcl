@@ -65,7 +65,7 @@ proc drive_scan_output {block port net} {
   } elseif {[string match TIE* $driver_name]} {
     set tie_net $port_net
     $driver disconnect
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "${port}_scan_buffer"]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "[string map {[ _ ] _} $port]_scan_buffer"]
     set box [$bterm getBBox]
     $buffer setLocation [$box xMin] [$box yMin]
     $buffer setPlacementStatus PLACED

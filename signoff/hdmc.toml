@@ -8,8 +8,8 @@ patience = 4
 
 [files]
 synth = "build/orfs/results/asap7/hdmc/base/1_2_yosys.v"
-odb   = "build/orfs/results/asap7/hdmc/base/7_eco.odb"
-gds   = "build/orfs/results/asap7/hdmc/base/6_final.gds"
+odb   = "build/orfs/results/asap7/hdmc/eco/6_final.odb"
+gds   = "build/orfs/results/asap7/hdmc/eco/6_final.gds"
 
 # ---------------------------------------------------------------------------
 # Modes

@@ -112,3 +112,17 @@ They are listed in the following table with the run that showed them.
 | the residual are biased, because X0 itself  | 1,048,576 training vectors.              |                                  |
 | carries the mismatch.                       |                                          |                                  |
 +---------------------------------------------+------------------------------------------+----------------------------------+
+| Three mutants survive the bench. The reset  | None at the ports. Read in the RTL, each | sign-off run s1, ``mutants``     |
+| value of u_table.stream_select_q, the       | changes only registers that are loaded   | (survivors 5, 12 and 108)        |
+| core_reset term of the align clock-gate     | again before a valid vector or a         |                                  |
+| enable, and a data_shift of the packet unit | response reads them, so they were left   |                                  |
+| on a header word after a register write.    | as equivalent.                           |                                  |
++---------------------------------------------+------------------------------------------+----------------------------------+
+| The north and south ends of the pin-edge    | Some area of the west edge is unused, so | r3_main and r4_no_band placement |
+| band stay nearly empty.                     | the core is a little larger than the     | density                          |
+|                                             | logic needs.                             |                                  |
++---------------------------------------------+------------------------------------------+----------------------------------+
+| Two coverage holes stay open. The packet    | Line coverage is 99.4% and branch        | sign-off run s1, ``coverage``    |
+| ISSUE state is never entered under a core   | coverage 98.4%.                          |                                  |
+| reset, and test_mode = 1 is not run.        |                                          |                                  |
++---------------------------------------------+------------------------------------------+----------------------------------+

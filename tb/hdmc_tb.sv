@@ -823,10 +823,9 @@ module hdmc_tb;
   endtask
 
 
-  task automatic execute_load(int bin, word_t word, logic [7:0] expected);
+  task automatic execute_load(int bin, word_t word, logic [7:0] expected, output logic [7:0] status);
     logic [255:0]  full;
     logic [15:0]   words [$];
-    logic [7:0]    status;
     longint        low;
     bit            aborted;
     branch_request request;
@@ -834,6 +833,7 @@ module hdmc_tb;
     words.push_back(header(3, bin));
     for (int i = 0; i < 16; i++) words.push_back(full[16*i +: 16]);
     command_send(words, aborted);
+    status = STATUS_ABORTED;
     if (aborted) begin
       judge_status(STATUS_ABORTED, expected, $sformatf("load of bin %0d", bin));
       return;
@@ -954,7 +954,10 @@ module hdmc_tb;
         execute_read(item.address, value, item.expected);
         item.value = value;
       end
-      ACTION_LOAD: execute_load(item.address, item.word, item.expected);
+      ACTION_LOAD: begin
+        execute_load(item.address, item.word, item.expected, status);
+        item.status = status;
+      end
       ACTION_READBACK: begin
         execute_readback(item.address, word, status, item.expected_status);
         item.word = word;
@@ -1539,6 +1542,41 @@ module hdmc_tb;
       join
       wait_ready();
       expect_readback(70 + delay, '0);
+    end
+
+    // Reset from seven words before the end of a load until after its issue.
+    // Words that wait for the reset to end are taken after it, and the load
+    // then executes on the cleared table. A load taken whole before the pkt
+    // side sees the reset is answered 0x05 or OK, and is lost in the clear.
+    for (int delay = 0; delay < 30; delay++) begin
+      command_item item;
+      bit          late;
+      item = new();
+      item.action = ACTION_LOAD;
+      item.address = 90 + delay;
+      item.word = random_word(40000);
+      item.expected = STATUS_OK;
+      fork
+        submit(item);
+        begin
+          transfers = in_transfers;
+          while (in_transfers < transfers + 10) @(negedge pkt_clk);
+          core_cycles(delay);
+          core_reset();
+          late = in_transfers < transfers + 17;
+        end
+      join
+      if (late && item.status != STATUS_OK) begin
+        fail($sformatf("load of bin %0d finished after the core reset with status 0x%02h", 90 + delay, item.status));
+      end
+      if (verbose) $display("core reset %0d cycles into the load tail: status %02h, words after the reset %0d",
+                            delay, item.status, late);
+      wait_ready();
+      expect_readback(90 + delay, late ? item.word : '0);
+
+      // The reference keeps one candidate state per edge of an open load
+      // window, so each window is closed before the next load starts.
+      core_cycles(420);
     end
     core_cycles(50);
     finish_test();

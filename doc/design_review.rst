@@ -122,7 +122,7 @@ They are listed in the following table with the run that showed them.
 | band stay nearly empty.                     | the core is a little larger than the     | density                          |
 |                                             | logic needs.                             |                                  |
 +---------------------------------------------+------------------------------------------+----------------------------------+
-| Two coverage holes stay open. The packet    | Line coverage is 99.4% and branch        | sign-off run s1, ``coverage``    |
-| ISSUE state is never entered under a core   | coverage 98.4%.                          |                                  |
-| reset, and test_mode = 1 is not run.        |                                          |                                  |
+| Two branches stay uncovered. The packet     | Line coverage is 100% and branch         | run t1_bench, ``coverage``       |
+| ISSUE state never waits for an earlier      | coverage 98.9% (182 of 184).             |                                  |
+| answer, and test_mode = 1 is not run.       |                                          |                                  |
 +---------------------------------------------+------------------------------------------+----------------------------------+

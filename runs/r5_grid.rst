@@ -26,6 +26,10 @@ M1, M2 and V1 only                                3.04%        not run
 V1 to V4 only                                     2.90%        not run
 ================================================  ===========  ===========
 
+The map of the VSS drop in run s2 (``runs/img/s2_ir_VSS.png``, drawn by
+``flow/ir_map.py`` from sign-off's ``ir/VSS.voltage.csv``) shows the drop
+rising towards the macro columns, with its peaks in the channel between them.
+
 The mesh carries about half of the drop. The worst cell in every case with an
 ideal mesh was a macro clock buffer (clkbuf_macro_1 at 84.4, 71.0 um) at the
 west edge of the 12 um channel between the macro banks. The grid placed one

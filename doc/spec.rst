@@ -526,8 +526,8 @@ of each rail under every 16 um bump pad.
 The static IR drop limit is 3% per rail. It is judged with the supplies fed as
 the chip's bumps feed them. Each rail has bumps on a 50 um grid, and each bump
 is modelled as the points of the M9 straps under its 16 um pad. The bump
-columns stand 50 um apart, one over the macro channels (about 82 um from the
-west edge) and one about 32 um from it. In each column the VDD and VSS bumps
+columns stand 50 um apart, one over the channel between the macro banks
+(x = 88.35 um) and one at x = 38.35 um. In each column the VDD and VSS bumps
 alternate 25 um apart, so each rail keeps a 50 um grid and the column over the
 macro channels feeds both rails where the macros draw most.
 

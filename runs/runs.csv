@@ -9,3 +9,4 @@ s2_power_ir,0a77b2a (7_eco.odb),sign-off power and ir,,,,,,,,,,power 91.0 mW pas
 r5_grid,5e66ab6 (grid scripts on the r3 database),IR analysis only,,,,,,,,,,IR drop with zero-resistance layer groups and rebuilt grids on the r3 routed database; mesh at 5.4 um and M5 pairs centred on the macro channel gave 1.92% VDD and 1.93% VSS; drc and grid passed on the mesh-only GDS
 t1_bench,48a3f80,sign-off bench and coverage,,,,,,,,,,core reset swept across the last words of a load; bench 16 of 16 items pass; line coverage 100% and branch coverage 98.9% (182 of 184); uncovered: ISSUE waiting for an earlier answer and test_mode = 1
 ci_clean_clone_2,22d2538,place (make test),,,,,,,,,,make test from a fresh clone passed (test: 4 passed) at low priority beside the release routing run; lock design bench coverage mutants passed; floorplan and supply checks and signoff --early passed on the placed database
+s3_release,5e66ab6 (RTL 0a77b2a),make signoff from a clean checkout,+9.8,0,+3.3,0,0,6236,46194,53,10.41,SIGNOFF FAIL with 26 passed; failed only on stale pending rows (electrical and ir now pass) and unrecorded figures; IR 1.92% VDD and 1.93% VSS; worst slew 0.2694 ns; power 91.1 mW; DRT clean after 4 passes (51 min at 12 threads); own checks passed; 112 minutes in all

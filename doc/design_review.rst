@@ -56,8 +56,11 @@ covers each.
 | R6      | 25 to 30 mW on 144 x 96 um is 1.8 to 2.2 | high     | Bumps on a 50 um grid per rail, each     | sign-off ir                    |
 |         | W/mm2. With one feed point per bump on a |          | modelled as the M9 strap points under a  |                                |
 |         | 50 um pitch the drop scales to about     |          | 16 um pad (about 1.5%), with a VDD and a |                                |
-|         | 3.05%, and to 3.5% over the table strip, |          | VSS bump column over the macro channels. |                                |
-|         | above the 3% limit.                      |          |                                          |                                |
+|         | 3.05%, and to 3.5% over the table strip, |          | VSS bump column over the macro channels. | (run s2: 3.72% at 91 mW; run   |
+|         | above the 3% limit.                      |          | At the measured 91 mW this read 3.72%,   | r5 study; run s3: 1.93%)       |
+|         |                                          |          | so the M8 and M9 mesh was halved to      |                                |
+|         |                                          |          | 5.4 um and two M5 pairs were centred on  |                                |
+|         |                                          |          | the macro channel.                       |                                |
 +---------+------------------------------------------+----------+------------------------------------------+--------------------------------+
 | R7      | For a single tone each X[k] equals a X0  | high     | No change to the update rule, since no   | identity (freeze after         |
 |         | + b D0, so the LMS drives the visited    |          | pairing avoids it. Freeze is set by      | reset). The reference model    |

@@ -539,6 +539,13 @@ single point per bump would give about 3.05% at this density and 3.5% over the
 table strip. The pad model lowers this to about 1.5%. These figures are
 estimates and rest on the macro power figure, not on an analysis.
 
+The routed design draws 91.1 mW on the workload at TT (run s3). Of this,
+59.1 mW is counted for the macros, because sign-off adds the limits' 1.2 mW
+per macro to the 6.2 mW that the macro's Liberty view gives each one. The
+standard cells draw 32 mW, of which the clock tree takes 7.1 mW. At this
+power the drop is 1.92% on VDD and 1.93% on VSS, worst at the macros of
+bank 1, with 72 feed points on each rail.
+
 9 Limits
 ========
 

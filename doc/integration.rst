@@ -153,8 +153,11 @@ edges carry no pins. The pin layers and exact positions are given in the LEF.
 8 Hand-off views
 ================
 
-``make views`` builds the hand-off views from the routed database into
-``build/handoff/``. The views are listed in the following table.
+``make views`` builds the hand-off views from the database of the ECO stage,
+which is the database that sign-off judges, into ``build/handoff/``. Each
+Liberty model is written in a session of its own corner, so the fast model
+never takes the slow corner's delays. The views are listed in the following
+table.
 
 =========  =====================  ================================================
 View       File                   Content

@@ -26,8 +26,17 @@ stale::
 The own checks all passed: the four-state run, the scan shift through the
 eight chains of the final netlist, the SLVT share (10.41%) and the
 withdrawn-shape check of the GDS. The pending rows were removed and the
-figures recorded in the following commits, and sign-off was run again on the
-same build (run s4).
+figures recorded in the following commits (run s4, ``signoff run --record``
+on the same build, which ended SIGNOFF PASS with 28 passed). ``make signoff``
+was then run again in the same checkout, pulled to commit 277a53a (run s5).
+No flow input had changed, so only the sign-off and the own checks ran::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS hdmc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Runs s4 and s5 used the bench of commit 48a3f80, with the core reset swept
+across the end of a load, and measured line coverage of 100% and branch
+coverage of 98.9%.
 
 2 Changes that this run tested
 ------------------------------

@@ -37,18 +37,32 @@ requirements). Each figure names the run that measured it.
 | DRC and LVS | no marker beyond a stock block's | DRC pass, LVS pass | s3, `drc`, `lvs` |
 | withdrawn 128x64 macro | none read or placed | none in any stage or the GDS | `tech/check_withdrawn.py` in s3 |
 | mutants | 85% of all, 70% of control | 28 of 30, 19 of 20 | s3, `mutants` |
-| coverage | 90% lines and branches | 99.4% lines, 98.4% branches (100% and 98.9% with the bench of 48a3f80) | s3, `coverage`; t1_bench |
+| coverage | 90% lines and branches | 100% lines, 98.9% branches (182 of 184) | s5, `coverage` |
 | gate simulation, equivalence | pass | gatesim 24 of 24, equiv and rtl pass | s3 |
 | scan | 8 chains, flushed on the final netlist | pass (7 chains on core_clk, 1 on pkt_clk) | `tests/scan` in s3 |
 
 Figures come from the runs named in the last column, recorded in
 `runs/runs.csv` and `runs/*.rst`. Run s3 is `make signoff` from a clean
-checkout of commit 5e66ab6 (frozen RTL 0a77b2a); run s4 is sign-off again on
-the same build at the commit named in the status below.
+checkout of commit 5e66ab6 (frozen RTL 0a77b2a); run s5 is `make signoff`
+again on the same build at commit 277a53a.
 
 ## Status
 
-RESULT_PLACEHOLDER
+The design is **signed off**. `make signoff` was run from a clean checkout of
+5e66ab6 (run s3) and rebuilt the whole flow to GDS in 112 minutes. Its first
+verdict failed only on bookkeeping: the slew and IR rows of
+`signoff/pending` no longer failed, and no figures had been recorded. Those
+rows were removed, the figures were written with `--record` (run s4), and
+`make signoff` was run again on the same build at commit 277a53a (run s5),
+where only the sign-off and the own checks ran, since no flow input had
+changed. It ended:
+
+    SIGNOFF PASS hdmc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with the four-state run, the scan shift, the SLVT share and the
+withdrawn-shape check all passing. The flow figures in the table are those of
+the s3 build, and the bench, coverage and mutant figures with the core reset
+sweep are those of runs s4 and s5.
 
 Closed: the specification, interface, integration notes and review table
 (`doc/`); the cycle-exact reference model; the full RTL, frozen at 0a77b2a;

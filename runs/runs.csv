@@ -12,3 +12,4 @@ ci_clean_clone_2,22d2538,place (make test),,,,,,,,,,make test from a fresh clone
 s3_release,5e66ab6 (RTL 0a77b2a),make signoff from a clean checkout,+9.8,0,+3.3,0,0,6236,46194,53,10.41,SIGNOFF FAIL with 26 passed; failed only on stale pending rows (electrical and ir now pass) and unrecorded figures; IR 1.92% VDD and 1.93% VSS; worst slew 0.2694 ns; power 91.1 mW; DRT clean after 4 passes (51 min at 12 threads); own checks passed; 112 minutes in all
 s4_record,ce8f6a2 (s3 build),sign-off with --record,+9.8,0,+3.3,0,0,6236,46194,53,10.41,SIGNOFF PASS with 28 passed (record n/a as it wrote the figures); bench with the core reset sweep: line coverage 100% and branch coverage 98.9%; mutants 28 of 30 and 19 of 20
 s5_signoff,277a53a (s3 build),make signoff again on the release build,+9.8,0,+3.3,0,0,6236,46194,53,10.41,SIGNOFF PASS with 29 passed (record 18 of 18); own checks passed (fourstate scan-shift vt-share withdrawn); make exited 0
+s6_release_bars,277a53a (s3 build),signoff run --release,+9.8,0,+3.3,0,0,6236,46194,53,10.41,SIGNOFF PASS with 29 passed under the release bars

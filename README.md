@@ -60,7 +60,9 @@ changed. It ended:
     SIGNOFF PASS hdmc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 with the four-state run, the scan shift, the SLVT share and the
-withdrawn-shape check all passing. The flow figures in the table are those of
+withdrawn-shape check all passing. `signoff run --release`, which applies the
+release bars, also ended SIGNOFF PASS with 29 passed on that build at commit
+277a53a (run s6). The flow figures in the table are those of
 the s3 build, and the bench, coverage and mutant figures with the core reset
 sweep are those of runs s4 and s5.
 

@@ -13,3 +13,4 @@ s3_release,5e66ab6 (RTL 0a77b2a),make signoff from a clean checkout,+9.8,0,+3.3,
 s4_record,ce8f6a2 (s3 build),sign-off with --record,+9.8,0,+3.3,0,0,6236,46194,53,10.41,SIGNOFF PASS with 28 passed (record n/a as it wrote the figures); bench with the core reset sweep: line coverage 100% and branch coverage 98.9%; mutants 28 of 30 and 19 of 20
 s5_signoff,277a53a (s3 build),make signoff again on the release build,+9.8,0,+3.3,0,0,6236,46194,53,10.41,SIGNOFF PASS with 29 passed (record 18 of 18); own checks passed (fourstate scan-shift vt-share withdrawn); make exited 0
 s6_release_bars,277a53a (s3 build),signoff run --release,+9.8,0,+3.3,0,0,6236,46194,53,10.41,SIGNOFF PASS with 29 passed under the release bars
+ci_clean_clone_3,918a972,place (make test),,,,,,,,,,make test from a fresh clone with an empty HOME passed (test: 4 passed, 0 failed)

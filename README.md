@@ -72,7 +72,7 @@ the self-checking testbench; the technology script and its check; the
 constraints of both modes; the flow to GDS with its ECO stage; the scan chains
 and their shift simulation; the power grid and bump model (IR drop 1.93%);
 `make signoff` from a clean checkout (run s3); CI (`make test`, passed from a
-fresh clone at 22d2538).
+fresh clone at 22d2538 and at 918a972).
 
 Open and known weaknesses (listed in `doc/design_review.rst`, section 2, and
 `signoff/pending`): the weak LMS convergence on a broadband input; three

@@ -45,7 +45,7 @@ all: views
 # remade on every call but rewritten only when the hash moves.
 INPUTS_tech      := tech/make_platform.py tech/check_withdrawn.py $(FLOW_HOME)/platforms/asap7
 INPUTS_synth     := $(FLOW_COMMON) rtl
-INPUTS_floorplan := $(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl \
+INPUTS_floorplan := $(FLOW_COMMON) flow/floorplan.tcl flow/outline.tcl flow/scan_swap.tcl flow/pdn.tcl \
                     $(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc
 INPUTS_place     := $(FLOW_COMMON) flow/global_place_post.tcl flow/scan_stitch.tcl flow/supply_connect.tcl \
                     $(RESULTS)/2_floorplan.odb

@@ -35,11 +35,32 @@ set core_width  [expr {$core_right - $core_left}]
 set core_height [expr {$core_top - $core_bottom}]
 set core_area   [expr {$core_width * $core_height}]
 
-set ratio [expr {$core_height / $core_width}]
-if {abs($ratio - 1.5) > 0.02} {
-  fail [format "core height:width is %.3f, not 3:2 with the long edge west" $ratio]
-} else {
-  pass [format "core %.2f x %.2f um, height:width %.3f" $core_width $core_height $ratio]
+# The outline is fixed at freeze (HDMC Specification, section 8.1).
+source [file join [file dirname [info script]] outline.tcl]
+set die [$block getDieArea]
+set expected [list \
+  core_left   $::hdmc_outline(core_margin) \
+  core_bottom $::hdmc_outline(core_margin) \
+  core_right  [expr {$::hdmc_outline(core_margin) + $::hdmc_outline(core_width)}] \
+  core_top    [expr {$::hdmc_outline(core_margin) + $::hdmc_outline(core_height)}] \
+  die_left    0.0 \
+  die_bottom  0.0 \
+  die_right   [expr {2 * $::hdmc_outline(core_margin) + $::hdmc_outline(core_width)}] \
+  die_top     [expr {2 * $::hdmc_outline(core_margin) + $::hdmc_outline(core_height)}]]
+set measured [list \
+  core_left $core_left core_bottom $core_bottom core_right $core_right core_top $core_top \
+  die_left [um [$die xMin]] die_bottom [um [$die yMin]] die_right [um [$die xMax]] die_top [um [$die yMax]]]
+set outline_ok 1
+foreach {edge want} $expected {
+  set have [dict get $measured $edge]
+  if {abs($have - $want) > 0.0005} {
+    fail [format "%s at %.3f um, the fixed outline has %.3f um" $edge $have $want]
+    set outline_ok 0
+  }
+}
+if {$outline_ok} {
+  pass [format "outline die %.3f x %.3f um, core %.3f x %.3f um, as fixed at freeze" \
+    [um [$die xMax]] [um [$die yMax]] $core_width $core_height]
 }
 
 set cell_property  [odb::dbDoubleProperty_find $block hdmc_cell_area]
@@ -48,10 +69,10 @@ if {$cell_property eq "NULL" || $macro_property eq "NULL"} {
   fail "no synthesized area recorded by the floorplan"
 } else {
   set start [expr {100.0 * ([$cell_property getValue] + [$macro_property getValue]) / $core_area}]
-  if {abs($start - 47.0) > 1.0} {
-    fail [format "starting utilization %.1f%%, target 47%%" $start]
+  if {abs($start - $::hdmc_outline(target_utilization)) > 1.0} {
+    fail [format "utilization at floorplan %.1f%%, target %.1f%%" $start $::hdmc_outline(target_utilization)]
   } else {
-    pass [format "starting utilization %.1f%% of cells and macros" $start]
+    pass [format "utilization at floorplan %.1f%% of synthesized cells and macros, target %.1f%%" $start $::hdmc_outline(target_utilization)]
   }
 }
 

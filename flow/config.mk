@@ -79,7 +79,10 @@ export PRE_CTS_TCL            = $(HDMC_ROOT)/flow/cts_pre.tcl
 export POST_CTS_TCL           = $(HDMC_ROOT)/flow/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
-export HOLD_SLACK_MARGIN      = 10
+# Hold is repaired to 20 ps in the flow's view. At 10 ps every repaired path
+# came to rest at the margin, and detailed routing and extraction took 7 ps of
+# it (run s3: 9.9 ps after global route, 3.3 ps at sign-off, FF).
+export HOLD_SLACK_MARGIN      = 20
 export SETUP_SLACK_MARGIN     = 5
 
 # Slew and load are repaired to 90% of the Liberty limits. With no margin, one

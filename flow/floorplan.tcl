@@ -11,11 +11,13 @@ proc microns {value} {
 # ---------------------------------------------------------------------------
 # Outline
 # ---------------------------------------------------------------------------
-# The core is sized from the synthesized cells and macros, before the scan
-# swap, at the starting utilization, with the long edge on the west.
-set target_utilization 0.47
-set height_over_width  1.5
-set core_margin        1.35
+# The outline was fixed at RTL freeze (HDMC Specification, section 8.1): the
+# synthesized cells and macros of the frozen RTL at the starting utilization
+# of 47%, height:width 3:2 with the long edge on the west, gave this core in
+# run s3. It no longer follows the netlist, so the block's LEF outline does
+# not move under the integrator; the floorplan check reports the utilization
+# that the netlist now gives against 47% and fails on any other outline.
+source [file join [file dirname [info script]] outline.tcl]
 
 set cell_area  0.0
 set macro_area 0.0
@@ -29,13 +31,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-set site [[lindex [$block getRows] 0] getSite]
-set site_width [microns [$site getWidth]]
-set row_height [microns [$site getHeight]]
-
-set core_area   [expr {($cell_area + $macro_area) / $target_utilization}]
-set core_width  [expr {$site_width * round(sqrt($core_area / $height_over_width) / $site_width)}]
-set core_height [expr {$row_height * round($core_width * $height_over_width / $row_height)}]
+set core_margin $::hdmc_outline(core_margin)
+set core_width  $::hdmc_outline(core_width)
+set core_height $::hdmc_outline(core_height)
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
 

@@ -59,6 +59,23 @@ output_pct = [0, 50]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
+# data ports in shift: driven and sampled by the tester at half the 10 ns period
+[[timing.port]]
+name = "smp_*"
+modes = ["shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "cmd_*"
+modes = ["shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_L"
@@ -84,3 +101,8 @@ max = 12
 figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# outline at RTL freeze: synthesized cells and macros at 47% utilization, 3:2
+[[goal]]
+figure = "die_area_um2"
+max = 16100

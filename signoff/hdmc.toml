@@ -39,27 +39,6 @@ stage  = "layout"
 reason = "the flow swaps flops for SDFH cells and stitches eight chains after global placement"
 
 # ---------------------------------------------------------------------------
-# Port budgets in shift
-# ---------------------------------------------------------------------------
-# The specification budgets the data ports in func only. In shift the tester
-# drives and samples them at half the 10 ns period, like the scan ports.
-[[timing.port]]
-name       = "smp_*"
-modes      = ["shift"]
-input_pct  = [0, 50]
-output_pct = [0, 50]
-driver     = "BUFx4_ASAP7_75t_L"
-load_ff    = 5
-
-[[timing.port]]
-name       = "cmd_*"
-modes      = ["shift"]
-input_pct  = [0, 50]
-output_pct = [0, 50]
-driver     = "BUFx4_ASAP7_75t_L"
-load_ff    = 5
-
-# ---------------------------------------------------------------------------
 # Clock-domain crossings
 # ---------------------------------------------------------------------------
 [[crossing]]

@@ -441,21 +441,31 @@ on pkt_clk. In the RTL ``scan_in`` is unread and ``scan_out`` is tied to 0.
 8.1 Core and regions
 --------------------
 
-The core is a 3:2 rectangle, 144 um high and 96 um wide, with the long edge on
-the west, where all wide interfaces enter and leave. Lane and component index i
-runs from south to north in eight bands of 18 um, so the data flow stays
-horizontal. The regions are listed in the following table.
+The core is a 3:2 rectangle, 152.010 um high and 101.358 um wide, with the long
+edge on the west, where all wide interfaces enter and leave. A 1.35 um margin
+on every side gives a die of 104.058 x 154.710 um (16,098.8 um2). The outline
+was derived once, at RTL freeze, from the synthesized cells (5,372.8 um2) and
+macros (1,872.6 um2) of the frozen RTL at the starting utilization of 47%, and
+was first built in run s3. It is now a fixed figure of the flow, so a later
+netlist change moves the utilization and not the block's LEF outline. Section
+10.1 gives the plan's first estimate of 96 x 144 um, which rested on an
+estimated cell area.
 
-=============  ===========  ====================================================
-Region         From west    Contents
-=============  ===========  ====================================================
-edge band      0 to 22 um   port registers and both transforms, interleaved by
-                            lane
-cancel array   22 to 64 um  component k in band k: two multipliers, cancel sum
-                            and LMS update. The X0 and D0 trunk runs north-south
-table          64 to 96 um  four macro pairs, column c = 0 to 3 from south to
-                            north
-=============  ===========  ====================================================
+Lane and component index i runs from south to north in eight bands of 19 um,
+so the data flow stays horizontal. The regions are listed in the following
+table, measured from the west edge of the core.
+
+=============  ============  ===================================================
+Region         From west     Contents
+=============  ============  ===================================================
+edge band      0 to 22 um    port registers and both transforms, interleaved by
+                             lane
+cancel array   22 to 72 um   component k in band k: two multipliers, cancel sum
+                             and LMS update. The X0 and D0 trunk runs
+                             north-south
+table          72 to 101 um  four macro pairs, column c = 0 to 3 from south to
+                             north
+=============  ============  ===================================================
 
 Both transforms connect all eight lanes, so the edge band is the most congested
 region. It gets a lower placement density than the cancel array.
@@ -467,16 +477,18 @@ Each macro pair holds one column. The bank 0 macro is mirrored (MY) so that its
 pins face east, and the bank 1 macro stands at the east edge in R0 with its pins
 facing west. The 12 um channel between them holds the bank select, the
 forwarding mux and the slices of W and LW of that column. The pairs stand on a
-36 um pitch. Their positions are listed in the following table.
+36 um pitch, centred on the core height. Their positions in the built block
+(run s3), measured from the south edge of the core, are listed in the following
+table.
 
-======  ==============  =========================  =============================
-Column  Macro rows      Facing                     Weights
-======  ==============  =========================  =============================
-0       4 to 32 um      component 1 band (27 um)   1, part of 2
-1       40 to 68 um     component 3 band (63 um)   rest of 2, 3, part of 4
-2       76 to 104 um    component 5 band (99 um)   rest of 4, 5, part of 6
-3       112 to 140 um   component 7 band (135 um)  rest of 6, 7
-======  ==============  =========================  =============================
+======  ==============  ===========================  ===========================
+Column  Macro rows      Facing                       Weights
+======  ==============  ===========================  ===========================
+0       8 to 36 um      component 1 band (28.5 um)   1, part of 2
+1       44 to 72 um     component 3 band (66.5 um)   rest of 2, 3, part of 4
+2       80 to 108 um    component 5 band (104.5 um)  rest of 4, 5, part of 6
+3       116 to 144 um   component 7 band (142.5 um)  rest of 6, 7
+======  ==============  ===========================  ===========================
 
 Odd components face the middle of a pair. Even components face the 8 um gap
 between two pairs and take their split weights from both. Each cancel row is
@@ -531,8 +543,8 @@ columns stand 50 um apart, one over the channel between the macro banks
 alternate 25 um apart, so each rail keeps a 50 um grid and the column over the
 macro channels feeds both rails where the macros draw most.
 
-The estimated power is 25 to 30 mW, of which the eight macros take 9.6 mW at
-1.2 mW each at full rate. On 144 x 96 um this is 1.8 to 2.2 W/mm2, and the
+The plan's first estimate of power was 25 to 30 mW, of which the eight macros
+take 9.6 mW at 1.2 mW each at full rate. On the planned 144 x 96 um this is 1.8 to 2.2 W/mm2, and the
 table strip alone carries about 2.1 W/mm2 from the macros. Scaled from the kit
 notes (2.7% at 1.6 W/mm2 with one feed point per bump on a 50 um pitch), a
 single point per bump would give about 3.05% at this density and 3.5% over the
@@ -545,6 +557,19 @@ per macro to the 6.2 mW that the macro's Liberty view gives each one. The
 standard cells draw 32 mW, of which the clock tree takes 7.1 mW. At this
 power the drop is 1.92% on VDD and 1.93% on VSS, worst at the macros of
 bank 1, with 72 feed points on each rail.
+
+8.6 Size and macro power in the limits
+--------------------------------------
+
+Two settings of the limits differ from the figures of this specification on
+purpose. The ``cells`` setting of 100,000 is a ceiling for the size check,
+which allows synthesized cells up to 1.5 times it. It is set at twice the
+planned size because synthesis settings alone move the count by half. The
+planned size stays about 50,000 placed cells, and the block has 46,194
+(run s3). The ``macro_mw`` setting adds 1.2 mW to the power that each macro's
+own view gives (6.2 mW on the workload), so sign-off judges power and IR drop
+at 7.4 mW a macro. That is harder than the 1.2 mW of the requirement, and both
+figures pass at it.
 
 9 Limits
 ========
@@ -570,6 +595,7 @@ signal layers                       M1 to M7 (M8 and M9 for power)
 SLVT cells                          at most 28% of cells
 starting utilization                47%
 core shape                          3:2, long edge west
+die area                            at most 16,100 um2 (outline at freeze)
 ==================================  ============================================
 
 10 Sizes and margins
@@ -708,7 +734,9 @@ expected at the end of the flow.
 
 **RTL freeze.** The RTL is frozen at revision 0a77b2a, the revision that was
 first taken through the whole flow. It synthesizes to 40,899 cells and
-7,207 um2, which sets the core at 101.4 x 152.0 um. The limits of section 9 are
+7,207 um2, which sets the core at 101.4 x 152.0 um. That outline is fixed
+from here on (section 8.1), and the limits add a bound of 16,100 um2 on the die
+area. The limits of section 9 are
 the specification's and were joined with the sign-off configuration before this
 revision. From here on an RTL change needs a reason from a report, a review or
 a failing test.

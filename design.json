@@ -71,7 +71,7 @@
       "+test=registers",
       "+test=saturation",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=capture"
     ]
   },
   "spec": "doc/spec.rst",

@@ -115,17 +115,68 @@ They are listed in the following table with the run that showed them.
 | the residual are biased, because X0 itself  | 1,048,576 training vectors.              |                                  |
 | carries the mismatch.                       |                                          |                                  |
 +---------------------------------------------+------------------------------------------+----------------------------------+
-| Three mutants survive the bench. The reset  | None at the ports. Read in the RTL, each | sign-off run s1, ``mutants``     |
-| value of u_table.stream_select_q, the       | changes only registers that are loaded   | (survivors 5, 12 and 108)        |
-| core_reset term of the align clock-gate     | again before a valid vector or a         |                                  |
-| enable, and a data_shift of the packet unit | response reads them, so they were left   |                                  |
-| on a header word after a register write.    | as equivalent.                           |                                  |
+| Three mutants survive the bench: the reset  | None at the ports. Each changes only a   | run mutants and run final,       |
+| value of u_table.stream_select_q, the       | register that is loaded again before any | ``mutants`` (survivors 5, 12 and |
+| core_reset term of the align clock-gate     | value from it reaches a port, as section | 108)                             |
+| enable, and a data_shift of the packet unit | 2.1 shows for each.                      |                                  |
+| on a header word after a register write.    |                                          |                                  |
 +---------------------------------------------+------------------------------------------+----------------------------------+
 | The north and south ends of the pin-edge    | Some area of the west edge is unused, so | r3_main and r4_no_band placement |
 | band stay nearly empty.                     | the core is a little larger than the     | density                          |
 |                                             | logic needs.                             |                                  |
 +---------------------------------------------+------------------------------------------+----------------------------------+
-| Two branches stay uncovered. The packet     | Line coverage is 100% and branch         | run t1_bench, ``coverage``       |
-| ISSUE state never waits for an earlier      | coverage 98.9% (182 of 184).             |                                  |
-| answer, and test_mode = 1 is not run.       |                                          |                                  |
+| The packet ISSUE state waits for an earlier | The capture run (``+test=capture``,      | run final, ``coverage``; run     |
+| answer only after a pkt_rst_n pulse shorter | test_mode = 1 and scan_en = 0) now       | b2_bench gave the same figures   |
+| than the minimum length (HDMC               | covers both, and all lines (464 of 464)  |                                  |
+| Specification, section 7.3). Run t1_bench   | and branches (184 of 184) are covered.   |                                  |
+| covered neither this branch nor             | The wait lasts one pkt_clk cycle.        |                                  |
+| test_mode = 1, and reached 98.9% of         | Without it the WAIT state already sees   |                                  |
+| branches (182 of 184).                      | the acknowledge cleared and waits for    |                                  |
+|                                             | the real answer, so a copy of the parser |                                  |
+|                                             | without the wait passed the capture run  |                                  |
+|                                             | too.                                     |                                  |
 +---------------------------------------------+------------------------------------------+----------------------------------+
+
+2.1 Surviving mutants
+---------------------
+
+The three survivors of the sign-off mutants check are listed in the following
+table with the load or assignment that overwrites the changed register before
+any value from it reaches a port. None of the reasons fails, so no test was
+added for them.
+
++--------+----------------------------------+-------------------------------------------------------------------------------+
+| Mutant | Change                           | Why no port differs                                                           |
++========+==================================+===============================================================================+
+| 5      | The reset branch of              | stream_select_q takes its reset value only at edges with core_reset high,     |
+|        | u_table.stream_select_q sets bit | through clock_e3, which the reset opens. At those edges W (weights_e4_q) then |
+|        | 0 (hdmc_table.sv, line 375).     | takes the bank 0 read data instead of zero, and the cancel slices and the LMS |
+|        |                                  | E5 and E6 registers take values formed from it. None of them reaches a port,  |
+|        |                                  | because smp_out_data and smp_out_valid are reset, base_select_q is reset to   |
+|        |                                  | zero and U, LW, H1 and H2 are invalid. After the reset, W is loaded only at   |
+|        |                                  | the E4 edge of a valid vector (gate enable stream_valid_e3_q), and at the E3  |
+|        |                                  | edge of that vector stream_select_q has already taken stream_select_next      |
+|        |                                  | (gate enable stream_valid_e2_q). Every W that a valid vector uses therefore   |
+|        |                                  | carries the select of its own E3 edge. The readback register has its own      |
+|        |                                  | select, readback_select_q.                                                    |
++--------+----------------------------------+-------------------------------------------------------------------------------+
+| 12     | The core_reset term of the       | Outside reset, sample_e0 then loads in every cycle, also when smp_in_valid is |
+|        | u_align.u_gate_e0 enable is      | low, and during reset only with smp_in_valid. sample_e0 has no reset and is   |
+|        | inverted, so the enable is       | read only by level2_e1 of the forward transform, whose gate opens on valid_e0 |
+|        | smp_in_valid or not core_reset   | or core_reset. valid_e0 is smp_in_valid registered at the same edge as        |
+|        | (hdmc_align.sv, line 19).        | sample_e0, and at that edge both enables are high, so every vector that       |
+|        |                                  | enters E1 with valid_e0 set carries the same samples. Words taken during the  |
+|        |                                  | reset enter only stage registers that every valid vector loads again at its   |
+|        |                                  | own stage edge, and the output register is reset.                             |
++--------+----------------------------------+-------------------------------------------------------------------------------+
+| 108    | 'state_q == STATE_PAYLOAD' is    | data_q then also shifts in each word taken in STATE_HEADER or STATE_DISCARD   |
+|        | stuck at 1 in                    | while opcode_q still holds a register write, which is the header that follows |
+|        | u_packet.data_shift              | a write. data_q is read only as reg_write_data, in the reg_write_q cycle of a |
+|        | (hdmc_packet.sv, line 298).      | write on the core side, and through cmd_out_data at send_data of a register   |
+|        |                                  | read. Before a write is issued, both of its payload words are shifted in      |
+|        |                                  | STATE_PAYLOAD and push the header word out. A read replaces data_q with       |
+|        |                                  | answer_data (data_capture in STATE_WAIT) before its first send_data. A        |
+|        |                                  | command cut by a reset is never issued, and the parser takes no word in       |
+|        |                                  | STATE_ISSUE, STATE_WAIT or STATE_RESPOND, so data_q is steady while the core  |
+|        |                                  | reads it.                                                                     |
++--------+----------------------------------+-------------------------------------------------------------------------------+

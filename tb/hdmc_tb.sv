@@ -48,6 +48,12 @@ module hdmc_tb;
   int    seed;
   string workload_path;
   bit    verbose;
+  bit    capture_mode = 1'b0;
+
+  // Edges that the reset synchronizers add; test_mode bypasses them
+  function automatic int sync_lag();
+    return capture_mode ? 0 : 2;
+  endfunction
 
   // ==========================================================================
   // Design under test
@@ -162,10 +168,10 @@ module hdmc_tb;
   // State of the core at edge n as the pins imply it
   function automatic int core_state(longint n);
     if (n >= core_fall_edge && (core_pin_low || n < core_rise_edge)) begin
-      if (n <= core_fall_edge + 2) return CORE_UNCERTAIN;
+      if (!capture_mode && n <= core_fall_edge + 2) return CORE_UNCERTAIN;
       return CORE_IN_RESET;
     end
-    if (!core_pin_low && n >= core_rise_edge && n < core_rise_edge + 2) return CORE_IN_RESET;
+    if (!core_pin_low && n >= core_rise_edge && n < core_rise_edge + sync_lag()) return CORE_IN_RESET;
     return CORE_RUNNING;
   endfunction
 
@@ -357,7 +363,7 @@ module hdmc_tb;
     trace_out_check[index] = 1'b0;
     if (state == CORE_UNCERTAIN) return;
     if (state == CORE_IN_RESET) begin
-      if (n >= core_fall_edge + 3) begin
+      if (n >= core_fall_edge + (capture_mode ? 0 : 3)) begin
         judging = 1'b1;
         if (valid !== 1'b0) fail($sformatf("smp_out_valid is %b at edge %0d while the core is in reset", valid, n));
         if (data !== '0) fail($sformatf("smp_out_data is %h at edge %0d during core reset (must reset to 0)", data, n));
@@ -435,7 +441,10 @@ module hdmc_tb;
       settle_open_requests(n + 3);
       if (both_reset_ask) begin
         both_reset_ask = 1'b0;
-        pkt_pins_fall();
+
+        // A pin that acts directly must not move on a pkt_clk edge, so it waits for a falling one
+        if (capture_mode) pkt_reset_ask = 1;
+        else pkt_pins_fall();
       end
     end
     else if (core_pin_low) begin
@@ -475,6 +484,10 @@ module hdmc_tb;
   real         pkt_fall_time   = 0.0;
   int          pkt_reset_ask   = 0;
   int          pkt_reset_count = 0;
+  int          pkt_reset_cycles = PKT_RESET_MIN;
+  bit          pulse_armed     = 1'b0;
+  logic [15:0] pulse_header    = '0;
+  event        pulse_offered;
   bit          ready_seen      = 1'b0;
   bit          out_valid_seen  = 1'b0;
   logic [15:0] out_data_seen   = '0;
@@ -523,23 +536,45 @@ module hdmc_tb;
   endfunction
 
   function automatic bit pkt_in_reset(longint p);
+    if (capture_mode) return p >= pkt_fall_edge && (pkt_pin_low || p < pkt_rise_edge);
     if (p < pkt_fall_edge + 3) return 1'b0;
     return pkt_pin_low || p <= pkt_rise_edge + 1;
   endfunction
 
   always @(negedge pkt_clk) begin : pkt_side
     longint p;
+    bit     pin_moved;
 
     // Reset pin (minimum length in time, so a fall on a core edge works too)
-    if (pkt_pin_low && $realtime >= pkt_fall_time + PKT_RESET_MIN * PKT_PERIOD - 0.001) begin
+    pin_moved = 1'b0;
+    if (pkt_pin_low && $realtime >= pkt_fall_time + pkt_reset_cycles * PKT_PERIOD - 0.001) begin
       pkt_rst_n = 1'b1;
       pkt_pin_low = 1'b0;
       pkt_rise_edge = pkt_cycle + 1;
+      pkt_reset_cycles = PKT_RESET_MIN;
+      pin_moved = 1'b1;
+
+      // Header offered with the rising pin, taken as a chained header by the waiting command
+      if (pulse_armed) begin
+        pulse_armed = 1'b0;
+        chain_pending = 1'b1;
+        chain_count = in_transfers;
+        chain_offered = pulse_header;
+        chain_release = pkt_rise_edge - 1;
+        cmd_in_valid = 1'b1;
+        cmd_in_data = pulse_header;
+        -> pulse_offered;
+      end
     end
     if (pkt_reset_ask > 0 && !pkt_pin_low) begin
       pkt_reset_ask = 0;
       pkt_pins_fall();
+      pin_moved = 1'b1;
     end
+
+    // With test_mode set the pin reaches cmd_in_ready and cmd_out_valid without a
+    // register, so the ports are sampled once they have followed it
+    if (capture_mode && pin_moved) #(0.01);
 
     // Outputs for the coming edge
     p = pkt_cycle + 1;
@@ -555,8 +590,8 @@ module hdmc_tb;
     if (core_pin_low && $realtime > core_fall_time + 3.0 * core_period + 4.0 * PKT_PERIOD) begin
       if (cmd_in_ready !== 1'b0) fail($sformatf("cmd_in_ready high at pkt edge %0d while the core is in reset", p));
     end
-    if (!pkt_pin_low && p == pkt_rise_edge + 2 && core_settled()) begin
-      if (cmd_in_ready !== 1'b1) fail($sformatf("cmd_in_ready low at pkt edge %0d, the third edge after pkt_rst_n rose", p));
+    if (!pkt_pin_low && p == pkt_rise_edge + sync_lag() && core_settled()) begin
+      if (cmd_in_ready !== 1'b1) fail($sformatf("cmd_in_ready low at pkt edge %0d, edge %0d after pkt_rst_n rose", p, sync_lag() + 1));
     end
 
     // Response held while not taken
@@ -707,6 +742,11 @@ module hdmc_tb;
 
   task automatic command_send(logic [15:0] words [$], output bit aborted);
     while (expecting) @(negedge pkt_clk);
+    if (pulse_armed) begin
+      pkt_reset_cycles = 1;
+      pkt_reset_ask = 1;
+      @(pulse_offered);
+    end
     response_data.delete();
     response_core.delete();
     response_pkt.delete();
@@ -1128,10 +1168,18 @@ module hdmc_tb;
     pkt_reset_ask = 1;
     while (pkt_reset_count == resets) @(negedge pkt_clk);
     expect_register(address, expected);
-    if (accepted_pkt[0] != pkt_rise_edge + 2) begin
-      fail($sformatf("header taken at pkt edge %0d, not at the third edge %0d after pkt_rst_n rose",
-                     accepted_pkt[0], pkt_rise_edge + 2));
+    if (accepted_pkt[0] != pkt_rise_edge + sync_lag()) begin
+      fail($sformatf("header taken at pkt edge %0d, not at edge %0d, the first after pkt_rst_n rose and the reset ended",
+                     accepted_pkt[0], pkt_rise_edge + sync_lag()));
     end
+  endtask
+
+  // One-cycle pulse on pkt_rst_n, sent by the command itself, whose header is offered as the pin rises
+  task automatic pulse_then_command(command_item item);
+    wait_engine();
+    pulse_header = first_word(item);
+    pulse_armed = 1'b1;
+    submit(item);
   endtask
 
   task automatic both_resets();
@@ -1984,7 +2032,7 @@ module hdmc_tb;
     stream_spread = 300;
     write_register(ADDRESS_WSTEP, int'(random_range(1, 6)));
     write_register(ADDRESS_OSTEP, int'(random_range(8, 12)));
-    for (int round = 0; round < 10; round++) begin
+    for (int round = 0; round < 20; round++) begin
       // Settings change with the stream paused, so no vector sits in the window
       stream_mode = STREAM_IDLE;
       core_cycles(16);
@@ -2018,6 +2066,118 @@ module hdmc_tb;
   endtask
 
   // ==========================================================================
+  // Run: scan capture setting (test_mode 1, scan_en 0), resets straight from the pins
+  // ==========================================================================
+
+  task automatic adapt_on_bins(int bin_set [4], int cycles);
+    for (int k = 1; k <= 7; k++) write_register(8'h10 + k, 32'(random_range(-20000, 20000)));
+    write_register(ADDRESS_WSTEP, int'(random_range(3, 6)));
+    write_register(ADDRESS_OSTEP, int'(random_range(8, 11)));
+    write_register(ADDRESS_CONTROL, 0);
+    stream_bin_list.delete();
+    foreach (bin_set[i]) stream_bin_list.push_back(bin_set[i]);
+    stream_spread = 300;
+    stream_gap = 0;
+    stream_mode = STREAM_BINS;
+    core_cycles(cycles);
+    stream_mode = STREAM_IDLE;
+    core_cycles(16);
+    write_register(ADDRESS_CONTROL, 1);
+  endtask
+
+  task automatic expect_cleared(int bin_set [4]);
+    expect_register(ADDRESS_CONTROL, 32'h1);
+    expect_register(ADDRESS_WSTEP, 32'd10);
+    expect_register(ADDRESS_OSTEP, 32'd4);
+    expect_register(ADDRESS_STATUS, 32'h0);
+    for (int k = 1; k <= 7; k++) expect_register(8'h10 + k, 32'h0);
+    foreach (bin_set[i]) expect_readback(bin_set[i], '0);
+  endtask
+
+  task automatic run_capture();
+    int           bin_set [4] = '{12, 55, 70, 118};
+    word_t        loaded [4];
+    logic [15:0]  words [$];
+    logic [255:0] full;
+    longint       rise;
+    command_item  item;
+
+    wait_ready();
+    foreach (bin_set[i]) begin
+      loaded[i] = random_word(30000);
+      load_table(bin_set[i], loaded[i]);
+    end
+    adapt_on_bins(bin_set, 300);
+
+    // Core reset in a gapless stream. Outputs are judged from the first edge
+    // after the pin falls, and the vector of the first edge after it rises is taken.
+    stream_mode = STREAM_BINS;
+    core_cycles(40);
+    core_reset();
+    rise = core_rise_edge;
+    expect_identity = 1'b1;
+    core_cycles(LATENCY + 20);
+    if (!trace_in_valid[int'(rise) & TRACE_MASK] || trace_in_valid[int'(rise - 1) & TRACE_MASK]) begin
+      fail("the stream did not offer a vector at the first edge after core_rst_n rose");
+    end
+    wait_ready();
+    expect_cleared(bin_set);
+    stream_drain();
+    expect_identity = 1'b0;
+
+    // Both resets together after a new load and adaptation
+    foreach (bin_set[i]) load_table(bin_set[i], random_word(30000));
+    adapt_on_bins(bin_set, 200);
+    stream_mode = STREAM_BINS;
+    core_cycles(20);
+    both_resets();
+    wait_ready();
+    expect_identity = 1'b1;
+    expect_cleared(bin_set);
+    stream_drain();
+    expect_identity = 1'b0;
+
+    // Packet reset in the middle of a load; the next header goes in at the first edge after the rise
+    foreach (bin_set[i]) load_table(bin_set[i], loaded[i]);
+    stream_mode = STREAM_BINS;
+    full = {4'h0, random_word(30000)};
+    words.delete();
+    words.push_back(header(3, bin_set[2]));
+    for (int i = 0; i < 9; i++) words.push_back(full[16*i +: 16]);
+    send_only(words);
+    pkt_cycles(2);
+    pkt_reset_then_read(ADDRESS_WSTEP, 32'd10);
+    expect_readback(bin_set[2], loaded[2]);
+
+    // One-cycle pulses, each after an odd count of commands since the last
+    // reset. The pulse returns the request toggle to 0 while the synchronized
+    // acknowledge still reads 1 for one more cycle, so a read or readback
+    // taken at the rise waits for it in the issue state. A write or load gets
+    // there after its payload, when the acknowledge has cleared. The pulse is
+    // shorter than the minimum length, so only the order and values of the
+    // answers are judged.
+    write_register(8'h14, 32'(-5000));
+    item = new_command(ACTION_READ, 8'h14);
+    pulse_then_command(item);
+    if (item.value !== 32'(-5000)) fail($sformatf("read of OFFSET4 after a pulse: 0x%08h, written 0x%08h", item.value, 32'(-5000)));
+    item = new_command(ACTION_READBACK, bin_set[0]);
+    pulse_then_command(item);
+    if (item.status !== STATUS_OK || item.word !== loaded[0]) begin
+      fail($sformatf("readback of bin %0d after a pulse: status 0x%02h, %h", bin_set[0], item.status, item.word));
+    end
+    item = new_command(ACTION_WRITE, 8'h14, 32'd777);
+    pulse_then_command(item);
+    item = new_command(ACTION_LOAD, bin_set[3], '0, full[251:0]);
+    pulse_then_command(item);
+    expect_register(8'h14, 32'd777);
+    expect_readback(bin_set[3], full[251:0]);
+
+    // Adaptation with the loaded words after all resets
+    adapt_on_bins(bin_set, 200);
+    finish_test();
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -2029,6 +2189,11 @@ module hdmc_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("workload=%s", workload_path));
     verbose = $test$plusargs("verbose");
+    if (test_name == "capture") begin
+      capture_mode = 1'b1;
+      test_mode = 1'b1;
+      scan_en = 1'b0;
+    end
     random_seed(longint'(seed) * 1000003 + longint'(test_name.len()));
     for (int i = 0; i < TRACE_DEPTH; i++) begin
       trace_in_valid[i] = 1'b0;
@@ -2049,6 +2214,7 @@ module hdmc_tb;
       "registers":     run_registers();
       "saturation":    run_saturation();
       "random":        run_random();
+      "capture":       run_capture();
       default:         fail($sformatf("unknown run %s", test_name));
     endcase
   end

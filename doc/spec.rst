@@ -418,6 +418,13 @@ func   0        0          operation at the clock periods of section 7.1
 shift  1        1          scan shift at 100 MHz on both clocks
 =====  =======  =========  ======================================================
 
+Scan capture holds scan_en at 0 and test_mode at 1. With test_mode at 1 each
+reset pin bypasses its synchronizer and drives the synchronous reset of its
+domain directly, so a reset takes effect at the first clock edge after the pin
+falls and ends at the first edge after it rises. The minimum lengths of section
+7.3 do not apply to this setting, because the tester holds each reset for whole
+cycles of its clock.
+
 The flow's SDC leaves scan_en and test_mode free. With scan_en held at 1 the
 timer passes no edge through a clock gate, and with it held at 0 the scan-in
 checks are off, so either way the shift paths would get no hold repair. Only the

@@ -4,14 +4,76 @@
 
 SIGNOFF_CONFIG := signoff/hdmc.toml
 TEST_OUT       := $(BUILD)/test
+TEST_LOGS      := $(TEST_OUT)/logs
 PLACED_ODB      = $(RESULTS)/3_place.odb
+TEST_MAKE      := $(MAKE) --no-print-directory
 
-.PHONY: test test-function test-model test-flow
+# ---------------------------------------------------------------------------
+# CPU shares
+# ---------------------------------------------------------------------------
+# The function checks get the last three CPUs and the flow the others, where
+# it runs with NUM_CORES threads. Sign-off sizes its compile and proof pools
+# by the CPUs that it may run on, so the affinity is its thread count.
+CHECK_CPU_COUNT := 3
+TEST_CPUS        = $(shell $(PYTHON) -c "import os; cpus = sorted(os.sched_getaffinity(0)); \
+                     count = $(CHECK_CPU_COUNT); \
+                     print(','.join(map(str, cpus[-count:])), ','.join(map(str, cpus[:-count] or cpus)))")
 
-# signoff's function group, then the own checks, then the flow to placement
-test: test-function test-model fourstate test-flow
-	@echo "test: 4 passed, 0 failed"
+.PHONY: test test-function test-model test-flow \
+        test-placed-floorplan test-placed-supply test-placed-early test-placed-withdrawn
 
+# ---------------------------------------------------------------------------
+# Test parts in two lanes
+# ---------------------------------------------------------------------------
+# One lane runs the function checks, the model test and the four-state run in
+# turn, the other the flow to placement and its checks. Every part runs to its
+# end and writes its own log, which is tailed here when the part fails. Each
+# lane has its own process group, so an interrupt stops the whole lane.
+test: SHELL := /bin/bash
+test:
+	@set -m; \
+	read check_cpus flow_cpus <<< "$(TEST_CPUS)"; \
+	rm -rf $(TEST_LOGS); \
+	mkdir -p $(TEST_LOGS); \
+	part() { \
+	  local name=$$1 start=$$(date +%s) status; \
+	  shift; \
+	  echo "$$(date +%T) $$name started, log $(TEST_LOGS)/$$name.log"; \
+	  "$$@" < /dev/null > $(TEST_LOGS)/$$name.log 2>&1; \
+	  status=$$?; \
+	  echo $$status > $(TEST_LOGS)/$$name.status; \
+	  local seconds=$$(( $$(date +%s) - start )); \
+	  printf '%s %s %s after %dm%02ds\n' "$$(date +%T)" $$name \
+	    "$$([ $$status -eq 0 ] && echo passed || echo FAILED)" $$((seconds / 60)) $$((seconds % 60)); \
+	}; \
+	echo "$$(date +%T) function checks on CPUs $$check_cpus, flow on CPUs $$flow_cpus with $(NUM_CORES) threads"; \
+	begin=$$(date +%s); \
+	trap 'kill -TERM -- -$$checks -$$flow 2>/dev/null; wait; echo "test: interrupted"; exit 1' INT TERM HUP; \
+	( part function taskset -c $$check_cpus $(TEST_MAKE) -j1 test-function; \
+	  part model taskset -c $$check_cpus $(TEST_MAKE) -j1 test-model; \
+	  part fourstate taskset -c $$check_cpus $(TEST_MAKE) -j1 fourstate ) & \
+	checks=$$!; \
+	part flow taskset -c $$flow_cpus $(TEST_MAKE) -j1 test-flow & \
+	flow=$$!; \
+	wait $$checks $$flow; \
+	passed=0; \
+	failed=0; \
+	for name in function model fourstate flow; do \
+	  if [ "$$(cat $(TEST_LOGS)/$$name.status 2>/dev/null)" = 0 ]; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); \
+	    echo "==== $$name failed, last 60 lines of $(TEST_LOGS)/$$name.log"; \
+	    tail -n 60 $(TEST_LOGS)/$$name.log; \
+	  fi; \
+	done; \
+	seconds=$$(( $$(date +%s) - begin )); \
+	echo "test: $$passed passed, $$failed failed in $$((seconds / 60))m$$(printf %02d $$((seconds % 60)))s"; \
+	[ $$failed -eq 0 ]
+
+# ---------------------------------------------------------------------------
+# Function checks
+# ---------------------------------------------------------------------------
 test-function:
 	cd $(ROOT) && signoff lock
 	cd $(ROOT) && signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(TEST_OUT)/function
@@ -19,8 +81,23 @@ test-function:
 test-model:
 	cd $(ROOT) && $(PYTHON) model/test_model.py
 
+# ---------------------------------------------------------------------------
+# Flow to placement
+# ---------------------------------------------------------------------------
+# The flow itself runs with -j1, since the flow's own makefile orders its
+# goals only by their sequence on the command line. The checks of the placed
+# design then run side by side, each printed whole when it ends.
 test-flow: place
+	$(TEST_MAKE) -j4 -k -Otarget test-placed-floorplan test-placed-supply test-placed-early test-placed-withdrawn
+
+test-placed-floorplan:
 	cd $(ROOT) && HDMC_CHECK_ODB=$(PLACED_ODB) HDMC_PLATFORM=$(PLATFORM)/asap7 $(OPENROAD) flow/check_floorplan.tcl
+
+test-placed-supply:
 	cd $(ROOT) && HDMC_CHECK_ODB=$(PLACED_ODB) $(OPENROAD) flow/check_supply.tcl
+
+test-placed-early:
 	cd $(ROOT) && signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out $(TEST_OUT)/early
+
+test-placed-withdrawn:
 	$(WITHDRAWN) $(PLATFORM)/asap7 $(LOGS) $(PLACED_ODB)

@@ -25,7 +25,7 @@ ECO_LOGS    := $(ORFS_WORK)/logs/asap7/hdmc/eco
 # command line.
 DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-ORFS      := TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+ORFS      := TMPDIR=/tmp $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
              DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
              NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 STAMP     := $(PYTHON) $(ROOT)/flow/stamp.py
@@ -55,7 +55,10 @@ INPUTS_route     := $(FLOW_COMMON) flow/grt_post.tcl flow/vt_share.tcl flow/supp
                     $(RESULTS)/4_cts.odb
 INPUTS_final     := $(FLOW_COMMON) flow/final_pre.tcl flow/final_post.tcl $(RESULTS)/5_route.odb
 INPUTS_eco       := $(FLOW_COMMON) flow/eco.tcl flow/final_pre.tcl flow/final_post.tcl $(RESULTS)/6_final.odb
-INPUTS_views     := constraints/hdmc_func.sdc constraints/hdmc_shift.sdc $(ECO_RESULTS)/6_final.odb
+INPUTS_views     := constraints/hdmc_func.sdc constraints/hdmc_shift.sdc /opt/signoff/sdc.tcl \
+                    flow/views.tcl flow/views_common.tcl flow/handoff_sdc.tcl flow/handoff_check.tcl \
+                    $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules $(PLATFORM)/memories.txt \
+                    $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.v
 
 $(STAMPS)/%.sha: FORCE
 	@cd $(ROOT) && $(STAMP) $@ $(INPUTS_$*)
@@ -134,20 +137,37 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.sha
 # ---------------------------------------------------------------------------
 # Hand-off views
 # ---------------------------------------------------------------------------
-# Timing views are written in one session a corner, since with both corners
-# loaded the fast view takes the slow clock-to-output.
+# The views come from the ECO database that sign-off judges. Each timing view
+# is written in a session of its own corner, since with several corners loaded
+# the fast view takes the slow clock-to-output. Each hand-off SDC is timed
+# against its sign-off SDC before the views are kept. The memory list names the
+# withdrawn shape among the views that it removed, so it is copied after the
+# scan of the views.
+VIEWS_WORK    := $(ORFS_WORK)/views
+VIEWS_MODES   := func shift
+VIEWS_CORNERS := SS TT FF
+VIEWS_ENV     := HDMC_VIEWS_DB=$(ECO_RESULTS)/6_final.odb HDMC_VIEWS_PLATFORM=$(PLATFORM)/asap7 \
+                 HDMC_VIEWS_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+                 HDMC_VIEWS_HANDOFF=$(HANDOFF) HDMC_VIEWS_WORK=$(VIEWS_WORK)
+
 $(STAMPS)/views.done: $(STAMPS)/views.sha
-	$(ORFS) FLOW_VARIANT=eco do-generate_abstract CORNERS=slow
-	$(ORFS) FLOW_VARIANT=eco do-generate_abstract CORNERS=fast
-	mkdir -p $(HANDOFF)
-	cp $(ECO_RESULTS)/6_final.gds   $(HANDOFF)/hdmc.gds
-	cp $(ECO_RESULTS)/6_final.v     $(HANDOFF)/hdmc.v
-	cp $(ECO_RESULTS)/6_final.spef  $(HANDOFF)/hdmc.spef
-	cp $(ECO_RESULTS)/hdmc.lef      $(HANDOFF)/hdmc.lef
-	cp $(ECO_RESULTS)/hdmc_slow.lib $(HANDOFF)/hdmc_slow.lib
-	cp $(ECO_RESULTS)/hdmc_fast.lib $(HANDOFF)/hdmc_fast.lib
-	cp $(ROOT)/constraints/hdmc_func.sdc $(ROOT)/constraints/hdmc_shift.sdc $(HANDOFF)/
+	rm -rf $(HANDOFF) $(VIEWS_WORK)
+	mkdir -p $(HANDOFF)/reports $(VIEWS_WORK)
+	cd $(ROOT) && HDMC_VIEWS_STEP=extract $(VIEWS_ENV) $(OPENROAD) flow/views.tcl
+	cd $(ROOT) && for mode in $(VIEWS_MODES); do for corner in $(VIEWS_CORNERS); do \
+	  HDMC_VIEWS_MODE=$$mode HDMC_VIEWS_CORNER=$$corner $(VIEWS_ENV) $(OPENROAD) flow/handoff_sdc.tcl || exit 1; \
+	done; done
+	cd $(ROOT) && status=0; for mode in $(VIEWS_MODES); do for corner in $(VIEWS_CORNERS); do \
+	  HDMC_VIEWS_MODE=$$mode HDMC_VIEWS_CORNER=$$corner $(VIEWS_ENV) $(OPENROAD) flow/handoff_check.tcl || status=1; \
+	done; done; exit $$status
+	cd $(ROOT) && for corner in SS FF; do \
+	  HDMC_VIEWS_STEP=model HDMC_VIEWS_CORNER=$$corner $(VIEWS_ENV) $(OPENROAD) flow/views.tcl || exit 1; \
+	done
+	cd $(ROOT) && HDMC_VIEWS_STEP=readback $(VIEWS_ENV) $(OPENROAD) flow/views.tcl
+	cp $(ECO_RESULTS)/6_final.gds $(HANDOFF)/hdmc.gds
+	cp $(ECO_RESULTS)/6_final.v   $(HANDOFF)/hdmc.v
 	$(WITHDRAWN) $(HANDOFF)
+	cp $(PLATFORM)/memories.txt $(HANDOFF)/memories.txt
 	touch $@
 
 # ---------------------------------------------------------------------------

@@ -7,11 +7,21 @@ HDMC Integration Notes
 
 HDMC cancels the interleaving mismatch of one eight-way 9 GS/s ADC. Each of the
 four receiver channels carries one instance. The block is one flat hard macro,
-``hdmc``, 96 um wide and 144 um high in ASAP7, with all wide interfaces on its
-west edge facing the converter back end. It takes one vector of eight samples
-in each core cycle and returns it corrected 9 cycles later. The ports, packets
-and registers are specified in HDMC Interface, and the function in HDMC
-Specification.
+``hdmc``, in ASAP7, with all wide interfaces on its west edge facing the
+converter back end. It takes one vector of eight samples in each core cycle and
+returns it corrected 9 cycles later. The ports, packets and registers are
+specified in HDMC Interface, and the function in HDMC Specification.
+
+The outline was fixed at RTL freeze, and the flow's floorplan check fails on
+any other, so later releases keep it. Its size, as built in run s3, is given in
+the following table.
+
+=======  =====================  =================================================
+Outline  Size (um)              Note
+=======  =====================  =================================================
+die      104.058 x 154.710      origin at the south-west corner, long edge west
+core     101.358 x 152.010      1.35 um inside the die on every side
+=======  =====================  =================================================
 
 2 Clocks
 ========
@@ -28,10 +38,38 @@ pkt_clk    clock of the calibration sequencer's         2.5 ns    10 ns
 
 The divider is outside the block. core_clk must reach the port as the divided
 clock, or a phase of it, that also clocks the back end registers on the sample
-interface, because the port budgets of HDMC Interface, section 1, are measured
-from core_clk at the port. pkt_clk is asynchronous to core_clk, and the block
-synchronizes all signals between the two. Both clocks must run whenever either
-reset is applied.
+interface. pkt_clk is asynchronous to core_clk, and the block synchronizes all
+signals between the two. Both clocks must run whenever either reset is applied.
+
+2.1 Insertion delay
+-------------------
+
+The port budgets of HDMC Interface, section 1, count from the mean clock
+arrival at the registers of the block, which is how sign-off times them. The
+back end must therefore balance its sample-interface registers against that
+mean, not against the clock at the port. The insertion delays from each clock
+port in run s3 are listed in the following table, in ps, in mode func. The
+minimum, mean and maximum are nominal delays, midway between the early and
+late arrivals, which carry the 5% derates of the sign-off SDC.
+
+=========  ======  =========  =====  =====  =====  =====  =========  ========
+Clock      Corner  Sinks      Pins   Min    Mean   Max    Early min  Late max
+=========  ======  =========  =====  =====  =====  =====  =========  ========
+core_clk   SS      registers  4,228  253.3  285.1  315.5  234.3      339.2
+core_clk   SS      macros     16     174.8  220.6  267.4  162.9      285.2
+pkt_clk    SS      registers  337    235.5  249.0  265.4  220.3      285.0
+core_clk   FF      registers  4,228  145.1  168.3  200.2  134.8      214.6
+core_clk   FF      macros     16     103.8  132.7  162.6  97.0       173.0
+pkt_clk    FF      registers  337    142.3  153.8  168.1  133.4      179.8
+=========  ======  =========  =====  =====  =====  =====  =========  ========
+
+The macros are the read and write clock pins of the eight register files,
+which the tree clocks ahead of the flops. The mean over the registers is the
+figure that sign-off measures the budgets from. The registers on the sample and
+command ports lie within 21.7 ps of it for core_clk and 15.0 ps for pkt_clk at
+SS (sign-off, run s3). The figures come from ``reports/clocks_ss.rpt`` and
+``reports/clocks_ff.rpt`` of the hand-off views and will be refreshed from the
+release run.
 
 3 Resets
 ========
@@ -79,6 +117,33 @@ signal at the converter input. A calibration runs in these steps:
 6. Read STATUS. A set bit 0 or 1 shows that a weight or an offset reached its
    limit. Write the bits as 1 to clear them.
 
+Adaptation works as specified only on a broadband input. For a single tone, or
+any signal that the common component and its first difference predict, the LMS
+drives the residual to zero and removes the signal itself. Freeze must
+therefore be clear only while the calibration signal is on.
+
+The reference model measures the result with ``python3 model/adaptation.py``
+at its default settings. It models 4% gain, 4% skew and 4 LSB offset spread,
+trains on 1,048,576 vectors of white noise at 200 LSB rms per lane (0.93 ms at
+1.125 GHz) with WSTEP 7 and OSTEP 0, and then judges a frozen test tone. The
+weight error is the distance of the table weights from their least-squares
+optimum. The figures are listed in the following table.
+
+======================================  ===========  ==========  =========
+Figure                                  Before       After       Change
+======================================  ===========  ==========  =========
+offset spurs of the test tone           -54.2 dBFS   -65.8 dBFS  -11.6 dB
+gain and skew image spurs of the tone   -33.4 dBc    -37.2 dBc   -3.8 dB
+weight error of bins 60 to 67           0.0 dB       -3.6 dB     -3.6 dB
+error power against an ideal converter  14.6 dB      13.9 dB     -0.7 dB
+======================================  ===========  ==========  =========
+
+The offset correction is strong and the gain and skew correction is weak, for
+the reasons given in HDMC Specification, section 5.4. With freeze clear on a
+clean tone instead, the same run shows the power outside the common component
+falling from 34.8 dB to 8.9 dB within 65,536 vectors, which is the cancellation
+of the signal described above.
+
 4.3 Table load and readback
 ---------------------------
 
@@ -118,60 +183,239 @@ order, the lengths and the polarities are read from the hand-off netlist. The
 synchronizer stages are outside the chains, and the pattern tool must treat
 their outputs as unknown at capture.
 
-6 Power and IR drop
+6 Pins and keep-out
 ===================
 
-The estimated power of one instance is 25 to 30 mW at full rate, of which the
-eight macros take 1.2 mW each. This figure is an estimate and comes from no
-power analysis.
+6.1 Signal pins
+---------------
 
-The supplies are meant to be fed by bumps directly over the block, placed as
-given in HDMC Specification, section 8.5. Each rail needs bumps on a 50 um grid,
-and the bump column over the macro channels must carry both VDD and VSS. The
-power grid of the block is built for that feed.
+All wide interfaces are on the west edge in the phase-interleaved order of the
+converter back end, given in HDMC Specification, section 8.3. The west pins are
+on M4, 0.192 um long from the die edge and 0.024 um wide. The south pins are on
+M5, 0.024 um wide and 0.192 um long. All pins sit on the 48 nm track grid of
+their layer. The core is divided into eight lane bands of 19.0 um from its south
+edge, and lane p places its 12 bits of ``smp_in_data`` and then its 12 bits of
+``smp_out_data``, each from the lowest bit, centred on band p. Lane 7 is moved
+south so that it ends below the command channel. The west pins are listed in
+the following table with the heights of the first and last pin centres above
+the south edge of the die.
+
+========================================  ============  ============  =========
+Pins, south to north                      First (um)    Last (um)     Pitch (um)
+========================================  ============  ============  =========
+lane 0, data bits 0 to 11 of both buses   5.868         15.804        0.432
+lane 1, bits 12 to 23                     24.876        34.812        0.432
+lane 2, bits 24 to 35                     43.884        53.820        0.432
+lane 3, bits 36 to 47                     62.892        72.828        0.432
+smp_in_valid, core_clk, smp_out_valid     76.908        77.772        0.432
+lane 4, bits 48 to 59                     81.900        91.836        0.432
+lane 5, bits 60 to 71                     100.908       110.844       0.432
+lane 6, bits 72 to 83                     119.868       129.804       0.432
+lane 7, bits 84 to 95                     134.028       143.964       0.432
+command channel and pkt_clk               144.204       152.844       0.240
+========================================  ============  ============  =========
+
+The command channel runs from the south in the order ``cmd_in_data[0]`` to
+``[15]``, ``cmd_in_valid``, ``cmd_in_ready``, ``cmd_out_data[0]`` to ``[15]``,
+``cmd_out_valid``, ``cmd_out_ready`` and ``pkt_clk``.
+
+The south edge carries the scan ports and the test and reset inputs, which are
+listed in the following table with the positions of their pin centres east of
+the west edge of the die.
+
+===================================================  ===========================
+Pins, west to east                                   x (um)
+===================================================  ===========================
+scan_in[7], scan_out[7]                              2.364, 2.796
+scan_in[0], scan_out[0]                              8.364, 8.796
+core_rst_n, pkt_rst_n, scan_en, test_mode            14.988, 15.420, 15.852,
+                                                     16.284
+scan_in[1], scan_out[1]                              22.860, 23.292
+scan_in[2], scan_out[2]                              37.356, 37.788
+scan_in[3], scan_out[3]                              51.804, 52.236
+scan_in[4], scan_out[4]                              66.300, 66.732
+scan_in[5], scan_out[5]                              80.796, 81.228
+scan_in[6], scan_out[6]                              95.244, 95.676
+===================================================  ===========================
+
+The back end should meet each lane at the height of its pins, so that no sample
+bus crosses another at the boundary. The east and north edges carry no pins.
+The exact shapes are given in the LEF.
+
+6.2 Supply pins and bumps
+-------------------------
+
+VDD and VSS are pins on M9, the top straps of the block's mesh. Each strap is
+1.6 um wide and runs the height of the core, from y = 1.341 to 153.369 um. The
+straps of each rail stand on a 5.4 um pitch, with 18 VDD straps centred from
+x = 6.05 to 97.85 um and 19 VSS straps from x = 3.35 to 100.55 um.
+
+The IR analysis assumed that the chip's bumps feed these straps directly. Each
+bump is a 16 um pad, modelled as four points on each of the three straps of its
+rail under the pad, so 12 points a bump and 72 points a rail. The bump centres
+are listed in the following table.
+
+============  ===============================  ===============================
+Column x      VDD bumps, y (um)                VSS bumps, y (um)
+============  ===============================  ===============================
+38.35 um      39.855, 89.855, 139.855          14.855, 64.855, 114.855
+88.35 um      14.855, 64.855, 114.855          39.855, 89.855, 139.855
+============  ===============================  ===============================
+
+Each rail thus has its bumps on a 50 um grid, and the column over the channel
+between the macro banks feeds both rails where the macros draw most. A chip
+that places its bumps elsewhere, or feeds the block through its own grid, must
+have the block's IR analysis run again with that feed.
+
+6.3 Keep-out
+------------
+
+Inside the block, no cell stands in the 1.35 um between the die edge and the
+core. On the east and north edges nothing of the block comes nearer to the die
+edge than 1.32 um: the rails and straps end within 0.03 um of the core, and
+the nearest signal wire is 1.49 um from the east edge and 1.70 um from the
+north edge. Neighbours may therefore abut these two edges without a keep-out.
+
+On the west and south edges the pins stand at the die edge, and the router
+dropped from them to M2 and M3 inside the margin, so the block's wires on M2 to
+M5 reach within 0.045 um of the west edge and 0.144 um of the south edge. The
+top must therefore keep a band of 1.35 um outside these two edges, the same
+width as the block's own margin, clear of cells and of every wire on M2 to M5
+that does not end on a block pin. The wires to the pins enter straight on the
+pin's layer, M4 from the west and M5 from the south. The sample pins use every
+ninth M4 track and the command pins every fifth, so each pin is reached on its
+own track without a jog, and the band leaves the top the same room to change
+layer as the block had inside.
+
+The abstract obstructs M1 to M9 from the south-west corner of the die to the
+north-east corner of the core, except at the pins. Above the block the top
+routes nothing but its connections to the M9 supply pins.
+
+7 Power and IR drop
+===================
+
+The routed design draws 91.1 mW on the workload at TT (run s3). Of this,
+59.1 mW is counted for the macros, because sign-off adds 1.2 mW per macro to
+the power that the macro's Liberty view gives. HDMC Specification, section 8.5,
+gives the breakdown. At this power the static drop is 1.92% on VDD and 1.93% on
+VSS with the bumps of section 6.2.
 
 In a hierarchy the IR-drop limit is shared between the levels, since their drops
 add. The share of this block is 3% per rail, measured from the M9 points under
 its bumps to the supply pins of its cells and macros. The drop from the package
 to those points belongs to the chip, and the sum of the two shares must stay
-within the chip's limit. If the chip feeds the block through its own grid
-instead of bumps over it, the analysis of the block must be run again with that
-feed.
+within the chip's limit.
 
-7 Pin edge
-==========
+8 Macros
+========
 
-All wide interfaces are on the west edge in the phase-interleaved order of the
-converter back end, given in HDMC Specification, section 8.3. Lane p occupies
-the 18 um band p of the block, counted from the south edge of the core, and
-carries its 12 input bits and then its 12 output bits. The back end should meet
-each lane at the height of its band, so that no sample bus crosses another at
-the boundary. The command channel and pkt_clk are at the north end of the west
-edge. The resets and the scan ports are on the south edge. The east and north
-edges carry no pins. The pin layers and exact positions are given in the LEF.
+The coefficient table is held in eight fakeregfile_64x64 macros, two-port
+register files of 64 words by 64 bits, named ``u_table.u_ram_bB_cC.u_macro``
+for bank B and column C. The bank 0 macros are mirrored (MY) and span x = 73.988
+to 82.348 um, and the bank 1 macros stand in R0 at x = 94.348 to 102.708 um.
+The rows of the columns are listed in the following table.
 
-8 Hand-off views
+======  ==================
+Column  y (um)
+======  ==================
+0       9.36 to 37.36
+1       45.36 to 73.36
+2       81.36 to 109.36
+3       117.36 to 145.36
+======  ==================
+
+The macros are black boxes in ``hdmc.gds``: the GDS holds their instances but
+no layout, since the kit ships the register file as an abstract only. The
+integrator must merge the layout of ``fakeregfile_64x64`` from the memory
+release into the chip's GDS at stream-out, and run DRC and LVS on the merged
+result. The withdrawn 128-word macro is used nowhere, and ``memories.txt``
+lists the shapes that remain.
+
+The kit has only a typical Liberty view of the register file. Sign-off times
+it at every corner, with a 10% derate in place of the 5% of the standard
+cells, and the hand-off timing models take the same view at SS and FF. The
+macro paths in the timing reports and models and the macro share of the power
+are therefore estimates until the memory release provides corner views.
+
+9 Hand-off views
 ================
 
+9.1 Files
+---------
+
 ``make views`` builds the hand-off views from the database of the ECO stage,
-which is the database that sign-off judges, into ``build/handoff/``. Each
-Liberty model is written in a session of its own corner, so the fast model
-never takes the slow corner's delays. The views are listed in the following
-table.
+which is the database that sign-off judges, into ``build/handoff/``. Every
+timing view is written in a session of its own corner, so the fast view never
+takes the slow corner's delays. The files are listed in the following table.
 
-=========  =====================  ================================================
-View       File                   Content
-=========  =====================  ================================================
-GDS        hdmc.gds               layout; the macros are black boxes, no layout
-LEF        hdmc.lef               abstract with pins, obstructions and supply pins
-Liberty    hdmc_slow.lib          timing model at SS, 0.63 V, 100 C, mode func
-Liberty    hdmc_fast.lib          timing model at FF, mode func
-netlist    hdmc.v                 routed netlist with scan chains and macros
-SPEF       hdmc.spef              extracted parasitics of the routed block
-SDC        hdmc_func.sdc          constraints of mode func
-SDC        hdmc_shift.sdc         constraints of mode shift
-=========  =====================  ================================================
+=====================  =========================================================
+File                   Content
+=====================  =========================================================
+hdmc.gds               layout; the macros are black boxes (section 8)
+hdmc.v                 routed netlist with scan chains and macros
+hdmc.lef               abstract with signal pins, M9 supply pins and
+                       obstructions
+hdmc_slow.lib          timing model at SS, 0.63 V, 100 C, mode func
+hdmc_fast.lib          timing model at FF, 0.77 V, 0 C, mode func
+hdmc_maxrc.spef        parasitics for SS
+hdmc_typrc.spef        parasitics for TT
+hdmc_minrc.spef        parasitics for FF
+hdmc_func_ss.sdc       constraints of mode func at SS, and likewise
+                       hdmc_func_tt.sdc and hdmc_func_ff.sdc
+hdmc_shift_ss.sdc      constraints of mode shift at SS, and likewise
+                       hdmc_shift_tt.sdc and hdmc_shift_ff.sdc
+reports/timing_*.rpt   extracted timing of each mode and corner: summary, the 10
+                       worst setup and hold paths, and the port budgets
+reports/clocks_*.rpt   clock insertion delay at SS, TT and FF (section 2.1)
+memories.txt           memory list of the run-time kit, kept and withdrawn
+                       shapes
+=====================  =========================================================
 
-The Liberty models and the SDC state the port budgets of HDMC Interface, section
-1. The macro timing inside them rests on a typical-only memory model, so the
-macro paths in the models are estimates.
+The parasitics are extracted with OpenROAD from the signed-off database with
+the kit's rules. The ASAP7 kit ships one set of extraction rules, so the three
+SPEF files hold the same values under the names of their RC corners.
+
+The timing models are written from the functional hand-off SDC of their corner
+without its set_driving_cell, because the model would otherwise count the
+clock port's driving cell into every arc. They carry no derates and list VDD
+and VSS as inputs without arcs.
+
+9.2 Constraints
+---------------
+
+The sign-off SDCs (``constraints/hdmc_func.sdc`` and ``hdmc_shift.sdc``) read
+a helper of the sign-off tool that places each port budget against the mean
+clock arrival at the registers. The hand-off SDCs stand alone. Each is
+generated from its sign-off SDC on the signed-off database and holds the same
+clocks, uncertainty, derates, case analysis, exceptions with their reasons,
+drivers and loads. Only the port delays differ in form: each is a plain number
+measured from the clock at its port, the budget plus (inputs) or minus
+(outputs) the clock arrival at the register nearest the mean, late for -max
+and early for -min as the timer takes it. The header of each file gives these
+arrivals. Since they differ by corner, there is one SDC per mode and corner,
+and each is valid only for the database named in its header.
+
+Before the views are kept, ``make views`` times the database with the sign-off
+SDC and with the hand-off SDC of each mode and corner, each in a fresh session,
+and requires the worst setup and hold slack, over all endpoints and over the
+input and output paths, to agree within 1 ps. On run s3 they agreed within
+0.001 ps in all six. The worst slacks are listed in the following table in ps.
+
+=====  ======  ===========  ==========
+Mode   Corner  Setup WNS    Hold WNS
+=====  ======  ===========  ==========
+func   SS      9.8          21.0
+func   TT      239.9        12.2
+func   FF      307.4        3.3
+shift  SS      199.4        21.0
+shift  TT      422.3        12.2
+shift  FF      540.7        3.3
+=====  ======  ===========  ==========
+
+In mode shift scan_en holds the test enable of every clock gate at 1, and with
+the kit's clock gate view OpenSTA then passes no clock edge through the gate,
+which leaves the registers behind it untimed. The views are timed with a copy
+of that view whose CLK to GCLK arc has no when condition, like sign-off. A
+tool that reads the kit's view unchanged reports mode shift without those
+registers, and on run s3 read 35.0 ps of hold slack at SS where 21.0 ps is the
+true figure.

@@ -7,8 +7,10 @@ HDMC Interface
 
 The block ``hdmc`` has a sample stream on core_clk and a packet channel on
 pkt_clk. The ports are listed in the following table in the order of the module
-header. The budgets apply in mode func and are measured from the clock edge at
-the port.
+header. The budgets apply in mode func and are measured from the mean clock
+arrival at the block's registers, not from the clock edge at the port. HDMC
+Integration Notes give that arrival at each corner, and the hand-off SDCs give
+the budgets resolved against the clock at its port.
 
 =============  ===  =====  ===========  ===========  ======================================
 Port           Dir  Width  Clock        Budget       Description

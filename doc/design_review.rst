@@ -115,7 +115,7 @@ They are listed in the following table with the run that showed them.
 | the residual are biased, because X0 itself  | 1,048,576 training vectors.              |                                  |
 | carries the mismatch.                       |                                          |                                  |
 +---------------------------------------------+------------------------------------------+----------------------------------+
-| Three mutants survive the bench: the reset  | None at the ports. Each changes only a   | run mutants and run final,       |
+| Three mutants survive the bench: the reset  | None at the ports. Each changes only a   | runs b1_bench and s7_record,     |
 | value of u_table.stream_select_q, the       | register that is loaded again before any | ``mutants`` (survivors 5, 12 and |
 | core_reset term of the align clock-gate     | value from it reaches a port, as section | 108)                             |
 | enable, and a data_shift of the packet unit | 2.1 shows for each.                      |                                  |
@@ -125,8 +125,8 @@ They are listed in the following table with the run that showed them.
 | band stay nearly empty.                     | the core is a little larger than the     | density                          |
 |                                             | logic needs.                             |                                  |
 +---------------------------------------------+------------------------------------------+----------------------------------+
-| The packet ISSUE state waits for an earlier | The capture run (``+test=capture``,      | run final, ``coverage``; run     |
-| answer only after a pkt_rst_n pulse shorter | test_mode = 1 and scan_en = 0) now       | b2_bench gave the same figures   |
+| The packet ISSUE state waits for an earlier | The capture run (``+test=capture``,      | runs b1_bench and s7_record,     |
+| answer only after a pkt_rst_n pulse shorter | test_mode = 1 and scan_en = 0) now       | ``coverage``                     |
 | than the minimum length (HDMC               | covers both, and all lines (464 of 464)  |                                  |
 | Specification, section 7.3). Run t1_bench   | and branches (184 of 184) are covered.   |                                  |
 | covered neither this branch nor             | The wait lasts one pkt_clk cycle.        |                                  |
@@ -135,6 +135,17 @@ They are listed in the following table with the run that showed them.
 |                                             | the real answer, so a copy of the parser |                                  |
 |                                             | without the wait passed the capture run  |                                  |
 |                                             | too.                                     |                                  |
++---------------------------------------------+------------------------------------------+----------------------------------+
+| The scan enable of u_ifwht has the worst    | 0 pins over the limit, with 7 ps to      | run s7_record, ``electrical``    |
+| slew of the block, 0.3129 ns at FF at       | spare. The ECO stage swaps drivers only  |                                  |
+| corrected_e8[69]/SE against the Liberty     | for a miss at SS, so a miss at FF alone  |                                  |
+| limit of 0.32 ns.                           | would pass it by.                        |                                  |
++---------------------------------------------+------------------------------------------+----------------------------------+
+| Sign-off allows at most 12 bench runs, so   | The packet-clock phase of seed 2 is no   | run b1_bench (13 runs refused)   |
+| the second random run (seed 2) gave way to  | longer run. Its 10 rounds were added to  |                                  |
+| the capture run.                            | the seed-1 run, and mutant 97, which     |                                  |
+|                                             | only seed 2 caught, is caught by the     |                                  |
+|                                             | readback run.                            |                                  |
 +---------------------------------------------+------------------------------------------+----------------------------------+
 
 2.1 Surviving mutants

@@ -14,3 +14,9 @@ s4_record,ce8f6a2 (s3 build),sign-off with --record,+9.8,0,+3.3,0,0,6236,46194,5
 s5_signoff,277a53a (s3 build),make signoff again on the release build,+9.8,0,+3.3,0,0,6236,46194,53,10.41,SIGNOFF PASS with 29 passed (record 18 of 18); own checks passed (fourstate scan-shift vt-share withdrawn); make exited 0
 s6_release_bars,277a53a (s3 build),signoff run --release,+9.8,0,+3.3,0,0,6236,46194,53,10.41,SIGNOFF PASS with 29 passed under the release bars
 ci_clean_clone_3,918a972,place (make test),,,,,,,,,,make test from a fresh clone with an empty HOME passed (test: 4 passed, 0 failed)
+b1_bench,working tree on 3610860 (RTL 0a77b2a),signoff --only lock design bench coverage mutants,,,,,,,,,,bench with the capture-mode run and the ISSUE wait: SIGNOFF PARTIAL 5 passed; lines 464 of 464 and branches 184 of 184; mutants 28 of 30 and 19 of 20 (survivors 5 12 108); 13 bench runs were refused (at most 12) so the seed-2 random run was folded into seed 1
+v1_views,working tree on 3610860 (s3 database),make views recipe on the s3 ECO database,+9.8,0,+3.3,,,,,,,stand-alone SDCs of func and shift at SS TT FF agree with the sign-off SDCs within 0.001 ps in setup and hold; a tampered SDC and a truncated Liberty model failed the checks
+ci_parallel,working tree on 3610860,place (make test in two lanes),,,,,,,,,,fresh clone with an empty HOME: test 4 passed 0 failed in 19 min 19 s while a 12-thread routing run shared the machine; two broken checks gave 2 passed 2 failed and exit 2
+s7_clean,b0b11cc (RTL 0a77b2a),make signoff from a clean checkout,+8.8,0,+13.2,0,0,6438,48964,54.5,9.91,fixed outline and 20 ps hold margin; SIGNOFF FAIL with 28 passed and only record failed (cell area 6437.6 against 6236.2 recorded); own checks passed; die 16098.8 um2 meets the goal; DRT clean after 4 passes (58 min at 12 threads); 120 minutes in all
+s7_record,728a3f1 (s7 build),signoff run --record,+8.8,0,+13.2,0,0,6438,48964,54.5,9.91,SIGNOFF PASS with 28 passed (record n/a as it wrote the figures); bench with the capture run: lines 100% and branches 100%; worst slew 0.3129 ns at FF; IR 1.92% VDD and 1.94% VSS at 91.74 mW
+ci_clean_clone_4,728a3f1,place (make test),,,,,,,,,,make test from a fresh clone with an empty HOME passed (test: 4 passed 0 failed in 19 min 46 s) while the s7 sign-off and record runs shared the machine

@@ -13,7 +13,8 @@ returns it corrected 9 cycles later. The ports, packets and registers are
 specified in HDMC Interface, and the function in HDMC Specification.
 
 The outline was fixed at RTL freeze, and the flow's floorplan check fails on
-any other, so later releases keep it. Its size, as built in run s3, is given in
+any other, so later releases keep it. Its size, as first built in run s3 and
+unchanged in the release run s8, is given in
 the following table.
 
 =======  =====================  =================================================
@@ -48,28 +49,28 @@ The port budgets of HDMC Interface, section 1, count from the mean clock
 arrival at the registers of the block, which is how sign-off times them. The
 back end must therefore balance its sample-interface registers against that
 mean, not against the clock at the port. The insertion delays from each clock
-port in run s3 are listed in the following table, in ps, in mode func. The
+port in the release run s8 are listed in the following table, in ps, in mode
+func. The
 minimum, mean and maximum are nominal delays, midway between the early and
 late arrivals, which carry the 5% derates of the sign-off SDC.
 
 =========  ======  =========  =====  =====  =====  =====  =========  ========
 Clock      Corner  Sinks      Pins   Min    Mean   Max    Early min  Late max
 =========  ======  =========  =====  =====  =====  =====  =========  ========
-core_clk   SS      registers  4,228  253.3  285.1  315.5  234.3      339.2
-core_clk   SS      macros     16     174.8  220.6  267.4  162.9      285.2
-pkt_clk    SS      registers  337    235.5  249.0  265.4  220.3      285.0
-core_clk   FF      registers  4,228  145.1  168.3  200.2  134.8      214.6
-core_clk   FF      macros     16     103.8  132.7  162.6  97.0       173.0
-pkt_clk    FF      registers  337    142.3  153.8  168.1  133.4      179.8
+core_clk   SS      registers  4,228  254.8  285.7  313.1  235.6      336.4
+core_clk   SS      macros     16     176.0  222.1  269.5  164.0      287.3
+pkt_clk    SS      registers  337    235.6  249.0  265.7  220.4      285.4
+core_clk   FF      registers  4,228  145.3  168.6  196.7  135.2      210.8
+core_clk   FF      macros     16     104.8  133.8  164.1  97.9       174.6
+pkt_clk    FF      registers  337    142.5  153.8  168.4  133.7      180.2
 =========  ======  =========  =====  =====  =====  =====  =========  ========
 
 The macros are the read and write clock pins of the eight register files,
 which the tree clocks ahead of the flops. The mean over the registers is the
 figure that sign-off measures the budgets from. The registers on the sample and
-command ports lie within 21.7 ps of it for core_clk and 15.0 ps for pkt_clk at
-SS (sign-off, run s3). The figures come from ``reports/clocks_ss.rpt`` and
-``reports/clocks_ff.rpt`` of the hand-off views and will be refreshed from the
-release run.
+command ports lie within 21.0 ps of it for core_clk and 15.6 ps for pkt_clk at
+SS (sign-off, run s8). The figures come from ``reports/clocks_ss.rpt`` and
+``reports/clocks_ff.rpt`` of the hand-off views of run s8.
 
 3 Resets
 ========
@@ -294,10 +295,10 @@ routes nothing but its connections to the M9 supply pins.
 7 Power and IR drop
 ===================
 
-The routed design draws 91.1 mW on the workload at TT (run s3). Of this,
+The routed design draws 91.7 mW on the workload at TT (run s8). Of this,
 59.1 mW is counted for the macros, because sign-off adds 1.2 mW per macro to
 the power that the macro's Liberty view gives. HDMC Specification, section 8.5,
-gives the breakdown. At this power the static drop is 1.92% on VDD and 1.93% on
+gives the breakdown. At this power the static drop is 1.92% on VDD and 1.94% on
 VSS with the bumps of section 6.2.
 
 In a hierarchy the IR-drop limit is shared between the levels, since their drops
@@ -398,18 +399,19 @@ and each is valid only for the database named in its header.
 Before the views are kept, ``make views`` times the database with the sign-off
 SDC and with the hand-off SDC of each mode and corner, each in a fresh session,
 and requires the worst setup and hold slack, over all endpoints and over the
-input and output paths, to agree within 1 ps. On run s3 they agreed within
-0.001 ps in all six. The worst slacks are listed in the following table in ps.
+input and output paths, to agree within 1 ps. On runs s3 and s8 they agreed
+within 0.001 ps in all six. The worst slacks of run s8 are listed in the
+following table in ps.
 
 =====  ======  ===========  ==========
 Mode   Corner  Setup WNS    Hold WNS
 =====  ======  ===========  ==========
-func   SS      9.8          21.0
-func   TT      239.9        12.2
-func   FF      307.4        3.3
-shift  SS      199.4        21.0
-shift  TT      422.3        12.2
-shift  FF      540.7        3.3
+func   SS      8.8          29.4
+func   TT      244.9        22.5
+func   FF      307.5        13.2
+shift  SS      190.3        29.4
+shift  TT      419.3        22.5
+shift  FF      537.7        13.2
 =====  ======  ===========  ==========
 
 In mode shift scan_en holds the test enable of every clock gate at 1, and with

@@ -20,3 +20,5 @@ ci_parallel,working tree on 3610860,place (make test in two lanes),,,,,,,,,,fres
 s7_clean,b0b11cc (RTL 0a77b2a),make signoff from a clean checkout,+8.8,0,+13.2,0,0,6438,48964,54.5,9.91,fixed outline and 20 ps hold margin; SIGNOFF FAIL with 28 passed and only record failed (cell area 6437.6 against 6236.2 recorded); own checks passed; die 16098.8 um2 meets the goal; DRT clean after 4 passes (58 min at 12 threads); 120 minutes in all
 s7_record,728a3f1 (s7 build),signoff run --record,+8.8,0,+13.2,0,0,6438,48964,54.5,9.91,SIGNOFF PASS with 28 passed (record n/a as it wrote the figures); bench with the capture run: lines 100% and branches 100%; worst slew 0.3129 ns at FF; IR 1.92% VDD and 1.94% VSS at 91.74 mW
 ci_clean_clone_4,728a3f1,place (make test),,,,,,,,,,make test from a fresh clone with an empty HOME passed (test: 4 passed 0 failed in 19 min 46 s) while the s7 sign-off and record runs shared the machine
+s8_release,5e00776 (RTL 0a77b2a),make signoff from a clean checkout (release 1.0),+8.8,0,+13.2,0,0,6438,48964,54.5,9.91,SIGNOFF PASS with 29 passed (record 18 of 18 and the die-area goal); own checks passed; six hand-off SDCs within 1 ps of the sign-off SDCs; LEF and Liberty read back; ECO database identical to s7 (sha256 3d4109f895b08062); 119 minutes in all
+s9_release_bars,5e00776 (s8 build),signoff run --release,+8.8,0,+13.2,0,0,6438,48964,54.5,9.91,SIGNOFF PASS with 29 passed under the release bars

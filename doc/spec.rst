@@ -558,11 +558,11 @@ single point per bump would give about 3.05% at this density and 3.5% over the
 table strip. The pad model lowers this to about 1.5%. These figures are
 estimates and rest on the macro power figure, not on an analysis.
 
-The routed design draws 91.1 mW on the workload at TT (run s3). Of this,
+The routed design draws 91.7 mW on the workload at TT (release run s8). Of this,
 59.1 mW is counted for the macros, because sign-off adds the limits' 1.2 mW
 per macro to the 6.2 mW that the macro's Liberty view gives each one. The
-standard cells draw 32 mW, of which the clock tree takes 7.1 mW. At this
-power the drop is 1.92% on VDD and 1.93% on VSS, worst at the macros of
+standard cells draw 32.6 mW, of which the clock tree takes 7.2 mW. At this
+power the drop is 1.92% on VDD and 1.94% on VSS, worst at the macros of
 bank 1, with 72 feed points on each rail.
 
 8.6 Size and macro power in the limits
@@ -572,8 +572,8 @@ Two settings of the limits differ from the figures of this specification on
 purpose. The ``cells`` setting of 100,000 is a ceiling for the size check,
 which allows synthesized cells up to 1.5 times it. It is set at twice the
 planned size because synthesis settings alone move the count by half. The
-planned size stays about 50,000 placed cells, and the block has 46,194
-(run s3). The ``macro_mw`` setting adds 1.2 mW to the power that each macro's
+planned size stays about 50,000 placed cells, and the block has 48,964
+(release run s8). The ``macro_mw`` setting adds 1.2 mW to the power that each macro's
 own view gives (6.2 mW on the workload), so sign-off judges power and IR drop
 at 7.4 mW a macro. That is harder than the 1.2 mW of the requirement, and both
 figures pass at it.

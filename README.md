@@ -22,7 +22,8 @@ linked to an empty cache folder, which ended
 with the four-state run, the scan shift, the SLVT share and the withdrawn-shape
 check passing, and by run s9, `signoff run signoff/hdmc.toml --release` on the
 same build, which also ended SIGNOFF PASS. The records are
-`runs/s8_release.rst` and `runs/s7_closure.rst`.
+`runs/s8_release.rst` and `runs/s7_closure.rst`. The commits after 5e00776
+add only run records and documents.
 
 ## Targets and results
 
@@ -52,7 +53,7 @@ requirements). Every figure below is from run s8 unless its run is named.
 | coverage | 90% lines and branches | 100% lines (464), 100% branches (184) | `coverage` |
 | gate simulation, equivalence | pass | gatesim 24 of 24, equiv and rtl pass | `gatesim`, `equiv`, `rtl` |
 | scan | 8 chains, flushed on the final netlist | pass (7 chains on core_clk, 1 on pkt_clk) | `tests/scan` |
-| CI | about 20 minutes | 19 min 46 s from a fresh clone of 728a3f1 | run ci_clean_clone_4 |
+| CI | about 20 minutes | 18 min 49 s from a fresh clone of 233ae8c with an empty HOME | run ci_clean_clone_5 |
 
 The power figures and the macro paths rest on the typical-only view of the
 register file, so they are estimates. Two settings of the limits differ on

@@ -199,3 +199,4 @@ include $(ROOT)/tests/checks.mk
 clean:
 	rm -rf $(ORFS_WORK) $(STAMPS) $(HANDOFF) $(PLATFORM)
 include $(ROOT)/tests/test.mk
+include $(ROOT)/eco/eco.mk

@@ -120,8 +120,9 @@ Code  Meaning                                What follows
                                              discarded until pkt_rst_n
 0x02  unknown opcode (0, 5 to 15) with       no data. Every later word is accepted and
       header code 0xA                        discarded until pkt_rst_n
-0x03  bad register address (opcodes 1, 2)    no data. The full payload of the opcode is
-      or bin above 127 (opcodes 3, 4)        consumed first, and nothing changes
+0x03  bad register address (opcodes 1, 2),   no data. The full payload of the opcode is
+      a write of REVISION, or bin above      consumed first, and nothing changes
+      127 (opcodes 3, 4)
 0x04  readback not served within 1,024       no data. STATUS bit 2 is set
       core cycles
 0x05  core reset during the command          no data. Nothing of the command
@@ -171,21 +172,29 @@ The registers are in the core domain and are 32 bits wide. They are listed in
 the following table. Unused bits read 0 and ignore writes. Other addresses are
 bad and get status 0x03.
 
-=========  =================  ================================================  ======  ======
-Address    Name               Bits                                              Reset   Access
-=========  =================  ================================================  ======  ======
-0x00       CONTROL            [0] freeze                                        1       RW
-0x01       WSTEP              [3:0] weight step shift (wstep)                   10      RW
-0x02       OSTEP              [3:0] offset step shift (ostep)                   4       RW
-0x03       STATUS             [0] weight saturated, [1] offset saturated,       0       R, W1C
+=========  =================  ================================================  ===========  ======
+Address    Name               Bits                                              Reset        Access
+=========  =================  ================================================  ===========  ======
+0x00       CONTROL            [0] freeze, [1] otrack                            0x1          RW
+0x01       WSTEP              [3:0] weight step shift (wstep)                   10           RW
+0x02       OSTEP              [3:0] offset step shift (ostep)                   4            RW
+0x03       STATUS             [0] weight saturated, [1] offset saturated,       0            R, W1C
                               [2] readback timeout
-0x11-0x17  OFFSET1-OFFSET7    [17:0] offset c[k] of component k                 0       RW
-=========  =================  ================================================  ======  ======
+0x04       REVISION           [15:8] major, [7:0] minor                         0x0000_0101  R
+0x11-0x17  OFFSET1-OFFSET7    [17:0] offset c[k] of component k                 0            RW
+=========  =================  ================================================  ===========  ======
 
 The STATUS bits are sticky. A write clears the bits written as 1 and leaves the
 others. An OFFSETk write takes bits 17:0, and a read returns c[k]
 sign-extended to 32 bits. The use of each register is given in HDMC
 Specification, section 5.
+
+Release 1.1 added CONTROL bit 1, otrack, which lets the offsets track with
+freeze set (HDMC Specification, section 5.5), and the register REVISION, which
+reads 0x0000_0101 in release 1.1. REVISION is read-only. A write to it is
+answered 0x03 by the packet unit's address check and changes nothing. Release
+1.0 has neither. In release 1.0, CONTROL bit 1 reads 0 and ignores writes, and
+address 0x04 is a bad address for reads and writes alike.
 
 4.2 Access
 ----------
@@ -232,11 +241,21 @@ testbench must accept both.
 |                          | the new value. Vectors in between may use either       |
 |                          | value.                                                 |
 +--------------------------+--------------------------------------------------------+
+| CONTROL write and a      | Each vector takes its weight write and its offset step |
+| vector in flight, with   | from one CONTROL value, the one held before its E7     |
+| otrack (release 1.1)     | edge. A vector whose E7 edge is the edge of the write  |
+|                          | or an earlier one uses the old value for both. Later   |
+|                          | vectors use the new value for both. No vector steps    |
+|                          | its offsets by one value and writes its weights by     |
+|                          | the other, also when the write changes freeze and      |
+|                          | otrack together.                                       |
++--------------------------+--------------------------------------------------------+
 | Register read and LMS    | The value returned is that of one core edge. Which     |
 | step of an offset        | edge in the window of section 3.5 is free.             |
 +--------------------------+--------------------------------------------------------+
 | OFFSETk write and its    | The write wins, and the LMS step of that edge is lost  |
-| LMS step at one edge     | for component k only.                                  |
+| LMS step at one edge     | for component k only. In release 1.1 the same holds    |
+|                          | for a tracking step with freeze set.                   |
 +--------------------------+--------------------------------------------------------+
 | STATUS clear and a new   | The new event wins and the bit stays set.              |
 | saturation at one edge   |                                                        |
@@ -294,5 +313,6 @@ cmd_out_valid   0 during the pkt reset
 ==============  ===================================================================
 
 The first vector after a core reset leaves the block unchanged, since the table
-and the offsets are zero, freeze is set and its D0 is 0. A pkt reset alone does
-not disturb the stream, the table or the registers.
+and the offsets are zero, freeze is set, otrack is clear (release 1.1) and its
+D0 is 0. A pkt reset alone does not disturb the stream, the table or the
+registers.

@@ -24,7 +24,8 @@ channel on a separate clock sets the configuration registers and loads and reads
 back the table.
 
 With all weights and offsets zero the block is transparent. Reset clears the
-table and the offsets and sets freeze, so the block starts transparent.
+table and the offsets and sets freeze, so the block starts transparent. In
+release 1.1 reset also clears otrack (section 5.5).
 
 The ports, the packet format and the registers are specified in HDMC Interface.
 
@@ -250,7 +251,8 @@ parallel and the error sign selects one, to keep the E7 stage short.
 5.2 Offset update
 -----------------
 
-For a valid vector with freeze 0, each offset takes one step::
+For a valid vector with freeze 0, and in release 1.1 also for a valid vector
+with freeze 1 and otrack 1 (section 5.5), each offset takes one step::
 
     c_new[k] = sat18(c[k] + e[k] * 2^ostep)
 
@@ -292,6 +294,66 @@ band-limited calibration signal is partly predictable from X0 and D0, so the LMS
 also removes some of it. A clean tone with freeze 0 lost 25.9 dB of its power
 outside the common component within 65,536 vectors, which is the cancellation
 of signal described above.
+
+5.5 Offset tracking
+-------------------
+
+Offset tracking is a feature of release 1.1. Release 1.0 lacks it, and there
+CONTROL bit 1 reads 0 and ignores writes.
+
+The offsets drift with temperature and supply while the receiver carries
+traffic with freeze set. With freeze 1 and otrack 1 (CONTROL bit 1), each valid
+vector takes the offset step of section 5.2, and an offset that clips sets
+STATUS bit 1 as in section 5.3. The weights are not updated, U carries no write
+and the table is not written. With freeze 0, otrack has no effect. Reset clears
+otrack.
+
+Both bits are read from their registers at E7 of the vector, as freeze alone is
+in release 1.0. Each vector therefore takes its weight write and its offset
+step from one CONTROL value, also when a register write changes both bits at
+that edge::
+
+    offset step  = valid at E6 and (not freeze or otrack)
+    weight write = valid at E6 and not freeze
+
+An OFFSETk write at the edge of a tracking step wins over the step for that
+component, as in section 5.2.
+
+The sign-error step moves c[k] to the median of what the weights leave of X[k].
+That is the offset only if the input has no constant part in X[1] to X[7]. A
+tone at a multiple of the sub-converter rate (1.125 GHz at 9 GS/s) repeats the
+same vector in every cycle, so it appears as a constant in some X[k] and
+tracking cancels it like an offset. otrack must therefore stay clear whenever
+the input can carry such a tone. This is a condition of use.
+
+The reference model of release 1.1 shows both cases (``model/tracking.py``,
+seed 20261223). In the first case a test tone of 1,000 LSB at 82.7 MHz runs for
+131,072 vectors while the lane offsets, which start within 4 LSB of zero, drift
+linearly by up to 4 LSB. The offset registers start at the exact values, as a
+complete calibration would leave them, and the table is zero. In the second
+case a tone of 64 LSB at 1.125 GHz runs for 16,384 vectors. Freeze is set and
+OSTEP is 6 in both. The results for the first and the last window of 4,096
+vectors are listed in the following table. The offset spurs are the seven lines
+at the multiples of 1.125 GHz taken together.
+
+==========================  ======  ============  ============
+Figure                      otrack  First window  Last window
+==========================  ======  ============  ============
+offset spurs, input                 -55.1 dBFS    -49.9 dBFS
+offset spurs, output        0       -73.4 dBFS    -53.4 dBFS
+offset spurs, output        1       -78.3 dBFS    -81.1 dBFS
+1.125 GHz tone, input               -28.1 dBFS    -28.1 dBFS
+1.125 GHz tone, output      0       -28.3 dBFS    -28.3 dBFS
+1.125 GHz tone, output      1       -51.8 dBFS    no line
+==========================  ======  ============  ============
+
+With otrack clear the offset spurs grow by 20 dB as the offsets drift. With
+otrack set they stay below their level at the start, and the test tone line is
+the same as with otrack clear. The tone at 1.125 GHz is removed with otrack
+set. By the last window the eight lanes of every output vector are equal, so
+no line is left at 1.125 GHz. No offset clipped in any of the runs. The drift
+of the model is far faster than a drift with temperature, to keep the run
+short.
 
 6 Table load and readback
 =========================

@@ -1,0 +1,77 @@
+# ============================================================================
+# eco.mk : release 1.1 as an ECO on the 1.0 database
+# ============================================================================
+
+R11_VARIANT := release_1_1
+R11_SOURCE  := $(BUILD)/release_1_1
+R11_RESULTS := $(ORFS_WORK)/results/asap7/hdmc/$(R11_VARIANT)
+R11_LOGS    := $(ORFS_WORK)/logs/asap7/hdmc/$(R11_VARIANT)
+R11_REPORTS := $(ORFS_WORK)/reports/asap7/hdmc/$(R11_VARIANT)
+R11_PARTS   := rtl tb model tests sim design.json
+R11_PATCHES := eco/rtl.patch eco/bench.patch
+R11_ORFS    := $(ORFS) FLOW_VARIANT=$(R11_VARIANT)
+R11_LIBERTY := $(wildcard $(PLATFORM)/asap7/lib/NLDM/*_SS_*.lib*) $(PLATFORM)/asap7/lib/NLDM/fakeregfile_64x64.lib
+
+INPUTS_r11_source := $(R11_PATCHES) $(R11_PARTS)
+INPUTS_r11_synth  := $(FLOW_COMMON) $(STAMPS)/r11_source.sha
+INPUTS_r11_eco    := $(FLOW_COMMON) eco/netlist_change.py eco/eco_1_1.tcl eco/release_1_0.sha256 \
+                     flow/final_pre.tcl flow/final_post.tcl \
+                     $(RESULTS)/1_2_yosys.v $(RESULTS)/scan_chains.txt $(R11_RESULTS)/1_2_yosys.v \
+                     $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.spef
+
+$(STAMPS)/r11_synth.sha: $(STAMPS)/r11_source.done $(STAMPS)/tech.done
+$(STAMPS)/r11_eco.sha:   $(STAMPS)/r11_synth.done $(STAMPS)/r11_start.done
+
+.PHONY: release-1.1-source release-1.1-synth release-1.1-start release-1.1
+release-1.1-source: $(STAMPS)/r11_source.done
+release-1.1-synth:  $(STAMPS)/r11_synth.done
+release-1.1-start:  $(STAMPS)/r11_start.done
+release-1.1:        $(STAMPS)/r11_eco.done
+
+# ---------------------------------------------------------------------------
+# Patched copy
+# ---------------------------------------------------------------------------
+$(STAMPS)/r11_source.done: $(STAMPS)/r11_source.sha
+	rm -rf $(R11_SOURCE)
+	mkdir -p $(R11_SOURCE)
+	cd $(ROOT) && cp -r $(R11_PARTS) $(R11_SOURCE)/
+	cd $(ROOT) && for patch in $(R11_PATCHES); do patch -s -p1 -d $(R11_SOURCE) < $$patch || exit 1; done
+	touch $@
+
+# Synthesis of the copy with the 1.0 settings; its netlist is files.synth of
+# the ECO configuration.
+R11_VERILOG = $(R11_SOURCE)/rtl/hdmc_pkg.sv $(filter-out %/hdmc_pkg.sv,$(sort $(wildcard $(R11_SOURCE)/rtl/*.sv)))
+$(STAMPS)/r11_synth.done: $(STAMPS)/r11_synth.sha
+	$(R11_ORFS) VERILOG_FILES="$(R11_VERILOG)" do-yosys-canonicalize do-yosys do-1_synth
+	$(WITHDRAWN) $(R11_LOGS) $(R11_RESULTS)/1_2_yosys.v
+	touch $@
+
+# ---------------------------------------------------------------------------
+# Start
+# ---------------------------------------------------------------------------
+# The ECO starts only from the signed-off 1.0 database, whose SHA-256 is
+# recorded in full. The compare runs on every call.
+$(STAMPS)/r11_start.done: $(STAMPS)/eco.done FORCE
+	@cd $(ROOT) && expected=$$(awk '{print $$1}' eco/release_1_0.sha256) && \
+	  actual=$$(sha256sum $(ECO_RESULTS)/6_final.odb | awk '{print $$1}') && \
+	  if [ "$$expected" = "$$actual" ]; then \
+	    echo "release 1.0 database $$actual"; \
+	  else \
+	    echo "release 1.0 database FAIL: SHA-256 $$actual, recorded $$expected"; exit 1; \
+	  fi
+	@[ -f $@ ] || touch $@
+
+# ---------------------------------------------------------------------------
+# ECO
+# ---------------------------------------------------------------------------
+$(STAMPS)/r11_eco.done: $(STAMPS)/r11_eco.sha
+	mkdir -p $(R11_RESULTS) $(R11_REPORTS)
+	cd $(ROOT) && $(PYTHON) eco/netlist_change.py --old $(RESULTS)/1_2_yosys.v --new $(R11_RESULTS)/1_2_yosys.v \
+	  --liberty $(R11_LIBERTY) --out $(R11_RESULTS)/eco_edits.tcl --report $(R11_REPORTS)/netlist_change.txt \
+	  --work $(R11_RESULTS)/miters
+	$(R11_ORFS) HDMC_ECO_FROM=eco HDMC_ECO_EDITS=$(R11_RESULTS)/eco_edits.tcl \
+	  HDMC_ECO_NEIGHBOUR='u_config.freeze$$_SDFFE_PP1P_' HDMC_ECO_CHAINS=$(RESULTS)/scan_chains.txt \
+	  run RUN_SCRIPT=$(ROOT)/eco/eco_1_1.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(R11_ORFS) do-6_report do-gds
+	$(WITHDRAWN) $(R11_LOGS) $(R11_RESULTS)/6_final.odb $(R11_RESULTS)/6_final.gds $(R11_RESULTS)/6_final.v
+	touch $@

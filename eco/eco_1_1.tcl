@@ -1,0 +1,353 @@
+# ============================================================================
+# eco_1_1.tcl : release 1.1 netlist change on the 1.0 database
+# ============================================================================
+# Runs under the flow as variant release_1_1. It reads the signed-off 1.0
+# database, applies the gate edits that eco/netlist_change.py derived from the
+# two syntheses, places the new cells in free sites, stitches the new flop
+# into a scan chain and routes the touched nets incrementally.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+set base [file join $::env(RESULTS_DIR) .. $::env(HDMC_ECO_FROM)]
+load_design [file join .. $::env(HDMC_ECO_FROM) 6_final.odb] [file join .. $::env(HDMC_ECO_FROM) 6_final.sdc]
+set_propagated_clock [all_clocks]
+source $::env(HDMC_ECO_EDITS)
+source $::env(FASTROUTE_TCL)
+remove_fillers
+global_route -start_incremental
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set prefix r11_
+
+proc eco_fail {message} {
+  puts "eco_1_1: FAIL $message"
+  exit 1
+}
+
+# ---------------------------------------------------------------------------
+# Name lookup
+# ---------------------------------------------------------------------------
+# The flow keeps synthesis names, with brackets escaped, and the 1.0 ECO
+# turned bare brackets into underscores.
+proc find_inst {name} {
+  set block [ord::get_db_block]
+  foreach candidate [list $name [string map {[ \\[ ] \\]} $name] [string map {[ _ ] _} $name]] {
+    set inst [$block findInst $candidate]
+    if {$inst ne "NULL"} { return $inst }
+  }
+  return NULL
+}
+
+proc find_iterm {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    eco_fail "[$inst getName] has no pin $pin"
+  }
+  return $iterm
+}
+
+set tie_count 0
+proc resolve {reference} {
+  global new_net block prefix tie_count
+  lassign $reference kind value
+  switch $kind {
+    new {
+      return $new_net($value)
+    }
+    const {
+      set master [[ord::get_db] findMaster [expr {$value ? "TIEHIx1_ASAP7_75t_L" : "TIELOx1_ASAP7_75t_L"}]]
+      set tie [odb::dbInst_create $block $master "${prefix}tie_[incr tie_count]"]
+      set net [odb::dbNet_create $block "${prefix}tie_net_$tie_count"]
+      [$tie findITerm [expr {$value ? "H" : "L"}]] connect $net
+      lappend ::eco_placed $tie
+      return $net
+    }
+    old {
+      foreach candidate $value {
+        lassign $candidate where name pin
+        if {$where eq "port"} {
+          set bterm [$block findBTerm $name]
+          if {$bterm ne "NULL"} { return [$bterm getNet] }
+        } elseif {$where eq "const"} {
+          return [resolve [list const $name]]
+        } else {
+          set inst [find_inst $name]
+          if {$inst ne "NULL"} {
+            set net [[find_iterm $inst $pin] getNet]
+            if {$net ne "NULL"} { return $net }
+          }
+        }
+      }
+      eco_fail "no net in the database for $value"
+    }
+  }
+}
+
+# the driver of a net, looked for behind the buffers that the flow inserted
+proc source_net {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} { return $net }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} { return $net }
+    set net [[$inst findITerm A] getNet]
+  }
+  return $net
+}
+
+# ---------------------------------------------------------------------------
+# Netlist edits
+# ---------------------------------------------------------------------------
+set eco_placed {}
+foreach name $eco_new_nets {
+  set new_net($name) [odb::dbNet_create $block "${prefix}[string trim $name _]"]
+}
+
+foreach cell $eco_new_cells {
+  lassign $cell name master_name connections
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} { eco_fail "no master $master_name" }
+  set inst [odb::dbInst_create $block $master "${prefix}[string trim $name _]"]
+  foreach connection $connections {
+    lassign $connection pin reference
+    [find_iterm $inst $pin] connect [resolve $reference]
+  }
+  lappend eco_placed $inst
+}
+
+# A new register is a scan flop on the clock leaf of its nearest 1.0
+# neighbour, which is the register named in HDMC_ECO_NEIGHBOUR.
+set neighbour [find_inst $::env(HDMC_ECO_NEIGHBOUR)]
+if {$neighbour eq "NULL"} { eco_fail "no neighbour register $::env(HDMC_ECO_NEIGHBOUR)" }
+set new_registers {}
+foreach cell $eco_new_registers {
+  lassign $cell name master_name connections
+  if {![regexp {^DFFHQN(x[0-9]+)_ASAP7_75t_([A-Z]+)$} $master_name -> size flavor]} {
+    eco_fail "new register $name is $master_name"
+  }
+  set inst [odb::dbInst_create $block [$db findMaster "SDFH${size}_ASAP7_75t_${flavor}"] $name]
+  foreach connection $connections {
+    lassign $connection pin reference
+    if {$pin eq "CLK"} continue
+    [find_iterm $inst $pin] connect [resolve $reference]
+  }
+  foreach pin {CLK SE} {
+    [find_iterm $inst $pin] connect [[find_iterm $neighbour $pin] getNet]
+  }
+  lappend eco_placed $inst
+  lappend new_registers $inst
+}
+
+# Each rewire names the old net that the pin reads. Timing repair may have
+# put a buffer in front of the pin or swapped it with a like pin, so the pin
+# is found by the source of its net.
+set touched_nets {}
+set rewired_nets {}
+foreach rewire $eco_rewires {
+  lassign $rewire name pin old_reference target
+  set inst [find_inst $name]
+  if {$inst eq "NULL"} { eco_fail "no instance $name to rewire" }
+  set expected [source_net [resolve $old_reference]]
+  set iterm [find_iterm $inst $pin]
+  if {[source_net [$iterm getNet]] ne $expected} {
+    set iterm ""
+    foreach other [$inst getITerms] {
+      if {[$other isInputSignal] && [$other getNet] ne "NULL" && [source_net [$other getNet]] eq $expected} {
+        set iterm $other
+        break
+      }
+    }
+    if {$iterm eq ""} { eco_fail "$name/$pin does not read [$expected getName]" }
+    puts "eco_1_1: $name pin $pin found as [[$iterm getMTerm] getName]"
+  }
+  lappend touched_nets [$iterm getNet]
+  lappend rewired_nets [$iterm getNet]
+  $iterm disconnect
+  $iterm connect [resolve $target]
+}
+
+# ---------------------------------------------------------------------------
+# Dead gates
+# ---------------------------------------------------------------------------
+proc has_loads {net} {
+  if {[llength [$net getBTerms]]} { return 1 }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { return 1 }
+  }
+  return 0
+}
+
+set removed {}
+while {[llength $touched_nets]} {
+  set net [lindex $touched_nets 0]
+  set touched_nets [lrange $touched_nets 1 end]
+  if {[has_loads $net]} continue
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(SDF|DFF|ICG|TIE)} [$master getName]]} {
+      eco_fail "[$inst getName] ([$master getName]) would be swept"
+    }
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        lappend touched_nets [$input getNet]
+      }
+    }
+    lappend removed "[$inst getName] [$master getName]"
+    odb::dbInst_destroy $inst
+  }
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+puts "eco_1_1: [llength $eco_placed] cells added, [llength $removed] cells removed"
+set report [open $::env(RESULTS_DIR)/eco_removed.txt w]
+puts $report [join [lsort $removed] "\n"]
+close $report
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+# A new cell starts at the mean of the pins that it connects to, and the
+# detailed placer then moves only new cells, since every 1.0 cell is locked.
+proc pin_centre {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+for {set pass 0} {$pass < 3} {incr pass} {
+  foreach inst $eco_placed {
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      foreach other [$net getITerms] {
+        if {[$other getInst] eq $inst || ![[$other getInst] isPlaced]} continue
+        lassign [pin_centre $other] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {[llength $xs] == 0} continue
+    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+}
+
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $eco_placed $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+# The new flop goes between the two neighbours of a core_clk chain whose link
+# it lengthens least. The chain list of 1.0 is written again with it.
+proc read_chains {path} {
+  set chains {}
+  set file [open $path]
+  foreach line [split [read $file] "\n"] {
+    if {[string match "#*" $line] || [string trim $line] eq ""} continue
+    if {[regexp {^chain (\d+) (\S+) (\d+)} $line -> index clock length]} {
+      dict set chains $index clock $clock
+      dict set chains $index flops {}
+      set current $index
+    } else {
+      dict with chains $current { lappend flops [string trim $line] }
+    }
+  }
+  close $file
+  return $chains
+}
+
+proc distance {a b} {
+  lassign [pin_centre [lindex [$a getITerms] 0]] ax ay
+  lassign [pin_centre [lindex [$b getITerms] 0]] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+set chains [read_chains $::env(HDMC_ECO_CHAINS)]
+foreach flop $new_registers {
+  set best ""
+  dict for {index chain} $chains {
+    if {[dict get $chain clock] ne "core_clk"} continue
+    set flops [dict get $chain flops]
+    for {set position 1} {$position < [llength $flops]} {incr position} {
+      set previous [$block findInst [lindex $flops [expr {$position - 1}]]]
+      set next [$block findInst [lindex $flops $position]]
+      if {$previous eq "NULL" || $next eq "NULL"} { eco_fail "chain $index names a missing flop" }
+      set cost [expr {[distance $previous $flop] + [distance $flop $next] - [distance $previous $next]}]
+      if {$best eq "" || $cost < [lindex $best 0]} {
+        set best [list $cost $index $position $next]
+      }
+    }
+  }
+  lassign $best cost index position next
+  set scan_input [find_iterm $next SI]
+  [find_iterm $flop SI] connect [$scan_input getNet]
+  lappend rewired_nets [$scan_input getNet]
+  $scan_input disconnect
+  $scan_input connect [[find_iterm $flop QN] getNet]
+  dict with chains $index { set flops [linsert $flops $position [$flop getName]] }
+  puts "eco_1_1: [$flop getName] in chain $index before [$next getName], link [expr {$cost / 1000.0}] um longer"
+}
+
+set report [open $::env(RESULTS_DIR)/scan_chains.txt w]
+puts $report "# chain clock length; the path inverts at every flop (QN to SI)"
+dict for {index chain} $chains {
+  set flops [dict get $chain flops]
+  puts $report "chain $index [dict get $chain clock] [llength $flops]"
+  foreach flop $flops { puts $report "  $flop" }
+}
+close $report
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+# Every net with a new or moved pin loses its wires, and the incremental
+# global route gives it new guides for the detailed router.
+set rerouted {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} continue
+  set fresh [string match "${prefix}*" [$net getName]]
+  if {!$fresh} {
+    foreach iterm [$net getITerms] {
+      if {[lsearch -exact $eco_placed [$iterm getInst]] >= 0} { set fresh 1; break }
+    }
+  }
+  if {!$fresh && [lsearch -exact $rewired_nets $net] < 0} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  lappend rerouted [$net getName]
+}
+puts "eco_1_1: [llength $rerouted] nets to route"
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -droute_end_iter 64 -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+set report [open $::env(RESULTS_DIR)/eco_rerouted.txt w]
+puts $report [join [lsort $rerouted] "\n"]
+close $report
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force [file join $base 6_final.sdc] $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force [file join $base 6_final.sdc] $::env(RESULTS_DIR)/6_final.sdc

@@ -144,30 +144,36 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.sha
 # withdrawn shape among the views that it removed, so it is copied after the
 # scan of the views.
 VIEWS_WORK    := $(ORFS_WORK)/views
+VIEWS_FROM    := $(ECO_RESULTS)
 VIEWS_MODES   := func shift
 VIEWS_CORNERS := SS TT FF
-VIEWS_ENV     := HDMC_VIEWS_DB=$(ECO_RESULTS)/6_final.odb HDMC_VIEWS_PLATFORM=$(PLATFORM)/asap7 \
+VIEWS_ENV      = HDMC_VIEWS_DB=$(VIEWS_FROM)/6_final.odb HDMC_VIEWS_PLATFORM=$(PLATFORM)/asap7 \
                  HDMC_VIEWS_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
                  HDMC_VIEWS_HANDOFF=$(HANDOFF) HDMC_VIEWS_WORK=$(VIEWS_WORK)
 
+# Release 1.1 runs the same recipe on its own database (eco/eco.mk).
+define VIEWS_RECIPE
+rm -rf $(HANDOFF) $(VIEWS_WORK)
+mkdir -p $(HANDOFF)/reports $(VIEWS_WORK)
+cd $(ROOT) && HDMC_VIEWS_STEP=extract $(VIEWS_ENV) $(OPENROAD) flow/views.tcl
+cd $(ROOT) && for mode in $(VIEWS_MODES); do for corner in $(VIEWS_CORNERS); do \
+  HDMC_VIEWS_MODE=$$mode HDMC_VIEWS_CORNER=$$corner $(VIEWS_ENV) $(OPENROAD) flow/handoff_sdc.tcl || exit 1; \
+done; done
+cd $(ROOT) && status=0; for mode in $(VIEWS_MODES); do for corner in $(VIEWS_CORNERS); do \
+  HDMC_VIEWS_MODE=$$mode HDMC_VIEWS_CORNER=$$corner $(VIEWS_ENV) $(OPENROAD) flow/handoff_check.tcl || status=1; \
+done; done; exit $$status
+cd $(ROOT) && for corner in SS FF; do \
+  HDMC_VIEWS_STEP=model HDMC_VIEWS_CORNER=$$corner $(VIEWS_ENV) $(OPENROAD) flow/views.tcl || exit 1; \
+done
+cd $(ROOT) && HDMC_VIEWS_STEP=readback $(VIEWS_ENV) $(OPENROAD) flow/views.tcl
+cp $(VIEWS_FROM)/6_final.gds $(HANDOFF)/hdmc.gds
+cp $(VIEWS_FROM)/6_final.v   $(HANDOFF)/hdmc.v
+$(WITHDRAWN) $(HANDOFF)
+cp $(PLATFORM)/memories.txt $(HANDOFF)/memories.txt
+endef
+
 $(STAMPS)/views.done: $(STAMPS)/views.sha
-	rm -rf $(HANDOFF) $(VIEWS_WORK)
-	mkdir -p $(HANDOFF)/reports $(VIEWS_WORK)
-	cd $(ROOT) && HDMC_VIEWS_STEP=extract $(VIEWS_ENV) $(OPENROAD) flow/views.tcl
-	cd $(ROOT) && for mode in $(VIEWS_MODES); do for corner in $(VIEWS_CORNERS); do \
-	  HDMC_VIEWS_MODE=$$mode HDMC_VIEWS_CORNER=$$corner $(VIEWS_ENV) $(OPENROAD) flow/handoff_sdc.tcl || exit 1; \
-	done; done
-	cd $(ROOT) && status=0; for mode in $(VIEWS_MODES); do for corner in $(VIEWS_CORNERS); do \
-	  HDMC_VIEWS_MODE=$$mode HDMC_VIEWS_CORNER=$$corner $(VIEWS_ENV) $(OPENROAD) flow/handoff_check.tcl || status=1; \
-	done; done; exit $$status
-	cd $(ROOT) && for corner in SS FF; do \
-	  HDMC_VIEWS_STEP=model HDMC_VIEWS_CORNER=$$corner $(VIEWS_ENV) $(OPENROAD) flow/views.tcl || exit 1; \
-	done
-	cd $(ROOT) && HDMC_VIEWS_STEP=readback $(VIEWS_ENV) $(OPENROAD) flow/views.tcl
-	cp $(ECO_RESULTS)/6_final.gds $(HANDOFF)/hdmc.gds
-	cp $(ECO_RESULTS)/6_final.v   $(HANDOFF)/hdmc.v
-	$(WITHDRAWN) $(HANDOFF)
-	cp $(PLATFORM)/memories.txt $(HANDOFF)/memories.txt
+	$(VIEWS_RECIPE)
 	touch $@
 
 # ---------------------------------------------------------------------------
@@ -186,11 +192,13 @@ check-withdrawn:
 # fails with its status. The checks are called through CHECKS_MAKE, so that
 # make -n lists the recipe without starting the sign-off run.
 CHECKS_MAKE := $(MAKE) --no-print-directory
-signoff: views eco
+signoff: views eco release-1.1
 	cd $(ROOT) && { signoff run signoff/hdmc.toml; status=$$?; \
 	  $(CHECKS_MAKE) fourstate scan-shift vt-share ORFS_WORK=$(ORFS_WORK) \
 	    SCAN_NETLIST=$(ECO_RESULTS)/6_final.v VT_SHARE_DB=$(ECO_RESULTS)/6_final.odb || status=1; \
 	  $(WITHDRAWN) $(ECO_RESULTS)/6_final.gds || status=1; \
+	  signoff run signoff/hdmc_eco.toml || status=1; \
+	  $(CHECKS_MAKE) checks-1.1 ORFS_WORK=$(ORFS_WORK) || status=1; \
 	  exit $$status; }
 
 CHECKS_RESULTS := $(RESULTS)

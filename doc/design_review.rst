@@ -8,7 +8,9 @@ HDMC Design Review
 The architecture of HDMC was reviewed before design work by reviewers who had
 no part in it and had only the requirements and the architecture. Each finding
 was shown with a failing case worked through the design. Findings R11 and R12
-came from a second review of the revised table load and packet rules. The
+came from a second review of the revised table load and packet rules. Findings
+R13 to R17 came from the review of the release 1.1 plan, an ECO on the
+released 1.0 layout. The
 architecture was then fixed as listed. The findings are listed in the following
 table with the testbench run (``+test=NAME``) or the sign-off or flow item that
 covers each.
@@ -100,6 +102,43 @@ covers each.
 |         | commands.                                |          | code or an unknown opcode, every word is | table word may change.         |
 |         |                                          |          | discarded until pkt_rst_n.               |                                |
 +---------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R13     | An enable register loaded at E6 sees     | medium   | No new pipeline register. The offset     | registers (release 1.1):       |
+|         | freeze 0 when a CONTROL write of 0x1     |          | step enable is lms_valid_e6 and (not     | CONTROL writes of 0x1, 0x3,    |
+|         | executes at E6, so the vector's offsets  |          | freeze or otrack) from register outputs  | 0x2 and 0x0 at each edge from  |
+|         | step while its weight write at E7 sees   |          | at E7, and the weight write keeps        | E5 to E8 in a gapless stream,  |
+|         | freeze 1 and is dropped. The vector uses |          | lms_valid_e6 and not freeze. The ECO     | each vector's step and write   |
+|         | neither CONTROL value.                   |          | moves the offset loads of their shared   | checked. equiv and rtl of      |
+|         |                                          |          | net to a new net, and the weight branch  | hdmc-release_1_1.              |
+|         |                                          |          | keeps its 1.0 gates (HDMC Specification, |                                |
+|         |                                          |          | section 5.5).                            |                                |
++---------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R14     | The plan hung otrack on a clock gate of  | medium   | otrack is an ungated SDFH on the         | registers (release 1.1): 0x3   |
+|         | CONTROL, which does not exist. On a gate |          | core_clk leaf and scan enable of freeze, | written with no vector in      |
+|         | enabled by a stage valid, a CONTROL      |          | with a hold mux on the CONTROL write and | flight and read back. equiv    |
+|         | write of 0x3 with smp_in_valid low sets  |          | a synchronous reset to 0.                | and rtl of hdmc-release_1_1.   |
+|         | freeze and loses otrack.                 |          |                                          | Four-state run of the patched  |
+|         |                                          |          |                                          | copy.                          |
++---------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R15     | The own scan check reads the chain list  | high     | The ECO writes its own chain list with   | scan shift of the ECO netlist  |
+|         | of 1.0 stitching. The ECO adds otrack to |          | otrack in place, and the ECO's scan      | against its own list, chain 2  |
+|         | one chain, the trace finds one flop more |          | shift check runs against it. The check   | one flop longer. The same      |
+|         | than listed, and the check fails.        |          | script is unchanged.                     | check fails with the 1.0 list  |
+|         |                                          |          |                                          | (run e1).                      |
++---------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R16     | A checkout without git history cannot    | medium   | rtl/, flow/, constraints/, design.json,  | make signoff: both             |
+|         | rebuild an old commit, and an RTL edited |          | signoff/hdmc.toml and the 1.0 stages     | configurations. CI runs lock,  |
+|         | in place would be placed by CI but never |          | stay as they are. eco/ holds the patch,  | design, bench, coverage and    |
+|         | released, while the released layout is   |          | applied to build/release_1_1. The ECO    | mutants of hdmc-release_1_1 on |
+|         | never checked.                           |          | configuration signoff/hdmc_eco.toml      | the patched copy.              |
+|         |                                          |          | includes the locked limits, a [frozen]   |                                |
+|         |                                          |          | table and its own goals.                 |                                |
++---------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R17     | Release 1.0 recorded only a 16-digit     | low      | eco/release_1_0.sha256 holds the full    | make release-1.1-start. The    |
+|         | prefix of the database digest, so a full |          | SHA-256 of the 1.0 database, and         | check failed on a copy of the  |
+|         | compare has nothing to compare with.     |          | eco/check_start.sh compares the rebuilt  | database with freeze moved by  |
+|         |                                          |          | database with it before the ECO.         | 0.054 um.                      |
++---------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+
 
 2 Weaknesses found later
 ========================

@@ -14,13 +14,14 @@ R11_LIBERTY := $(wildcard $(PLATFORM)/asap7/lib/NLDM/*_SS_*.lib*) $(PLATFORM)/as
 
 INPUTS_r11_source := $(R11_PATCHES) $(R11_PARTS)
 INPUTS_r11_synth  := $(FLOW_COMMON) $(STAMPS)/r11_source.sha
-INPUTS_r11_eco    := $(FLOW_COMMON) eco/netlist_change.py eco/eco_1_1.tcl eco/release_1_0.sha256 \
-                     flow/final_pre.tcl flow/final_post.tcl \
-                     $(RESULTS)/1_2_yosys.v $(RESULTS)/scan_chains.txt $(R11_RESULTS)/1_2_yosys.v \
+INPUTS_r11_netlist := eco/netlist_change.py $(RESULTS)/1_2_yosys.v $(R11_RESULTS)/1_2_yosys.v $(R11_LIBERTY)
+INPUTS_r11_eco    := $(FLOW_COMMON) eco/eco_1_1.tcl eco/check_start.sh eco/release_1_0.sha256 \
+                     flow/final_pre.tcl flow/final_post.tcl $(R11_RESULTS)/eco_edits.tcl $(RESULTS)/scan_chains.txt \
                      $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.spef
 
 $(STAMPS)/r11_synth.sha: $(STAMPS)/r11_source.done $(STAMPS)/tech.done
-$(STAMPS)/r11_eco.sha:   $(STAMPS)/r11_synth.done $(STAMPS)/r11_start.done
+$(STAMPS)/r11_netlist.sha: $(STAMPS)/r11_synth.done
+$(STAMPS)/r11_eco.sha:   $(STAMPS)/r11_netlist.done $(STAMPS)/r11_start.done
 
 .PHONY: release-1.1-source release-1.1-synth release-1.1-start release-1.1
 release-1.1-source: $(STAMPS)/r11_source.done
@@ -52,26 +53,68 @@ $(STAMPS)/r11_synth.done: $(STAMPS)/r11_synth.sha
 # The ECO starts only from the signed-off 1.0 database, whose SHA-256 is
 # recorded in full. The compare runs on every call.
 $(STAMPS)/r11_start.done: $(STAMPS)/eco.done FORCE
-	@cd $(ROOT) && expected=$$(awk '{print $$1}' eco/release_1_0.sha256) && \
-	  actual=$$(sha256sum $(ECO_RESULTS)/6_final.odb | awk '{print $$1}') && \
-	  if [ "$$expected" = "$$actual" ]; then \
-	    echo "release 1.0 database $$actual"; \
-	  else \
-	    echo "release 1.0 database FAIL: SHA-256 $$actual, recorded $$expected"; exit 1; \
-	  fi
+	cd $(ROOT) && sh eco/check_start.sh $(ECO_RESULTS)/6_final.odb eco/release_1_0.sha256
 	@[ -f $@ ] || touch $@
 
 # ---------------------------------------------------------------------------
 # ECO
 # ---------------------------------------------------------------------------
-$(STAMPS)/r11_eco.done: $(STAMPS)/r11_eco.sha
+# The gate edits come from the two syntheses alone.
+$(STAMPS)/r11_netlist.done: $(STAMPS)/r11_netlist.sha
 	mkdir -p $(R11_RESULTS) $(R11_REPORTS)
 	cd $(ROOT) && $(PYTHON) eco/netlist_change.py --old $(RESULTS)/1_2_yosys.v --new $(R11_RESULTS)/1_2_yosys.v \
 	  --liberty $(R11_LIBERTY) --out $(R11_RESULTS)/eco_edits.tcl --report $(R11_REPORTS)/netlist_change.txt \
 	  --work $(R11_RESULTS)/miters
+	touch $@
+
+$(STAMPS)/r11_eco.done: $(STAMPS)/r11_eco.sha
 	$(R11_ORFS) HDMC_ECO_FROM=eco HDMC_ECO_EDITS=$(R11_RESULTS)/eco_edits.tcl \
-	  HDMC_ECO_NEIGHBOUR='u_config.freeze$$_SDFFE_PP1P_' HDMC_ECO_CHAINS=$(RESULTS)/scan_chains.txt \
+	  HDMC_ECO_NEIGHBOUR=u_config.freeze HDMC_ECO_CHAINS=$(RESULTS)/scan_chains.txt \
 	  run RUN_SCRIPT=$(ROOT)/eco/eco_1_1.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(R11_ORFS) do-6_report do-gds
 	$(WITHDRAWN) $(R11_LOGS) $(R11_RESULTS)/6_final.odb $(R11_RESULTS)/6_final.gds $(R11_RESULTS)/6_final.v
 	touch $@
+
+# ---------------------------------------------------------------------------
+# Hand-off views of 1.1
+# ---------------------------------------------------------------------------
+# The recipe is that of 1.0, on the ECO database. The block's outline, pins
+# and macros are frozen, so its LEF must equal that of 1.0.
+R11_HANDOFF := $(BUILD)/handoff_1_1
+INPUTS_r11_views := $(filter-out $(ECO_RESULTS)/%,$(INPUTS_views)) \
+                    $(R11_RESULTS)/6_final.odb $(R11_RESULTS)/6_final.gds $(R11_RESULTS)/6_final.v
+
+$(STAMPS)/r11_views.sha: $(STAMPS)/r11_eco.done $(STAMPS)/views.done
+
+$(STAMPS)/r11_views.done: VIEWS_FROM := $(R11_RESULTS)
+$(STAMPS)/r11_views.done: HANDOFF    := $(R11_HANDOFF)
+$(STAMPS)/r11_views.done: VIEWS_WORK := $(ORFS_WORK)/views_1_1
+$(STAMPS)/r11_views.done: $(STAMPS)/r11_views.sha
+	$(VIEWS_RECIPE)
+	cp $(R11_RESULTS)/scan_chains.txt $(R11_HANDOFF)/scan_chains.txt
+	cmp $(BUILD)/handoff/hdmc.lef $(R11_HANDOFF)/hdmc.lef
+	@echo "views: the release 1.1 LEF equals that of release 1.0"
+	touch $@
+
+views: $(STAMPS)/r11_views.done
+
+# ---------------------------------------------------------------------------
+# Own checks of 1.1
+# ---------------------------------------------------------------------------
+# The four-state run is the patched copy's own, on its RTL and bench. The scan
+# shift runs against the chain list that the ECO wrote.
+.PHONY: checks-1.1
+checks-1.1:
+	cd $(ROOT) && status=0; \
+	  $(PYTHON) $(R11_SOURCE)/tests/fourstate/run.py --out $(BUILD)/checks/fourstate_1_1 || status=1; \
+	  $(PYTHON) tests/scan/run.py $(R11_RESULTS)/6_final.v --chains $(R11_RESULTS)/scan_chains.txt \
+	    --out $(BUILD)/checks/scan_1_1 || status=1; \
+	  $(MAKE) --no-print-directory vt-share VT_SHARE_DB=$(R11_RESULTS)/6_final.odb || status=1; \
+	  $(WITHDRAWN) $(R11_RESULTS)/6_final.gds || status=1; \
+	  exit $$status
+
+# offset tracking with a drifting offset and with a tone at the sub-converter
+# rate (HDMC Specification, section 5.5)
+.PHONY: model-1.1
+model-1.1: release-1.1-source
+	cd $(ROOT) && $(PYTHON) $(R11_SOURCE)/model/tracking.py --seed 20261223

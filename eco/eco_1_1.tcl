@@ -68,6 +68,9 @@ proc resolve {reference} {
         if {$where eq "port"} {
           set bterm [$block findBTerm $name]
           if {$bterm ne "NULL"} { return [$bterm getNet] }
+        } elseif {$where eq "net"} {
+          set net [$block findNet $name]
+          if {$net ne "NULL"} { return $net }
         } elseif {$where eq "const"} {
           return [resolve [list const $name]]
         } else {
@@ -101,6 +104,7 @@ proc source_net {net} {
 # ---------------------------------------------------------------------------
 # Netlist edits
 # ---------------------------------------------------------------------------
+puts "eco_1_1: [llength $eco_new_cells] gates, [llength $eco_new_registers] registers, [llength $eco_rewires] rewires"
 set eco_placed {}
 foreach name $eco_new_nets {
   set new_net($name) [odb::dbNet_create $block "${prefix}[string trim $name _]"]
@@ -118,9 +122,15 @@ foreach cell $eco_new_cells {
   lappend eco_placed $inst
 }
 
-# A new register is a scan flop on the clock leaf of its nearest 1.0
-# neighbour, which is the register named in HDMC_ECO_NEIGHBOUR.
-set neighbour [find_inst $::env(HDMC_ECO_NEIGHBOUR)]
+# A new register is a scan flop on the clock leaf and scan enable of a 1.0
+# neighbour, the register named in HDMC_ECO_NEIGHBOUR.
+set neighbour NULL
+foreach inst [$block getInsts] {
+  if {[string match "$::env(HDMC_ECO_NEIGHBOUR)\$_*" [$inst getName]]} {
+    set neighbour $inst
+    break
+  }
+}
 if {$neighbour eq "NULL"} { eco_fail "no neighbour register $::env(HDMC_ECO_NEIGHBOUR)" }
 set new_registers {}
 foreach cell $eco_new_registers {
@@ -163,8 +173,8 @@ foreach rewire $eco_rewires {
     if {$iterm eq ""} { eco_fail "$name/$pin does not read [$expected getName]" }
     puts "eco_1_1: $name pin $pin found as [[$iterm getMTerm] getName]"
   }
-  lappend touched_nets [$iterm getNet]
-  lappend rewired_nets [$iterm getNet]
+  lappend touched_nets [[$iterm getNet] getName]
+  lappend rewired_nets [[$iterm getNet] getName]
   $iterm disconnect
   $iterm connect [resolve $target]
 }
@@ -182,9 +192,9 @@ proc has_loads {net} {
 
 set removed {}
 while {[llength $touched_nets]} {
-  set net [lindex $touched_nets 0]
+  set net [$block findNet [lindex $touched_nets 0]]
   set touched_nets [lrange $touched_nets 1 end]
-  if {[has_loads $net]} continue
+  if {$net eq "NULL" || [has_loads $net]} continue
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
@@ -194,7 +204,7 @@ while {[llength $touched_nets]} {
     }
     foreach input [$inst getITerms] {
       if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-        lappend touched_nets [$input getNet]
+        lappend touched_nets [[$input getNet] getName]
       }
     }
     lappend removed "[$inst getName] [$master getName]"
@@ -301,7 +311,7 @@ foreach flop $new_registers {
   lassign $best cost index position next
   set scan_input [find_iterm $next SI]
   [find_iterm $flop SI] connect [$scan_input getNet]
-  lappend rewired_nets [$scan_input getNet]
+  lappend rewired_nets [[$scan_input getNet] getName]
   $scan_input disconnect
   $scan_input connect [[find_iterm $flop QN] getNet]
   dict with chains $index { set flops [linsert $flops $position [$flop getName]] }
@@ -322,6 +332,9 @@ close $report
 # ---------------------------------------------------------------------------
 # Every net with a new or moved pin loses its wires, and the incremental
 # global route gives it new guides for the detailed router.
+foreach name $rewired_nets {
+  set rewired($name) 1
+}
 set rerouted {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL"} continue
@@ -331,7 +344,7 @@ foreach net [$block getNets] {
       if {[lsearch -exact $eco_placed [$iterm getInst]] >= 0} { set fresh 1; break }
     }
   }
-  if {!$fresh && [lsearch -exact $rewired_nets $net] < 0} continue
+  if {!$fresh && ![info exists rewired([$net getName])]} continue
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }

@@ -972,16 +972,21 @@ def write_edits(path, old, new, edit):
         for net in nets:
             if net in ("1'b0", "1'b1"):
                 result.append(["const", net[3]])
-            elif net in old.driver:
-                gate, pin = old.driver[net]
-                result.append(["inst", gate, pin])
-                # a synthesis buffer may have been removed by the flow
-                if BUFFER.match(old.cells[gate][0]) and "A" in old.cells[gate][1]:
-                    source = old.pin_net(gate, "A")
-                    if source in old.driver:
-                        result.append(["inst", *old.driver[source]])
-            elif net in old.inputs:
-                result.append(["port", net])
+            else:
+                # the flow may have removed synthesis buffers, so the net is
+                # also found by name and through the buffers in front of it
+                while True:
+                    if net in old.inputs:
+                        result.append(["port", net])
+                        break
+                    if net not in old.driver:
+                        break
+                    gate, pin = old.driver[net]
+                    result.append(["inst", gate, pin])
+                    result.append(["net", net])
+                    if not BUFFER.match(old.cells[gate][0]):
+                        break
+                    net = old.pin_net(gate, "A")
         return result
 
     def reference(ref):

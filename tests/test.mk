@@ -19,14 +19,15 @@ TEST_CPUS        = $(shell $(PYTHON) -c "import os; cpus = sorted(os.sched_getaf
                      count = $(CHECK_CPU_COUNT); \
                      print(','.join(map(str, cpus[-count:])), ','.join(map(str, cpus[:-count] or cpus)))")
 
-.PHONY: test test-function test-model test-flow \
+.PHONY: test test-function test-model test-flow test-function-1.1 test-model-1.1 test-fourstate-1.1 \
         test-placed-floorplan test-placed-supply test-placed-early test-placed-withdrawn
 
 # ---------------------------------------------------------------------------
 # Test parts in two lanes
 # ---------------------------------------------------------------------------
 # One lane runs the function checks, the model test and the four-state run in
-# turn, the other the flow to placement and its checks. Every part runs to its
+# turn, for release 1.0 and then for the patched copy of release 1.1, the
+# other the flow to placement and its checks. Every part runs to its
 # end and writes its own log, which is tailed here when the part fails. Each
 # lane has its own process group, so an interrupt stops the whole lane.
 test: SHELL := /bin/bash
@@ -51,14 +52,17 @@ test:
 	trap 'kill -TERM -- -$$checks -$$flow 2>/dev/null; wait; echo "test: interrupted"; exit 1' INT TERM HUP; \
 	( part function taskset -c $$check_cpus $(TEST_MAKE) -j1 test-function; \
 	  part model taskset -c $$check_cpus $(TEST_MAKE) -j1 test-model; \
-	  part fourstate taskset -c $$check_cpus $(TEST_MAKE) -j1 fourstate ) & \
+	  part fourstate taskset -c $$check_cpus $(TEST_MAKE) -j1 fourstate; \
+	  part function_1_1 taskset -c $$check_cpus $(TEST_MAKE) -j1 test-function-1.1; \
+	  part model_1_1 taskset -c $$check_cpus $(TEST_MAKE) -j1 test-model-1.1; \
+	  part fourstate_1_1 taskset -c $$check_cpus $(TEST_MAKE) -j1 test-fourstate-1.1 ) & \
 	checks=$$!; \
 	part flow taskset -c $$flow_cpus $(TEST_MAKE) -j1 test-flow & \
 	flow=$$!; \
 	wait $$checks $$flow; \
 	passed=0; \
 	failed=0; \
-	for name in function model fourstate flow; do \
+	for name in function model fourstate function_1_1 model_1_1 fourstate_1_1 flow; do \
 	  if [ "$$(cat $(TEST_LOGS)/$$name.status 2>/dev/null)" = 0 ]; then \
 	    passed=$$((passed + 1)); \
 	  else \
@@ -80,6 +84,18 @@ test-function:
 
 test-model:
 	cd $(ROOT) && $(PYTHON) model/test_model.py
+
+# ---------------------------------------------------------------------------
+# Release 1.1 on the patched copy
+# ---------------------------------------------------------------------------
+test-function-1.1: release-1.1-source
+	cd $(ROOT) && signoff run signoff/hdmc_eco.toml --only lock,design,bench,coverage,mutants --out $(TEST_OUT)/function_1_1
+
+test-model-1.1: release-1.1-source
+	cd $(ROOT) && $(PYTHON) $(R11_SOURCE)/model/test_model.py
+
+test-fourstate-1.1: release-1.1-source
+	cd $(ROOT) && $(PYTHON) $(R11_SOURCE)/tests/fourstate/run.py --out $(TEST_OUT)/fourstate_1_1
 
 # ---------------------------------------------------------------------------
 # Flow to placement

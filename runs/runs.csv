@@ -23,3 +23,4 @@ ci_clean_clone_4,728a3f1,place (make test),,,,,,,,,,make test from a fresh clone
 s8_release,5e00776 (RTL 0a77b2a),make signoff from a clean checkout (release 1.0),+8.8,0,+13.2,0,0,6438,48964,54.5,9.91,SIGNOFF PASS with 29 passed (record 18 of 18 and the die-area goal); own checks passed; six hand-off SDCs within 1 ps of the sign-off SDCs; LEF and Liberty read back; ECO database identical to s7 (sha256 3d4109f895b08062); 119 minutes in all
 s9_release_bars,5e00776 (s8 build),signoff run --release,+8.8,0,+13.2,0,0,6438,48964,54.5,9.91,SIGNOFF PASS with 29 passed under the release bars
 ci_clean_clone_5,233ae8c,place (make test),,,,,,,,,,make test from a fresh clone with an empty HOME on an idle machine passed (test: 4 passed 0 failed in 18 min 49 s; function checks 8 min 36 s on three CPUs beside the flow)
+e1_eco,4be9ce4 (s8 build),release 1.1 ECO: detailed route in progress,,,,,912 after pass 1,,,,,667 cells added and 489 removed by the netlist change; 1099 nets rerouted; no timing or sign-off figure yet

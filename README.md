@@ -25,6 +25,35 @@ same build, which also ended SIGNOFF PASS. The records are
 `runs/s8_release.rst` and `runs/s7_closure.rst`. The commits after 5e00776
 add only run records and documents.
 
+## Release 1.1
+
+Release 1.1 adds offset tracking (CONTROL bit 1, otrack) and a read-only
+REVISION register at 0x04 (HDMC Interface, section 4.1; HDMC Specification,
+section 5.5). Nothing changes at the ports. It is built as an ECO on the
+signed-off 1.0 database, and release 1.0 stays buildable from the same
+checkout: `rtl/`, `constraints/`, `flow/`, `design.json`, `signoff/hdmc.toml`
+and the 1.0 stages are those of 1.0. The change is a patch in `eco/`
+(`rtl.patch`, `bench.patch`), which make applies to a copy in
+`build/release_1_1`.
+
+`make release-1.1` rebuilds or reuses the 1.0 database, compares its SHA-256
+with the full digest in `eco/release_1_0.sha256` (`eco/check_start.sh`, which
+fails on a database with one flop moved), synthesizes the copy, derives the
+gate edits from the two syntheses (`eco/netlist_change.py`, with every reused
+net and every unchanged register proved by an ABC SAT sweep) and applies them
+to the 1.0 database (`eco/eco_1_1.tcl`): new cells in free sites with every
+1.0 cell locked, otrack stitched into scan chain 2, and an incremental route.
+Its sign-off configuration is `signoff/hdmc_eco.toml` (name
+hdmc-release_1_1), with the locked limits, a [frozen] table and its own goals.
+
+Release 1.1 is **not signed off**. The function of the patched copy passes
+sign-off's lock, design, bench, coverage and mutant checks (28 of 30, 19 of
+20), and CI runs them. The first ECO run (e1, on the 1.0 build of run s8)
+derived 667 new cells and 489 removed cells, far above the plan's estimate of
+under 100, because the new synthesis is mapped differently from that of 1.0
+in the offset and packet logic. Its detailed route was still reducing
+violations at the time of this commit (run record `runs/e1_eco.rst`).
+
 ## Targets and results
 
 The targets are the specification's (`signoff/hdmc.limits.toml` and the

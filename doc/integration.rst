@@ -421,3 +421,32 @@ of that view whose CLK to GCLK arc has no when condition, like sign-off. A
 tool that reads the kit's view unchanged reports mode shift without those
 registers, and on run s3 read 35.0 ps of hold slack at SS where 21.0 ps is the
 true figure.
+
+10 Release 1.1
+==============
+
+Release 1.1 adds two register functions and changes nothing at the boundary.
+Ports, pins and their order, outline, macro places, supplies, bumps, clocks,
+modes and latency are those of release 1.0, and so is the placement of every
+1.0 cell that the change keeps. The register changes are listed in the
+following table.
+
+==========  ========  ==========================================================
+Address     Name      Change
+==========  ========  ==========================================================
+0x00        CONTROL   bit 1 otrack, reset 0. With freeze set it lets the
+                      offsets track (HDMC Specification, section 5.5)
+0x04        REVISION  new, read-only, 0x0000_0101. A write is answered 0x03
+==========  ========  ==========================================================
+
+Offset tracking must stay off while the input carries a tone at a multiple of
+1.125 GHz, since such a tone reads as an offset and tracking removes it.
+
+The 1.1 views are written by ``make views`` into ``build/handoff_1_1`` with
+the recipe of section 9, and make requires their LEF to equal that of 1.0.
+The netlist, GDS, SPEF, Liberty models and timing reports are new. The scan
+chain list of 1.1 (``scan_chains.txt``) has otrack in chain 2, one flop longer
+than in 1.0, and a test program must take its chain lengths from it.
+
+Release 1.1 is not signed off (see the README), so its views are not yet
+hand-off views, and no 1.1 figure is given here.

@@ -809,3 +809,16 @@ area. The limits of section 9 are
 the specification's and were joined with the sign-off configuration before this
 revision. From here on an RTL change needs a reason from a report, a review or
 a failing test.
+
+10.8 Release 1.1 ECO size
+-------------------------
+
+The goals of the ECO configuration bound the change by its derived size. The
+netlist change of run e1 copies 666 gates and one register from the 1.1
+synthesis, where no net of the 1.0 netlist serves, and removes the 489 gates
+that then drive nothing. Repair of the touched nets may add up to about a
+fifth again, so cells_added is bounded at 800. The nets that lose their wires
+are the 670 new nets and the 1.0 nets with a new or moved pin, 1,099 in run
+e1, and with a fifth again for repair nets_rerouted is bounded at 1,400.
+cells_moved is 0, since the ECO locks every 1.0 cell. These bounds rest on a
+run whose route had not ended, so they are estimates.

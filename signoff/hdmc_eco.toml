@@ -83,7 +83,7 @@ reason = "answer words held stable by the core side from the acknowledge toggle 
 start  = "build/orfs/results/asap7/hdmc/eco/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
 except = []
-reason = "to be filled"
+reason = "the 1.0 gates that the release 1.1 netlist change leaves without loads, listed by the ECO in eco_removed.txt; not yet copied here, since the first ECO run had not ended"
 
 # ---------------------------------------------------------------------------
 # ECO size

@@ -186,6 +186,29 @@ They are listed in the following table with the run that showed them.
 |                                             | only seed 2 caught, is caught by the     |                                  |
 |                                             | readback run.                            |                                  |
 +---------------------------------------------+------------------------------------------+----------------------------------+
+| Release 1.1 is not signed off. The detailed | No timing, frozen, equivalence or layout | run e1                           |
+| route of the first ECO run had not ended    | figure of 1.1 exists. The sign-off items |                                  |
+| when the work was handed over.              | stand in signoff/pending.                |                                  |
++---------------------------------------------+------------------------------------------+----------------------------------+
+| The release 1.1 netlist change is 667 new   | More 1.0 cells are removed than needed,  | run e1, netlist_change.txt       |
+| and 489 removed cells, not under 100 as the | and the route of the ECO touches 1,099   |                                  |
+| plan estimated. Synthesis folded the offset | nets and takes over an hour. A split     |                                  |
+| enable into gates that the weight write     | that clones the shared gates is not      |                                  |
+| shares, so only one of four groups of       | written.                                 |                                  |
+| offset registers could keep its 1.0 cones   |                                          |                                  |
+| by a net split.                             |                                          |                                  |
++---------------------------------------------+------------------------------------------+----------------------------------+
+| The release 1.1 ECO script repairs neither  | The repair is still to be added as a     | reading of eco/eco_1_1.tcl       |
+| setup, hold nor slew, and does not yet      | scripted round on the routed 1.1         |                                  |
+| repair the 1.0 worst slew (u_ifwht scan     | database.                                |                                  |
+| enable, 0.3129 ns at FF) to a 10% margin.   |                                          |                                  |
++---------------------------------------------+------------------------------------------+----------------------------------+
+| The stage stamps hash the absolute path of  | A clean checkout in a new folder always  | run e1                           |
+| tech.sha, so a build folder made in one     | rebuilds 1.0 (about two hours). Run e1   |                                  |
+| checkout folder is rebuilt in full from     | rewrote the stamps by hand for its       |                                  |
+| another.                                    | folder.                                  |                                  |
++---------------------------------------------+------------------------------------------+----------------------------------+
+
 
 2.1 Surviving mutants
 ---------------------

@@ -107,9 +107,12 @@ extracted timing reports and the memory list (`make views`); `make signoff`
 and the release bars from a clean checkout (runs s8 and s9); CI (`make test`,
 two lanes in parallel).
 
-Open are the known weaknesses below, listed in `doc/design_review.rst`,
-section 2. No sign-off item is pending, so the project has no
-`signoff/pending`.
+Release 1.1 is open: the patch, the ECO stages and configuration, the 1.1
+views rule and the CI checks of the patched copy have landed, but no ECO run
+has ended, and every layout item of hdmc-release_1_1 stands in
+`signoff/pending`. No item of release 1.0 is pending.
+
+The known weaknesses below are listed in `doc/design_review.rst`, section 2.
 
 - the LMS converges only weakly on a broadband input (about 4 dB on the gain
   and skew spurs and 12 dB on the offset spurs after 1,048,576 vectors);
@@ -119,17 +122,23 @@ section 2. No sign-off item is pending, so the project has no
 - the north and south ends of the pin-edge band stay nearly empty;
 - the worst slew, on the scan enable of u_ifwht, is 0.3129 ns at FF against
   0.32 ns;
-- the DRC deck runs only on the windows that sign-off draws.
+- the DRC deck runs only on the windows that sign-off draws;
+- the release 1.1 netlist change is 667 new and 489 removed cells, and its
+  ECO script has no timing or slew repair yet;
+- the stage stamps hash the checkout's absolute path, so a build folder made
+  in another folder is rebuilt in full.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test, in two lanes side by side: sign-off's function checks (bench, coverage, mutants), the model's self-checks and the four-state run on three CPUs; the flow to placement with the floorplan, supply and withdrawn-shape checks and `signoff run --early` on the others. Each part's log is in `build/test/logs/` |
+| `make test` | the CI test, in two lanes side by side: sign-off's function checks (bench, coverage, mutants), the model's self-checks and the four-state run on three CPUs, for 1.0 and then for the patched copy of 1.1; the flow to placement with the floorplan, supply and withdrawn-shape checks and `signoff run --early` on the others. Each part's log is in `build/test/logs/` |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | one flow stage each (variant base); a stage reruns when the content of its inputs changes |
 | `make eco` | the ECO stage on the routed database (`flow/eco.tcl`, variant eco): SPEF-safe names and an SLVT swap of each driver over the slew limit, then the flow's final report and GDS |
-| `make views` | hand-off views of variant eco in `build/handoff/`: GDS, LEF, Liberty per corner, netlist, SPEF per RC corner, stand-alone SDC per mode and corner (each timed against its sign-off SDC), timing and clock reports, memory list |
-| `make signoff` | the whole flow, `signoff run signoff/hdmc.toml`, and the own checks (scan shift, four-state run, SLVT share, withdrawn shape) |
+| `make views` | hand-off views of variant eco in `build/handoff/`, and those of release 1.1 in `build/handoff_1_1/` with its LEF compared with that of 1.0: GDS, LEF, Liberty per corner, netlist, SPEF per RC corner, stand-alone SDC per mode and corner (each timed against its sign-off SDC), timing and clock reports, memory list |
+| `make release-1.1` | release 1.1: the patched copy in `build/release_1_1`, its synthesis, the digest check of the 1.0 database, the netlist change and the ECO (variant release_1_1) |
+| `make model-1.1` | the offset-tracking study of HDMC Specification, section 5.5, on the patched model |
+| `make signoff` | the whole flow, `signoff run signoff/hdmc.toml` and the own checks (scan shift, four-state run, SLVT share, withdrawn shape), then release 1.1: `signoff run signoff/hdmc_eco.toml` and the same checks on the ECO netlist (`make checks-1.1`) |
 
 The block is one level, so the sign-off command's timing is already flat
 timing, and no flat run across a hierarchy is needed. Thread counts are pinned
@@ -137,7 +146,8 @@ by `NUM_CORES` (12), since routing repeats exactly only at a fixed count.
 
 The project needs these tools on the machine: the `signoff` command (the
 project's sign-off), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`) with its
-ASAP7 platform, Yosys with read_slang, Verilator, Icarus Verilog 13, KLayout,
+ASAP7 platform, Yosys with read_slang and its ABC (`yosys-abc`, for the proofs of the 1.1
+netlist change), GNU patch, Verilator, Icarus Verilog 13, KLayout,
 Python 3 with NumPy, and bash with taskset for the two CI lanes. `build/` holds every result and is never committed.
 
 ## Contents
@@ -152,6 +162,7 @@ Python 3 with NumPy, and bash with taskset for the two CI lanes. `build/` holds 
 | `tech/` | technology script that removes the withdrawn 128x64 views, and its check |
 | `constraints/` | SDC of the func and shift modes, and the flow's SDC |
 | `flow/` | ORFS settings, the fixed outline, and the floorplan, grid, scan, clock-tree, routing, ECO and hand-off view scripts |
-| `signoff/` | sign-off configuration, locked limits, bump feed points |
+| `signoff/` | sign-off configurations of 1.0 and 1.1, locked limits, bump feed points, pending list of 1.1 |
+| `eco/` | release 1.1: the RTL and bench patch, its design description, the digest of 1.0, the netlist change, the ECO script and its make rules |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | table of runs and the records of the runs that decided something |

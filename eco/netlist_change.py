@@ -159,7 +159,7 @@ class Netlist:
             net = self.alias[net]
         return net
 
-    def index(self, directions=None):
+    def index(self):
         self.driver = {}
         self.loads = defaultdict(list)
         for name, (master, pins) in self.cells.items():
@@ -181,6 +181,20 @@ class Netlist:
         match = re.fullmatch(r"(\w+)\[(\d+)\]", key)
         bits = pins[match[1]]
         return self.root(bits[len(bits) - 1 - int(match[2])])
+
+    # every net of the combinational cones that end at the given nets
+    def fan_in(self, nets):
+        found = set()
+        stack = list(nets)
+        while stack:
+            net = stack.pop()
+            if net in found:
+                continue
+            found.add(net)
+            if net in self.driver and not is_sequential(self.cells[self.driver[net][0]][0]):
+                gate = self.driver[net][0]
+                stack += [self.pin_net(gate, p) for p in self.input_pins(gate)]
+        return found
 
     def input_pins(self, name):
         master, pins = self.cells[name]
@@ -650,31 +664,14 @@ def find_splits(old, new, old_values, new_values, old_order, old_signature, new_
         return [old.pin_net(gate, p) for p in old.cells[gate][1] if DIRECTIONS[master].get(p) == "output"]
 
     # nets that an unchanged register, port or macro reads
-    needed = set()
-    stack = [old.root(p) for p in old.outputs]
+    starts = [old.root(p) for p in old.outputs]
     for name, (master, _) in old.cells.items():
         if is_sequential(master):
-            stack += [old.pin_net(name, p) for p in old.input_pins(name) if (name, p) not in changed_pins]
-    while stack:
-        net = stack.pop()
-        if net in needed:
-            continue
-        needed.add(net)
-        if net in old.driver and not is_sequential(old.cells[old.driver[net][0]][0]):
-            gate = old.driver[net][0]
-            stack += [old.pin_net(gate, p) for p in old.input_pins(gate)]
+            starts += [old.pin_net(name, p) for p in old.input_pins(name) if (name, p) not in changed_pins]
+    needed = old.fan_in(starts)
 
     # old cone of the changed inputs
-    cone = set()
-    stack = [old.pin_net(o, p) for _, o, p in changed]
-    while stack:
-        net = stack.pop()
-        if net in cone:
-            continue
-        cone.add(net)
-        if net in old.driver and not is_sequential(old.cells[old.driver[net][0]][0]):
-            gate = old.driver[net][0]
-            stack += [old.pin_net(gate, p) for p in old.input_pins(gate)]
+    cone = old.fan_in([old.pin_net(o, p) for _, o, p in changed])
 
     # new nets whose own new logic is at most a few gates
     old_words = set(old_signature.values())
@@ -728,10 +725,7 @@ def find_splits(old, new, old_values, new_values, old_order, old_signature, new_
             if (gate, pin) in target and numpy.array_equal(words, target[(gate, pin)]):
                 fixed.add((gate, pin))
         overridden = {(gate, pin) for gate, pin in loads}
-        for net in sorted(pending, key=position.get):
-            pass
-        frontier = sorted(pending, key=position.get)
-        queue = list(frontier)
+        queue = sorted(pending, key=position.get)
         done = set()
         while queue:
             queue.sort(key=position.get)

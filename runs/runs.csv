@@ -24,3 +24,4 @@ s8_release,5e00776 (RTL 0a77b2a),make signoff from a clean checkout (release 1.0
 s9_release_bars,5e00776 (s8 build),signoff run --release,+8.8,0,+13.2,0,0,6438,48964,54.5,9.91,SIGNOFF PASS with 29 passed under the release bars
 ci_clean_clone_5,233ae8c,place (make test),,,,,,,,,,make test from a fresh clone with an empty HOME on an idle machine passed (test: 4 passed 0 failed in 18 min 49 s; function checks 8 min 36 s on three CPUs beside the flow)
 e1_eco,4be9ce4 (s8 build),release 1.1 ECO: detailed route in progress,,,,,912 after pass 1,,,,,667 cells added and 489 removed by the netlist change; 1099 nets rerouted; no timing or sign-off figure yet
+ci_clean_clone_7,4bed7da,place (make test),,,,,,,,,,make test from a fresh clone with an empty HOME passed (test: 7 passed 0 failed in 22 min 13 s; function checks of 1.0 8 min 44 s and of the 1.1 copy 12 min 13 s on three CPUs beside the flow at 17 min 05 s); ECO run e1 was routing on 8 threads at the same time

@@ -82,7 +82,7 @@ requirements). Every figure below is from run s8 unless its run is named.
 | coverage | 90% lines and branches | 100% lines (464), 100% branches (184) | `coverage` |
 | gate simulation, equivalence | pass | gatesim 24 of 24, equiv and rtl pass | `gatesim`, `equiv`, `rtl` |
 | scan | 8 chains, flushed on the final netlist | pass (7 chains on core_clk, 1 on pkt_clk) | `tests/scan` |
-| CI | about 20 minutes | 18 min 49 s from a fresh clone of 233ae8c with an empty HOME | run ci_clean_clone_5 |
+| CI | about 20 minutes | 22 min 13 s from a fresh clone of 4bed7da with an empty HOME, with the checks of the 1.1 copy | run ci_clean_clone_7 |
 
 The power figures and the macro paths rest on the typical-only view of the
 register file, so they are estimates. Two settings of the limits differ on

@@ -15,13 +15,16 @@ R11_LIBERTY := $(wildcard $(PLATFORM)/asap7/lib/NLDM/*_SS_*.lib*) $(PLATFORM)/as
 INPUTS_r11_source := $(R11_PATCHES) $(R11_PARTS)
 INPUTS_r11_synth  := $(FLOW_COMMON) $(STAMPS)/r11_source.sha
 INPUTS_r11_netlist := eco/netlist_change.py $(RESULTS)/1_2_yosys.v $(R11_RESULTS)/1_2_yosys.v $(R11_LIBERTY)
-INPUTS_r11_eco    := $(FLOW_COMMON) eco/eco_1_1.tcl eco/check_start.sh eco/release_1_0.sha256 \
-                     flow/final_pre.tcl flow/final_post.tcl $(R11_RESULTS)/eco_edits.tcl $(RESULTS)/scan_chains.txt \
+INPUTS_r11_place  := $(FLOW_COMMON) eco/eco_1_1.tcl eco/check_start.sh eco/release_1_0.sha256 \
+                     $(R11_RESULTS)/eco_edits.tcl $(RESULTS)/scan_chains.txt \
                      $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.spef
+INPUTS_r11_eco    := $(FLOW_COMMON) eco/eco_1_1_route.tcl flow/final_pre.tcl flow/final_post.tcl \
+                     $(R11_RESULTS)/6_0_eco.odb
 
 $(STAMPS)/r11_synth.sha: $(STAMPS)/r11_source.done $(STAMPS)/tech.done
 $(STAMPS)/r11_netlist.sha: $(STAMPS)/r11_synth.done
-$(STAMPS)/r11_eco.sha:   $(STAMPS)/r11_netlist.done $(STAMPS)/r11_start.done
+$(STAMPS)/r11_place.sha: $(STAMPS)/r11_netlist.done $(STAMPS)/r11_start.done
+$(STAMPS)/r11_eco.sha:   $(STAMPS)/r11_place.done
 
 .PHONY: release-1.1-source release-1.1-synth release-1.1-start release-1.1
 release-1.1-source: $(STAMPS)/r11_source.done
@@ -64,13 +67,19 @@ $(STAMPS)/r11_netlist.done: $(STAMPS)/r11_netlist.sha
 	mkdir -p $(R11_RESULTS) $(R11_REPORTS)
 	cd $(ROOT) && $(PYTHON) eco/netlist_change.py --old $(RESULTS)/1_2_yosys.v --new $(R11_RESULTS)/1_2_yosys.v \
 	  --liberty $(R11_LIBERTY) --out $(R11_RESULTS)/eco_edits.tcl --report $(R11_REPORTS)/netlist_change.txt \
-	  --work $(R11_RESULTS)/miters
+	  --work $(R11_RESULTS)/miters --hold u_config.freeze --track u_config.otrack_q
 	touch $@
 
-$(STAMPS)/r11_eco.done: $(STAMPS)/r11_eco.sha
+# Edits, placement, repair and guides; the database is saved before the
+# detailed route, which is the long step.
+$(STAMPS)/r11_place.done: $(STAMPS)/r11_place.sha
 	$(R11_ORFS) HDMC_ECO_FROM=eco HDMC_ECO_EDITS=$(R11_RESULTS)/eco_edits.tcl \
 	  HDMC_ECO_NEIGHBOUR=u_config.freeze HDMC_ECO_CHAINS=$(RESULTS)/scan_chains.txt \
 	  run RUN_SCRIPT=$(ROOT)/eco/eco_1_1.tcl RUN_LOG_NAME_STEM=6_0_eco
+	touch $@
+
+$(STAMPS)/r11_eco.done: $(STAMPS)/r11_eco.sha
+	$(R11_ORFS) HDMC_ECO_FROM=eco run RUN_SCRIPT=$(ROOT)/eco/eco_1_1_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route
 	$(R11_ORFS) do-6_report do-gds
 	$(WITHDRAWN) $(R11_LOGS) $(R11_RESULTS)/6_final.odb $(R11_RESULTS)/6_final.gds $(R11_RESULTS)/6_final.v
 	touch $@

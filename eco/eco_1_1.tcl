@@ -3,13 +3,21 @@
 # ============================================================================
 # Runs under the flow as variant release_1_1. It reads the signed-off 1.0
 # database, applies the gate edits that eco/netlist_change.py derived from the
-# two syntheses, places the new cells in free sites, stitches the new flop
-# into a scan chain and routes the touched nets incrementally.
+# two syntheses, places and repairs the new cells, stitches the new flop into
+# a scan chain and gives the touched nets new guides. eco_1_1_route.tcl then
+# routes them.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set base [file join $::env(RESULTS_DIR) .. $::env(HDMC_ECO_FROM)]
 load_design [file join .. $::env(HDMC_ECO_FROM) 6_final.odb] [file join .. $::env(HDMC_ECO_FROM) 6_final.sdc]
 set_propagated_clock [all_clocks]
+
+# Every net gets a placement estimate, and the 1.0 nets then take the 1.0
+# extraction over it. New nets keep their estimate. On the 1.0 database this
+# gives the setup slack that sign-off reported for 1.0 (8.82 ps at SS).
+estimate_parasitics -placement
+read_spef -corner slow [file join $base 6_final.spef]
+read_spef -corner fast [file join $base 6_final.spef]
 source $::env(HDMC_ECO_EDITS)
 source $::env(FASTROUTE_TCL)
 remove_fillers
@@ -151,6 +159,49 @@ foreach cell $eco_new_registers {
   lappend new_registers $inst
 }
 
+# A clone of a placed gate starts on its site, with its cell and its input
+# nets, so that the cloned path times as the old one. A synthesis buffer that
+# the flow removed needs no clone: its new net is the clone net in front of it.
+set eco_cloned {}
+foreach clone $eco_clones {
+  lassign $clone name clone_name master_name connections
+  set original [find_inst $name]
+  if {$original eq "NULL"} {
+    if {![regexp {^BUF} $master_name]} { eco_fail "no instance $name to clone" }
+    foreach connection $connections {
+      lassign $connection pin reference
+      if {$pin eq "A"} { set source [resolve $reference] }
+    }
+    foreach connection $connections {
+      lassign $connection pin reference
+      if {$pin eq "Y"} {
+        odb::dbNet_destroy [resolve $reference]
+        set new_net([lindex $reference 1]) $source
+      }
+    }
+    puts "eco_1_1: $name is not placed, its clone net is [$source getName]"
+    set unplaced($clone_name) 1
+    continue
+  }
+  set inst [odb::dbInst_create $block [$original getMaster] $clone_name]
+  foreach iterm [$original getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      [find_iterm $inst [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    }
+  }
+  foreach connection $connections {
+    lassign $connection pin reference
+    if {[[$inst getMaster] findMTerm $pin] ne "NULL" && [[[$inst getMaster] findMTerm $pin] getIoType] eq "OUTPUT"} {
+      [find_iterm $inst $pin] connect [resolve $reference]
+    }
+  }
+  $inst setLocation {*}[$original getLocation]
+  $inst setPlacementStatus PLACED
+  lappend eco_placed $inst
+  lappend eco_cloned $inst
+}
+puts "eco_1_1: [llength $eco_cloned] gates cloned"
+
 # Each rewire names the old net that the pin reads. Timing repair may have
 # put a buffer in front of the pin or swapped it with a like pin, so the pin
 # is found by the source of its net.
@@ -158,6 +209,7 @@ set touched_nets {}
 set rewired_nets {}
 foreach rewire $eco_rewires {
   lassign $rewire name pin old_reference target
+  if {[info exists unplaced($name)]} continue
   set inst [find_inst $name]
   if {$inst eq "NULL"} { eco_fail "no instance $name to rewire" }
   set expected [source_net [resolve $old_reference]]
@@ -176,7 +228,9 @@ foreach rewire $eco_rewires {
   lappend touched_nets [[$iterm getNet] getName]
   lappend rewired_nets [[$iterm getNet] getName]
   $iterm disconnect
-  $iterm connect [resolve $target]
+  set net [resolve $target]
+  $iterm connect $net
+  lappend rewired_nets [$net getName]
 }
 
 # ---------------------------------------------------------------------------
@@ -205,6 +259,7 @@ while {[llength $touched_nets]} {
     foreach input [$inst getITerms] {
       if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
         lappend touched_nets [[$input getNet] getName]
+        lappend rewired_nets [[$input getNet] getName]
       }
     }
     lappend removed "[$inst getName] [$master getName]"
@@ -220,17 +275,96 @@ puts $report [join [lsort $removed] "\n"]
 close $report
 
 # ---------------------------------------------------------------------------
-# Placement
+# Slew
 # ---------------------------------------------------------------------------
-# A new cell starts at the mean of the pins that it connects to, and the
-# detailed placer then moves only new cells, since every 1.0 cell is locked.
+# The flow keeps slew a margin below the cells' Liberty limit of 320 ps, and
+# 1.0 missed that margin on one scan enable net. The tighter limit is set in
+# this session only, so that repair aims at it at both corners. The database
+# keeps the 1.0 constraints.
+set slew_limit [expr {320.0 * (100 - $::env(SLEW_MARGIN)) / 100}]
+set_max_transition $slew_limit [current_design]
+
+proc slew_nets {} {
+  set nets {}
+  foreach corner {slow fast} {
+    with_output_to_variable text [list report_check_types -max_slew -violators -corner $corner]
+    set found 0
+    foreach line [split $text "\n"] {
+      if {![regexp {^\s*(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name pin]} continue
+      incr found
+      set inst [find_inst $name]
+      if {$inst eq "NULL"} { eco_fail "slew report names $name, which is not in the database" }
+      set net [[find_iterm $inst $pin] getNet]
+      if {[lsearch -exact $nets $net] < 0} { lappend nets $net }
+    }
+    if {$found != [regexp -all {\(VIOLATED\)} $text]} {
+      eco_fail "read $found of [regexp -all {\(VIOLATED\)} $text] slew violators at $corner"
+    }
+  }
+  if {[llength $nets] == 0 && [sta::max_slew_violation_count] > 0} {
+    eco_fail "[sta::max_slew_violation_count] slew violations, none read from the report"
+  }
+  return $nets
+}
+
 proc pin_centre {iterm} {
   set box [[$iterm getInst] getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# A buffer whose net is over the limit gets a twin on the same input, which
+# takes the half of the loads farther from it along the net's longer side.
+set twin_count 0
+foreach net [slew_nets] {
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm } elseif {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  if {$driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    eco_fail "[$net getName] is over the slew limit and has no buffer as its driver"
+  }
+  set xs {}
+  set ys {}
+  foreach load $loads {
+    lassign [pin_centre $load] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
+  set origin [lindex [pin_centre $driver] $axis]
+  set ranked {}
+  foreach load $loads {
+    lappend ranked [list [expr {abs([lindex [pin_centre $load] $axis] - $origin)}] $load]
+  }
+  set far [lrange [lsort -real -decreasing -index 0 $ranked] 0 [expr {[llength $loads] / 2 - 1}]]
+
+  set driver_inst [$driver getInst]
+  set input_net [[$driver_inst findITerm A] getNet]
+  set twin [odb::dbInst_create $block [$driver_inst getMaster] "${prefix}slew_[incr twin_count]"]
+  set twin_net [odb::dbNet_create $block "${prefix}slew_net_$twin_count"]
+  [$twin findITerm A] connect $input_net
+  [$twin findITerm Y] connect $twin_net
+  foreach entry $far {
+    set load [lindex $entry 1]
+    $load disconnect
+    $load connect $twin_net
+  }
+  lappend eco_placed $twin
+  lappend rewired_nets [$net getName] [$input_net getName]
+  puts "eco_1_1: [$net getName] split, [llength $far] of [llength $loads] loads to [$twin getName]"
+}
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+# Any other new cell starts at the mean of the pins that it connects to. The
+# detailed placer then moves only new cells, since every 1.0 cell is locked,
+# and keeps a free site on each side of a new cell so that the pin access of
+# its 1.0 neighbours stays as routed.
 for {set pass 0} {$pass < 3} {incr pass} {
   foreach inst $eco_placed {
+    if {[lsearch -exact $eco_cloned $inst] >= 0} continue
     set xs {}
     set ys {}
     foreach iterm [$inst getITerms] {
@@ -251,18 +385,24 @@ for {set pass 0} {$pass < 3} {incr pass} {
   }
 }
 
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $eco_placed $inst] < 0} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+proc legalize {cells} {
+  foreach inst $cells { set new($inst) 1 }
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![info exists new($inst)]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
+  set names [lmap inst $cells {string map {[ \\[ ] \\]} [$inst getName]}]
+  set_placement_padding -instances [get_cells $names] -left 1 -right 1
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize $eco_placed
 
 # ---------------------------------------------------------------------------
 # Scan
@@ -328,23 +468,84 @@ dict for {index chain} $chains {
 close $report
 
 # ---------------------------------------------------------------------------
-# Routing
+# Timing repair
+# ---------------------------------------------------------------------------
+# Repair may resize and swap the threshold voltage of new cells. Every 1.0
+# instance and every untouched net is dont_touch for it. It must not buffer,
+# clone or swap pins either, since each of those moves a pin of a 1.0 cell
+# (ODB-0370). Hold is repaired to zero slack: the 1.0 paths keep the margin
+# that they were routed with.
+proc touched_nets {cells rewired_names} {
+  foreach inst $cells { set new($inst) 1 }
+  foreach name $rewired_names { set rewired($name) 1 }
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set fresh [expr {[string match "${::prefix}*" [$net getName]] || [info exists rewired([$net getName])]}]
+    if {!$fresh} {
+      foreach iterm [$net getITerms] {
+        if {[info exists new([$iterm getInst])]} { set fresh 1; break }
+      }
+    }
+    if {$fresh} { lappend nets $net }
+  }
+  return $nets
+}
+
+proc report_eco_timing {title} {
+  puts "eco_1_1: timing $title"
+  report_worst_slack -max -digits 2
+  report_worst_slack -min -digits 2
+  report_tns -digits 2
+  puts "eco_1_1: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+}
+
+foreach inst $eco_placed { set new($inst) 1 }
+foreach net [touched_nets $eco_placed $rewired_nets] { set free($net) 1 }
+foreach inst [$block getInsts] {
+  set kept($inst) [$inst isDoNotTouch]
+  if {![info exists new($inst)]} { $inst setDoNotTouch 1 }
+}
+foreach net [$block getNets] {
+  set kept($net) [$net isDoNotTouch]
+  if {![info exists free($net)]} { $net setDoNotTouch 1 }
+}
+
+# The edits leave the estimator with stale nets, which repair refuses
+# (EST-0104). A fresh estimate with the 1.0 extraction over it clears that.
+estimate_parasitics -placement
+read_spef -corner slow [file join $base 6_final.spef]
+read_spef -corner fast [file join $base 6_final.spef]
+report_eco_timing "before repair"
+repair_design -slew_margin 0 -cap_margin $::env(CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp \
+  -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
+repair_timing -hold -hold_margin 0
+report_eco_timing "after repair"
+
+# Repair adds cells with names of its own, so the change is every cell that
+# was new before it or did not exist.
+set eco_placed {}
+foreach inst [$block getInsts] {
+  if {[info exists new($inst)] || ![info exists kept($inst)]} {
+    lappend eco_placed $inst
+  } else {
+    $inst setDoNotTouch $kept($inst)
+  }
+}
+foreach net [$block getNets] {
+  if {[info exists kept($net)]} { $net setDoNotTouch $kept($net) }
+}
+legalize $eco_placed
+puts "eco_1_1: [llength $eco_placed] cells added after repair"
+
+# ---------------------------------------------------------------------------
+# Guides
 # ---------------------------------------------------------------------------
 # Every net with a new or moved pin loses its wires, and the incremental
 # global route gives it new guides for the detailed router.
-foreach name $rewired_nets {
-  set rewired($name) 1
-}
 set rerouted {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL"} continue
-  set fresh [string match "${prefix}*" [$net getName]]
-  if {!$fresh} {
-    foreach iterm [$net getITerms] {
-      if {[lsearch -exact $eco_placed [$iterm getInst]] >= 0} { set fresh 1; break }
-    }
-  }
-  if {!$fresh && ![info exists rewired([$net getName])]} continue
+foreach net [touched_nets $eco_placed $rewired_nets] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
@@ -352,15 +553,15 @@ foreach net [$block getNets] {
 }
 puts "eco_1_1: [llength $rerouted] nets to route"
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -droute_end_iter 64 -verbose 1
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
+report_eco_timing "after global route, 1.0 nets extracted"
 
 set report [open $::env(RESULTS_DIR)/eco_rerouted.txt w]
 puts $report [join [lsort $rerouted] "\n"]
 close $report
+set report [open $::env(RESULTS_DIR)/eco_added.txt w]
+foreach inst $eco_placed {
+  puts $report "[$inst getName] [[$inst getMaster] getName]"
+}
+close $report
 
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force [file join $base 6_final.sdc] $::env(RESULTS_DIR)/6_1_fill.sdc
-file copy -force [file join $base 6_final.sdc] $::env(RESULTS_DIR)/6_final.sdc
+write_db $::env(RESULTS_DIR)/6_0_eco.odb

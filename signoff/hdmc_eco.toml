@@ -82,8 +82,24 @@ reason = "answer words held stable by the core side from the acknowledge toggle 
 [frozen]
 start  = "build/orfs/results/asap7/hdmc/eco/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
-except = []
-reason = "the 1.0 gates that the release 1.1 netlist change leaves without loads, listed by the ECO in eco_removed.txt; not yet copied here, since the first ECO run had not ended"
+except = [
+  "_49826_", "_49827_", "_49828_", "_49829_", "_49830_", "_49831_",
+  "_49832_", "_49833_", "_49889_", "_49890_", "_49891_", "_49892_",
+  "_49893_", "_49894_", "_49895_", "_49896_", "_49898_", "_49903_",
+  "_49904_", "_49905_", "_49906_", "_49911_", "_49912_", "_49913_",
+  "_49914_", "_49915_", "_49916_", "_49918_", "_49926_", "_49927_",
+  "_49928_", "_49929_", "_55039_", "_55069_", "_55070_", "_55071_",
+  "_55073_", "_55074_", "_55075_", "_55076_", "_55077_", "_55078_",
+  "_55079_", "_55081_", "_55085_", "_55086_", "_55090_", "_55091_",
+  "_55092_", "_55100_", "_55101_", "_55102_", "_55103_", "_55104_",
+  "_55106_", "_55108_", "_55109_", "_55110_", "_55111_", "_55113_",
+  "_55114_", "_55116_", "_55118_", "_55119_", "_55120_", "_55121_",
+  "_55122_", "_55123_", "_55124_", "_55125_", "_55126_", "_55127_",
+  "_55129_", "_55130_", "_57006_", "_57007_", "_57008_", "_57009_",
+  "_57053_", "_57054_", "_57055_", "_57056_", "_57057_", "_57058_",
+  "_57063_", "_57064_", "place5551", "rebuffer13407", "rebuffer13502"
+]
+reason = "the 89 1.0 gates that the release 1.1 netlist change leaves without loads: the old next-state logic of the packet unit's command word, word count and state, of the core answer word, of the STATUS clip bit and of one offset bit, whose new logic is copied from the 1.1 synthesis; the ECO lists them in eco_removed.txt"
 
 # ---------------------------------------------------------------------------
 # ECO size

@@ -813,12 +813,21 @@ a failing test.
 10.8 Release 1.1 ECO size
 -------------------------
 
-The goals of the ECO configuration bound the change by its derived size. The
-netlist change of run e1 copies 666 gates and one register from the 1.1
-synthesis, where no net of the 1.0 netlist serves, and removes the 489 gates
-that then drive nothing. Repair of the touched nets may add up to about a
-fifth again, so cells_added is bounded at 800. The nets that lose their wires
-are the 670 new nets and the 1.0 nets with a new or moved pin, 1,099 in run
-e1, and with a fifth again for repair nets_rerouted is bounded at 1,400.
-cells_moved is 0, since the ECO locks every 1.0 cell. These bounds rest on a
-run whose route had not ended, so they are estimates.
+The goals of the ECO configuration bound the change by the size of its edit
+list. Of the 157 register inputs whose function changes, 127 (every offset
+bit and the clip bit of STATUS) differ from 1.0 only in the hold term, which
+becomes freeze and not otrack. They keep their 1.0 gates, 633 in the
+synthesis netlist. The two gates that read freeze also serve the weight
+write, so each is cloned beside itself, and the clones read a new term of two
+gates. The other 30 inputs (the packet unit's
+address check and three bits of the core answer word) take cones copied from
+the 1.1 synthesis, 131 gates in all, and the 89 1.0 gates that then drive
+nothing are removed. With the otrack flop and one buffer that splits the
+u_ifwht scan enable net, the edit list adds 137 cells. Repair may only resize
+new cells, so cells_added is bounded at 150.
+
+The nets that lose their wires are the new nets and the 1.0 nets with a new,
+moved or removed pin, 316 in all. The router also rips up and reroutes 1.0
+nets where it repairs a violation beside them, so nets_rerouted is bounded at
+four times that, 1,300. cells_moved is 0, since the ECO locks every 1.0
+cell.

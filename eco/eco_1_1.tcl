@@ -75,7 +75,7 @@ proc resolve {reference} {
         lassign $candidate where name pin
         if {$where eq "port"} {
           set bterm [$block findBTerm $name]
-          if {$bterm ne "NULL"} { return [$bterm getNet] }
+          if {$bterm ne "NULL"} { return [port_net [$bterm getNet]] }
         } elseif {$where eq "net"} {
           set net [$block findNet $name]
           if {$net ne "NULL"} { return $net }
@@ -92,6 +92,18 @@ proc resolve {reference} {
       eco_fail "no net in the database for $value"
     }
   }
+}
+
+# An input port reaches the logic through the buffer that the flow put at
+# the port, so new loads go behind it too.
+proc port_net {net} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^input\d+$} [$inst getName]] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+      return [[$inst findITerm Y] getNet]
+    }
+  }
+  return $net
 }
 
 # the driver of a net, looked for behind the buffers that the flow inserted

@@ -44,17 +44,108 @@ foreach net [$block getNets] {
   }
 }
 puts "eco_1_1: [llength $cleared] routed nets cleared for pin access"
-if {[llength $cleared]} {
-  set report [open $::env(RESULTS_DIR)/eco_rerouted.txt a]
-  puts $report [join [lsort $cleared] "\n"]
-  close $report
-}
+set report [open $::env(RESULTS_DIR)/eco_cleared.txt w]
+puts $report [join [lsort $cleared] "\n"]
+close $report
 
 # ---------------------------------------------------------------------------
 # Routing
 # ---------------------------------------------------------------------------
 detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -drc_report_iter_step 1 \
   -droute_end_iter 64 -verbose 1
+# ---------------------------------------------------------------------------
+# Loads on 1.0 paths
+# ---------------------------------------------------------------------------
+# A copied gate that reads a 1.0 net from afar slows the 1.0 paths through
+# that net, which the estimate before routing does not show. The routed design
+# is extracted, and on every setup path that misses at SS each new load of a
+# 1.0 net beside the path gets a buffer at the net's driver. Sign-off holds
+# test_mode and scan_en constant in both modes, so paths from them are the
+# flow's own and are left out.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/6_0_eco_route.spef
+write_spef $spef
+file delete $::env(DESIGN_NAME).totCap
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+
+set file [open $::env(RESULTS_DIR)/eco_added.txt]
+foreach line [split [read $file] "\n"] {
+  if {[llength $line]} { set new([lindex $line 0]) 1 }
+}
+close $file
+
+set isolate {}
+foreach end [find_timing_paths -path_delay max -corner slow -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+  set pins [[$end path] pins]
+  set start [get_full_name [lindex $pins end]]
+  if {$start in {test_mode scan_en}} continue
+  set on_path [lmap pin $pins {get_full_name $pin}]
+  foreach pin $pins {
+    if {[get_property $pin direction] ne "output"} continue
+    if {[info exists new([get_full_name [get_cells -of_objects $pin]])]} continue
+    set net [get_nets -of_objects $pin]
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      if {[info exists new([get_full_name [get_cells -of_objects $load]])] && [get_full_name $load] ni $on_path} {
+        dict lappend isolate [get_full_name $net] [get_full_name $load]
+      }
+    }
+  }
+  puts [format "eco_1_1: setup %.1f ps at %s" [expr {[$end slack] * 1e12}] [get_full_name [lindex $pins 0]]]
+}
+
+if {[dict size $isolate]} {
+  remove_fillers
+  global_route -start_incremental
+  set count 0
+  set buffers {}
+  dict for {net_name loads} $isolate {
+    set net [get_nets [string map {[ \\[ ] \\]} $net_name]]
+    set driver [sta::sta_to_db_inst [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]]
+    set loads [lsort -unique $loads]
+    set name r11_isolate_[incr count]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net $net -load_pins [get_pins [lmap pin $loads {string map {[ \\[ ] \\]} $pin}]] \
+      -location [lmap value [$driver getLocation] {ord::dbu_to_microns $value}] -buffer_name $name -net_name ${name}_net
+    # the buffer's name may get a number appended
+    set found {}
+    foreach inst [$block getInsts] {
+      if {[string match "${name}*" [$inst getName]]} { lappend found $inst }
+    }
+    if {[llength $found] != 1} {
+      puts "eco_1_1: FAIL [llength $found] instances named $name*"
+      exit 1
+    }
+    lappend buffers [lindex $found 0]
+    odb::dbWire_destroy [[sta::sta_to_db_net $net] getWire]
+    puts "eco_1_1: [[lindex $found 0] getName] on $net_name for [join $loads]"
+  }
+
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $buffers $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set_placement_padding -instances [get_cells [lmap inst $buffers {$inst getName}]] -left 1 -right 1
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc_2.rpt -droute_end_iter 64 -verbose 1
+
+}
+set report [open $::env(RESULTS_DIR)/eco_isolated.txt w]
+set count 0
+dict for {net_name loads} $isolate {
+  puts $report "r11_isolate_[incr count] $net_name [join [lsort -unique $loads]]"
+}
+close $report
+puts "eco_1_1: [dict size $isolate] 1.0 nets given a buffer for their new loads"
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

@@ -99,7 +99,7 @@ except = [
   "_57053_", "_57054_", "_57055_", "_57056_", "_57057_", "_57058_",
   "_57063_", "_57064_", "place5551", "rebuffer13407", "rebuffer13502"
 ]
-reason = "the 89 1.0 gates that the release 1.1 netlist change leaves without loads: the old next-state logic of the packet unit's command word, word count and state, of the core answer word, of the STATUS clip bit and of one offset bit, whose new logic is copied from the 1.1 synthesis; the ECO lists them in eco_removed.txt"
+reason = "the 89 1.0 gates that the release 1.1 netlist change leaves without loads: the old next-state logic of the packet unit's command word, word count, state, output valid and argument error, and of three bits of the core answer word, whose new logic is copied from the 1.1 synthesis; the ECO lists them in eco_removed.txt"
 
 # ---------------------------------------------------------------------------
 # ECO size
@@ -110,8 +110,8 @@ max    = 0
 
 [[goal]]
 figure = "cells_added"
-max    = 800
+max    = 150
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 1400
+max    = 1300

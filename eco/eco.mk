@@ -10,11 +10,13 @@ R11_REPORTS := $(ORFS_WORK)/reports/asap7/hdmc/$(R11_VARIANT)
 R11_PARTS   := rtl tb model tests sim design.json
 R11_PATCHES := eco/rtl.patch eco/bench.patch
 R11_ORFS    := $(ORFS) FLOW_VARIANT=$(R11_VARIANT)
-R11_LIBERTY := $(wildcard $(PLATFORM)/asap7/lib/NLDM/*_SS_*.lib*) $(PLATFORM)/asap7/lib/NLDM/fakeregfile_64x64.lib
+# Recursive, so that the wildcard is read once the platform exists: on an
+# empty build folder the platform is made by the same call of make.
+R11_LIBERTY  = $(wildcard $(PLATFORM)/asap7/lib/NLDM/*_SS_*.lib*) $(PLATFORM)/asap7/lib/NLDM/fakeregfile_64x64.lib
 
 INPUTS_r11_source := $(R11_PATCHES) $(R11_PARTS)
 INPUTS_r11_synth  := $(FLOW_COMMON) $(STAMPS)/r11_source.sha
-INPUTS_r11_netlist := eco/netlist_change.py $(RESULTS)/1_2_yosys.v $(R11_RESULTS)/1_2_yosys.v $(R11_LIBERTY)
+INPUTS_r11_netlist = eco/netlist_change.py $(RESULTS)/1_2_yosys.v $(R11_RESULTS)/1_2_yosys.v $(R11_LIBERTY)
 INPUTS_r11_place  := $(FLOW_COMMON) eco/eco_1_1.tcl eco/check_start.sh eco/release_1_0.sha256 \
                      $(R11_RESULTS)/eco_edits.tcl $(RESULTS)/scan_chains.txt \
                      $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.spef
@@ -127,3 +129,10 @@ checks-1.1:
 .PHONY: model-1.1
 model-1.1: release-1.1-source
 	cd $(ROOT) && $(PYTHON) $(R11_SOURCE)/model/tracking.py --seed 20261223
+
+# layout of release 1.1 with the ECO cells marked (runs/img/e3_eco_cells.png)
+.PHONY: image-1.1
+image-1.1:
+	mkdir -p $(BUILD)/images
+	cd $(ROOT) && HDMC_IMAGE_ODB=$(R11_RESULTS)/6_final.odb HDMC_IMAGE_FILE=$(BUILD)/images/e3_eco_cells.png \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) eco/eco_image.tcl

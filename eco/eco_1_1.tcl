@@ -95,15 +95,25 @@ proc resolve {reference} {
 }
 
 # An input port reaches the logic through the buffer that the flow put at
-# the port, so new loads go behind it too.
+# the port (input<n>), so new loads go behind it too. Hold repair may have put
+# its own buffers between the port and that buffer (hold10687 on
+# cmd_in_data[2] in run e3), so the walk follows buffers until it passes the
+# port buffer.
 proc port_net {net} {
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [regexp {^input\d+$} [$inst getName]] && [regexp {^BUF} [[$inst getMaster] getName]]} {
-      return [[$inst findITerm Y] getNet]
+  set port $net
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        if {[regexp {^input\d+$} [$inst getName]]} { return [[$inst findITerm Y] getNet] }
+        set next [[$inst findITerm Y] getNet]
+      }
     }
+    if {$next eq ""} break
+    set net $next
   }
-  return $net
+  eco_fail "no port buffer behind [$port getName]"
 }
 
 # the driver of a net, looked for behind the buffers that the flow inserted

@@ -77,6 +77,7 @@ foreach line [split [read $file] "\n"] {
 close $file
 
 set isolate {}
+set isolated {}
 foreach end [find_timing_paths -path_delay max -corner slow -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
   set pins [[$end path] pins]
   set start [get_full_name [lindex $pins end]]
@@ -117,6 +118,7 @@ if {[dict size $isolate]} {
       exit 1
     }
     lappend buffers [lindex $found 0]
+    lappend isolated "[[lindex $found 0] getName] $net_name [join $loads]"
     odb::dbWire_destroy [[sta::sta_to_db_net $net] getWire]
     puts "eco_1_1: [[lindex $found 0] getName] on $net_name for [join $loads]"
   }
@@ -139,10 +141,7 @@ if {[dict size $isolate]} {
 
 }
 set report [open $::env(RESULTS_DIR)/eco_isolated.txt w]
-set count 0
-dict for {net_name loads} $isolate {
-  puts $report "r11_isolate_[incr count] $net_name [join [lsort -unique $loads]]"
-}
+puts $report [join $isolated "\n"]
 close $report
 puts "eco_1_1: [dict size $isolate] 1.0 nets given a buffer for their new loads"
 

@@ -25,3 +25,4 @@ s9_release_bars,5e00776 (s8 build),signoff run --release,+8.8,0,+13.2,0,0,6438,4
 ci_clean_clone_5,233ae8c,place (make test),,,,,,,,,,make test from a fresh clone with an empty HOME on an idle machine passed (test: 4 passed 0 failed in 18 min 49 s; function checks 8 min 36 s on three CPUs beside the flow)
 e1_eco,4be9ce4 (s8 build),release 1.1 ECO: detailed route in progress,,,,,912 after pass 1,,,,,667 cells added and 489 removed by the netlist change; 1099 nets rerouted; no timing or sign-off figure yet
 ci_clean_clone_7,4bed7da,place (make test),,,,,,,,,,make test from a fresh clone with an empty HOME passed (test: 7 passed 0 failed in 22 min 13 s; function checks of 1.0 8 min 44 s and of the 1.1 copy 12 min 13 s on three CPUs beside the flow at 17 min 05 s); ECO run e1 was routing on 8 threads at the same time
+ci_clean_clone_8,78695a5,place (make test),,,,,,,,,,make test from a fresh clone with an empty HOME on the replaced machine passed (test: 7 passed 0 failed in 13 min 30 s; .ci/run 13 min 30 s; function checks of 1.0 5 min 24 s and of the 1.1 copy 7 min 17 s; flow 11 min 15 s) while run e3 rebuilt 1.0 on 12 threads

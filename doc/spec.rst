@@ -823,7 +823,9 @@ gates. The other 30 inputs (the packet unit's
 address check and three bits of the core answer word) take cones copied from
 the 1.1 synthesis, 131 gates in all, and the 89 1.0 gates that then drive
 nothing are removed. With the otrack flop and one buffer that splits the
-u_ifwht scan enable net, the edit list adds 137 cells. Repair may only resize
+u_ifwht scan enable net, the edit list adds 137 cells. After the route, each
+1.0 net whose new load slows a 1.0 path that misses setup at SS gets one
+buffer at its driver (two in run e3), and repair may otherwise only resize
 new cells, so cells_added is bounded at 150.
 
 The nets that lose their wires are the new nets and the 1.0 nets with a new,

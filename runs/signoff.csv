@@ -15,3 +15,19 @@ hdmc,setup_slack_ns,0.008823
 hdmc,synth_cells,40891
 hdmc,timed_endpoints,19810
 hdmc,wire_length_um,237102
+hdmc-release_1_1,bench_latency_cycles,9
+hdmc-release_1_1,bench_vectors_per_kcycle,1000
+hdmc-release_1_1,cell_area_um2,6442.35
+hdmc-release_1_1,core_area_um2,15407.4
+hdmc-release_1_1,die_area_um2,16098.8
+hdmc-release_1_1,excepted_endpoints,3048
+hdmc-release_1_1,exceptions,15
+hdmc-release_1_1,hold_slack_ns,0.014354
+hdmc-release_1_1,latency_spread_cycles,0
+hdmc-release_1_1,max_delays_ns,0.889
+hdmc-release_1_1,period_ns,0.889
+hdmc-release_1_1,power_mw,91.7507
+hdmc-release_1_1,setup_slack_ns,0.003438
+hdmc-release_1_1,synth_cells,40574
+hdmc-release_1_1,timed_endpoints,19814
+hdmc-release_1_1,wire_length_um,238535

@@ -107,36 +107,42 @@ covers each.
 |         | executes at E6, so the vector's offsets  |          | freeze or otrack) from register outputs  | 0x2 and 0x0 at each edge from  |
 |         | step while its weight write at E7 sees   |          | at E7, and the weight write keeps        | E5 to E8 in a gapless stream,  |
 |         | freeze 1 and is dropped. The vector uses |          | lms_valid_e6 and not freeze. The ECO     | each vector's step and write   |
-|         | neither CONTROL value.                   |          | moves the offset loads of their shared   | checked. equiv and rtl of      |
-|         |                                          |          | net to a new net, and the weight branch  | hdmc-release_1_1.              |
-|         |                                          |          | keeps its 1.0 gates (HDMC Specification, |                                |
-|         |                                          |          | section 5.5).                            |                                |
+|         | neither CONTROL value.                   |          | gives the offset registers' hold net a   | checked. bench, equiv and rtl  |
+|         |                                          |          | new term, freeze and not otrack, clones  | of hdmc-release_1_1 (run e4).  |
+|         |                                          |          | the two gates that the weight write      |                                |
+|         |                                          |          | shares, and the weight branch keeps its  |                                |
+|         |                                          |          | 1.0 gates (HDMC Specification, sections  |                                |
+|         |                                          |          | 5.5 and 10.8).                           |                                |
 +---------+------------------------------------------+----------+------------------------------------------+--------------------------------+
 | R14     | The plan hung otrack on a clock gate of  | medium   | otrack is an ungated SDFH on the         | registers (release 1.1): 0x3   |
 |         | CONTROL, which does not exist. On a gate |          | core_clk leaf and scan enable of freeze, | written with no vector in      |
 |         | enabled by a stage valid, a CONTROL      |          | with a hold mux on the CONTROL write and | flight and read back. equiv    |
-|         | write of 0x3 with smp_in_valid low sets  |          | a synchronous reset to 0.                | and rtl of hdmc-release_1_1.   |
-|         | freeze and loses otrack.                 |          |                                          | Four-state run of the patched  |
-|         |                                          |          |                                          | copy.                          |
+|         | write of 0x3 with smp_in_valid low sets  |          | a synchronous reset to 0.                | and rtl of hdmc-release_1_1,   |
+|         | freeze and loses otrack.                 |          |                                          | and the four-state run of the  |
+|         |                                          |          |                                          | patched copy (run e4).         |
 +---------+------------------------------------------+----------+------------------------------------------+--------------------------------+
 | R15     | The own scan check reads the chain list  | high     | The ECO writes its own chain list with   | scan shift of the ECO netlist  |
 |         | of 1.0 stitching. The ECO adds otrack to |          | otrack in place, and the ECO's scan      | against its own list, chain 2  |
-|         | one chain, the trace finds one flop more |          | shift check runs against it. The check   | one flop longer. The same      |
-|         | than listed, and the check fails.        |          | script is unchanged.                     | check fails with the 1.0 list  |
-|         |                                          |          |                                          | (run e1).                      |
+|         | one chain, the trace finds one flop more |          | shift check runs against it. The check   | one flop longer (run e4). The  |
+|         | than listed, and the check fails.        |          | script is unchanged.                     | same check on the same netlist |
+|         |                                          |          |                                          | failed with the 1.0 list (run  |
+|         |                                          |          |                                          | e3).                           |
 +---------+------------------------------------------+----------+------------------------------------------+--------------------------------+
-| R16     | A checkout without git history cannot    | medium   | rtl/, flow/, constraints/, design.json,  | make signoff: both             |
-|         | rebuild an old commit, and an RTL edited |          | signoff/hdmc.toml and the 1.0 stages     | configurations. CI runs lock,  |
-|         | in place would be placed by CI but never |          | stay as they are. eco/ holds the patch,  | design, bench, coverage and    |
-|         | released, while the released layout is   |          | applied to build/release_1_1. The ECO    | mutants of hdmc-release_1_1 on |
-|         | never checked.                           |          | configuration signoff/hdmc_eco.toml      | the patched copy.              |
-|         |                                          |          | includes the locked limits, a [frozen]   |                                |
-|         |                                          |          | table and its own goals.                 |                                |
+| R16     | A checkout without git history cannot    | medium   | rtl/, flow/, constraints/, design.json,  | make signoff from a clean      |
+|         | rebuild an old commit, and an RTL edited |          | signoff/hdmc.toml and the 1.0 stages     | checkout, both configurations  |
+|         | in place would be placed by CI but never |          | stay as they are. eco/ holds the patch,  | (run e4). CI runs lock,        |
+|         | released, while the released layout is   |          | applied to build/release_1_1. The ECO    | design, bench, coverage and    |
+|         | never checked.                           |          | configuration signoff/hdmc_eco.toml      | mutants of hdmc-release_1_1 on |
+|         |                                          |          | includes the locked limits, a [frozen]   | the patched copy (run          |
+|         |                                          |          | table and its own goals.                 | ci_clean_clone_8).             |
 +---------+------------------------------------------+----------+------------------------------------------+--------------------------------+
-| R17     | Release 1.0 recorded only a 16-digit     | low      | eco/release_1_0.sha256 holds the full    | make release-1.1-start. The    |
-|         | prefix of the database digest, so a full |          | SHA-256 of the 1.0 database, and         | check failed on a copy of the  |
-|         | compare has nothing to compare with.     |          | eco/check_start.sh compares the rebuilt  | database with freeze moved by  |
-|         |                                          |          | database with it before the ECO.         | 0.054 um.                      |
+| R17     | Release 1.0 recorded only a 16-digit     | low      | eco/release_1_0.sha256 holds the full    | make release-1.1-start in runs |
+|         | prefix of the database digest, so a full |          | SHA-256 of the 1.0 database, and         | e3 and e4, each on a 1.0       |
+|         | compare has nothing to compare with.     |          | eco/check_start.sh compares the rebuilt  | database rebuilt on the new    |
+|         |                                          |          | database with it before the ECO.         | machine, digest equal. The     |
+|         |                                          |          |                                          | check failed on a copy of the  |
+|         |                                          |          |                                          | database with freeze moved by  |
+|         |                                          |          |                                          | 0.054 um (run e1).             |
 +---------+------------------------------------------+----------+------------------------------------------+--------------------------------+
 
 
@@ -186,22 +192,22 @@ They are listed in the following table with the run that showed them.
 |                                             | only seed 2 caught, is caught by the     |                                  |
 |                                             | readback run.                            |                                  |
 +---------------------------------------------+------------------------------------------+----------------------------------+
-| Release 1.1 is not signed off. The detailed | No timing, frozen, equivalence or layout | run e1                           |
-| route of the first ECO run had not ended    | figure of 1.1 exists. The sign-off items |                                  |
-| when the work was handed over.              | stand in signoff/pending.                |                                  |
+| The copied gate r11_49107 (OAI22x1, of the  | The 1.0 path from offset_q[2][8] to      | runs e3 and e4, views            |
+| copied cones of the core answer word, the   | g_slice[2] cancel_e6[8] lost 18.5 ps at  | timing_func_ss.rpt of 1.0 and    |
+| only ones that read the offsets) loads      | SS in func mode (21.96 to 3.43 ps) and   | 1.1                              |
+| u_config.offset_q[2][8]/QN, 10 um from the  | is now the worst setup path of 1.1. The  |                                  |
+| flop.                                       | isolation step acts only on paths that   |                                  |
+|                                             | miss, so it left this one.               |                                  |
 +---------------------------------------------+------------------------------------------+----------------------------------+
-| The release 1.1 netlist change is 667 new   | More 1.0 cells are removed than needed,  | run e1, netlist_change.txt       |
-| and 489 removed cells, not under 100 as the | and the route of the ECO touches 1,099   |                                  |
-| plan estimated. Synthesis folded the offset | nets and takes over an hour. A split     |                                  |
-| enable into gates that the weight write     | that clones the shared gates is not      |                                  |
-| shares, so only one of four groups of       | written.                                 |                                  |
-| offset registers could keep its 1.0 cones   |                                          |                                  |
-| by a net split.                             |                                          |                                  |
+| The ECO takes the double-spacing rule off   | The 1.0 trunk wires stay as routed, but  | runs e2 and e3,                  |
+| the 128 clock nets before its incremental   | the 1.1 database carries no rule on      | eco/eco_1_1_route.tcl            |
+| route.                                      | them, so a later ECO route may reroute a |                                  |
+|                                             | trunk at single spacing.                 |                                  |
 +---------------------------------------------+------------------------------------------+----------------------------------+
-| The release 1.1 ECO script repairs neither  | The repair is still to be added as a     | reading of eco/eco_1_1.tcl       |
-| setup, hold nor slew, and does not yet      | scripted round on the routed 1.1         |                                  |
-| repair the 1.0 worst slew (u_ifwht scan     | database.                                |                                  |
-| enable, 0.3129 ns at FF) to a 10% margin.   |                                          |                                  |
+| The isolation buffers are chosen from the   | A 1.0 path slowed by a new load that     | eco/eco_1_1_route.tcl            |
+| flow's own extraction of the routed ECO,    | meets at that point but misses after the |                                  |
+| with the flow SDC, before the second        | second route would not be buffered. In   |                                  |
+| detailed route.                             | runs e3 and e4 sign-off found none.      |                                  |
 +---------------------------------------------+------------------------------------------+----------------------------------+
 | The stage stamps hash the absolute path of  | A clean checkout in a new folder always  | run e1                           |
 | tech.sha, so a build folder made in one     | rebuilds 1.0 (about two hours). Run e1   |                                  |

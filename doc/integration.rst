@@ -443,10 +443,29 @@ Offset tracking must stay off while the input carries a tone at a multiple of
 1.125 GHz, since such a tone reads as an offset and tracking removes it.
 
 The 1.1 views are written by ``make views`` into ``build/handoff_1_1`` with
-the recipe of section 9, and make requires their LEF to equal that of 1.0.
-The netlist, GDS, SPEF, Liberty models and timing reports are new. The scan
-chain list of 1.1 (``scan_chains.txt``) has otrack in chain 2, one flop longer
-than in 1.0, and a test program must take its chain lengths from it.
+the recipe of section 9, and make requires their LEF to equal that of 1.0; in
+run e3 it did. The netlist, GDS, SPEF, Liberty models and timing reports are
+new. The scan chain list of 1.1 (``scan_chains.txt``) has otrack in chain 2,
+604 flops against 603 in 1.0, and a test program must take its chain lengths
+from it; the other chains are unchanged.
 
-Release 1.1 is not signed off (see the README), so its views are not yet
-hand-off views, and no 1.1 figure is given here.
+The figures that moved are listed in the following table, from run e3 on both
+databases (``runs/e2_eco.rst``, section 3.2). A top that was
+balanced to the 1.0 views should be timed again with those of 1.1.
+
+==============================  =====================  =====================
+Figure                          Release 1.0            Release 1.1
+==============================  =====================  =====================
+setup at SS, func               +8.8 ps                +3.4 ps
+setup at SS, shift              +190.3 ps              +117.0 ps
+hold at FF                      +13.2 ps               +14.4 ps
+worst input slack at SS, func   +185.8 ps              +185.1 ps
+worst output slack at SS, func  +206.9 ps              +207.7 ps
+worst input hold at FF, func    +13.2 ps               +19.2 ps
+worst slew at FF                0.3129 ns              0.2468 ns
+power on the workload (TT)      91.74 mW               91.75 mW
+IR drop VDD, VSS                1.92%, 1.94%           1.92%, 1.94%
+cell area                       6,437.6 um2            6,442.3 um2
+==============================  =====================  =====================
+
+Release 1.1 is signed off (hdmc-release_1_1, run e3, with its record).

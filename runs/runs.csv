@@ -26,3 +26,8 @@ ci_clean_clone_5,233ae8c,place (make test),,,,,,,,,,make test from a fresh clone
 e1_eco,4be9ce4 (s8 build),release 1.1 ECO: detailed route in progress,,,,,912 after pass 1,,,,,667 cells added and 489 removed by the netlist change; 1099 nets rerouted; no timing or sign-off figure yet
 ci_clean_clone_7,4bed7da,place (make test),,,,,,,,,,make test from a fresh clone with an empty HOME passed (test: 7 passed 0 failed in 22 min 13 s; function checks of 1.0 8 min 44 s and of the 1.1 copy 12 min 13 s on three CPUs beside the flow at 17 min 05 s); ECO run e1 was routing on 8 threads at the same time
 ci_clean_clone_8,78695a5,place (make test),,,,,,,,,,make test from a fresh clone with an empty HOME on the replaced machine passed (test: 7 passed 0 failed in 13 min 30 s; .ci/run 13 min 30 s; function checks of 1.0 5 min 24 s and of the 1.1 copy 7 min 17 s; flow 11 min 15 s) while run e3 rebuilt 1.0 on 12 threads
+e2_eco_route,4fdf282 (s8 build),release 1.1 detailed route (stopped twice),,,,,487 after pass 1,,,,,hold split: 137 cells added and 89 removed by the edit list; first attempt cleared 1353 macro nets by a pin-access check that counted macro pins; second had about 370 spacing violations of the 1.0 clock trunks' double-spacing rule against the rails; both stopped
+m1_signoff,3ccc8d4 (s8 build),make signoff (release 1.1 failed),-12.6,-95.4,,,0,,,,,ECO route 1082 113 65 0; hdmc.toml SIGNOFF PASS 29; hdmc-release_1_1 failed: setup at SS from offset_q[7][1] to cancel_e6 through a copied gate loading a 1.0 inverter 34 um away; a yosys net and cell name clash; 12 ports read by copied gates; record missing
+m2_release,78695a5 (s8 build),release 1.1 second detailed route (lost),,,,,26 after pass 0,,,,,ECO route 1028 107 75 0; isolation buffers on _11742_ and _00399_; the machine was shut down in the second route and nothing was kept
+e3_signoff,78695a5 then 7178165 and cf62189 (RTL 0a77b2a; 1.1 patch),make signoff from an empty cache folder (three calls),+3.4,0,+14.4,0,0,6442,49014,54.5,9.93,1.0 rebuilt in 52 min on the replaced machine with the s8 digest; hdmc.toml SIGNOFF PASS 29; call 1 stopped on the Liberty wildcard and call 2 on port_buffers (cmd_in_data[2] behind a hold buffer); call 3: hdmc-release_1_1 29 passed and failed only on the missing record; frozen equiv rtl goals passed; 139 cells added 89 removed 0 moved 575 nets rerouted; worst slew 0.2661 ns SS 0.2468 ns FF; ECO 28 min; own checks passed; 1.1 LEF equal to 1.0
+e3_record,cf62189 (e3 build),signoff run hdmc_eco.toml --record,+3.4,0,+14.4,0,0,6442,49014,54.5,9.93,SIGNOFF PASS hdmc-release_1_1 with 29 passed (record n/a as it wrote the figures); scan shift of the 1.1 netlist with the 1.0 chain list failed on chain 2 as expected

@@ -9,7 +9,7 @@ corrected vector 9 cycles later. A sign-error LMS adapts 128 amplitude bins
 of weights held in eight fakeregfile_64x64 macros. The block is one flat
 level, `hdmc`, in ASAP7, built with OpenROAD-flow-scripts.
 
-<img src="runs/img/s8_route.png" width="200" alt="routed layout">
+<img src="runs/img/s8_route.png" width="200" alt="routed layout"> <img src="runs/img/e3_eco_cells.png" width="200" alt="release 1.1 ECO cells marked">
 
 ## Release 1.0
 
@@ -23,36 +23,59 @@ with the four-state run, the scan shift, the SLVT share and the withdrawn-shape
 check passing, and by run s9, `signoff run signoff/hdmc.toml --release` on the
 same build, which also ended SIGNOFF PASS. The records are
 `runs/s8_release.rst` and `runs/s7_closure.rst`. The commits after 5e00776
-add only run records and documents.
+change no input of the 1.0 stages: run e3 rebuilt 1.0 at 78695a5 from an
+empty cache folder on a replaced machine, with the same router violation
+counts in every pass and the same database SHA-256, and signoff/hdmc.toml
+passed again (29 passed) with the own checks.
 
 ## Release 1.1
 
 Release 1.1 adds offset tracking (CONTROL bit 1, otrack) and a read-only
 REVISION register at 0x04 (HDMC Interface, section 4.1; HDMC Specification,
-section 5.5). Nothing changes at the ports. It is built as an ECO on the
-signed-off 1.0 database, and release 1.0 stays buildable from the same
-checkout: `rtl/`, `constraints/`, `flow/`, `design.json`, `signoff/hdmc.toml`
-and the 1.0 stages are those of 1.0. The change is a patch in `eco/`
-(`rtl.patch`, `bench.patch`), which make applies to a copy in
-`build/release_1_1`.
+section 5.5). Nothing changes at the ports, pins, outline, macros, clocks,
+modes or latency. It is built as an ECO on the signed-off 1.0 database, and
+release 1.0 stays buildable from the same checkout: `rtl/`, `constraints/`,
+`flow/`, `design.json`, `signoff/hdmc.toml` and the 1.0 stages are those of
+1.0. The change is a patch in `eco/` (`rtl.patch`, `bench.patch`), which make
+applies to a copy in `build/release_1_1`.
 
 `make release-1.1` rebuilds or reuses the 1.0 database, compares its SHA-256
 with the full digest in `eco/release_1_0.sha256` (`eco/check_start.sh`, which
 fails on a database with one flop moved), synthesizes the copy, derives the
 gate edits from the two syntheses (`eco/netlist_change.py`, with every reused
 net and every unchanged register proved by an ABC SAT sweep) and applies them
-to the 1.0 database (`eco/eco_1_1.tcl`): new cells in free sites with every
-1.0 cell locked, otrack stitched into scan chain 2, and an incremental route.
-Its sign-off configuration is `signoff/hdmc_eco.toml` (name
-hdmc-release_1_1), with the locked limits, a [frozen] table and its own goals.
+to the 1.0 database with every 1.0 cell locked (`eco/eco_1_1.tcl`), then
+routes incrementally, buffers new loads of 1.0 nets on paths that miss after
+extraction, routes again and writes the GDS (`eco/eco_1_1_route.tcl`). Its
+sign-off configuration is `signoff/hdmc_eco.toml` (name hdmc-release_1_1),
+with the locked limits, a [frozen] table and its own goals.
 
-Release 1.1 is **not signed off**. The function of the patched copy passes
-sign-off's lock, design, bench, coverage and mutant checks (28 of 30, 19 of
-20), and CI runs them. The first ECO run (e1, on the 1.0 build of run s8)
-derived 667 new cells and 489 removed cells, far above the plan's estimate of
-under 100, because the new synthesis is mapped differently from that of 1.0
-in the offset and packet logic. Its detailed route was still reducing
-violations at the time of this commit (run record `runs/e1_eco.rst`).
+Release 1.1 is **signed off** by run e3, on commits 7178165 and cf62189 (the
+ECO stages) after its 1.0 stages had been rebuilt at 78695a5 from an empty
+cache folder, and by `signoff run signoff/hdmc_eco.toml --record` on that
+build:
+
+    SIGNOFF PASS hdmc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS hdmc-release_1_1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+with frozen (0 changes to ports, pins, pin order, outline and the placement of
+kept cells), equiv, rtl and the goals passing, and the own checks of 1.1
+(four-state run of the patched copy, scan shift against the 1.1 chain list,
+SLVT share 9.93%, withdrawn shape) passing. The 1.1 views in
+`build/handoff_1_1` have a LEF equal to that of 1.0. @@E4@@ The record is
+`runs/e2_eco.rst`.
+
+| Figure | Release 1.0 (runs s8 and e3, one database) | Release 1.1 (run e3) |
+|---|---|---|
+| cells added, removed, resized, moved | none | 139, 89, 0, 0 (goals: at most 150 added, 0 moved) |
+| nets rerouted | none | 575 (goal: at most 1,300) |
+| scan chains (flops) | 603 x 6, 604, 331 | chain 2 one longer (604): otrack, link 1.404 um longer |
+| setup at SS, func and shift | +8.8 ps, +190.3 ps | +3.4 ps, +117.0 ps |
+| hold at SS, TT, FF | +29.4, +22.5, +13.2 ps | +29.4, +22.4, +14.4 ps |
+| setup at FF, func and shift | +307.5 ps, +537.7 ps | +307.2 ps, +507.1 ps |
+| worst slew | 0.3129 ns at FF (u_ifwht scan enable) | 0.2661 ns at SS, 0.2468 ns at FF (limit 0.32) |
+| power, IR drop | 91.74 mW, 1.92% VDD, 1.94% VSS | 91.75 mW, 1.92% VDD, 1.94% VSS |
+| time | 52 min, full flow to the ECO database (run e3) | 28 min, copy synthesis to GDS (run e3) |
 
 ## Targets and results
 
@@ -82,7 +105,7 @@ requirements). Every figure below is from run s8 unless its run is named.
 | coverage | 90% lines and branches | 100% lines (464), 100% branches (184) | `coverage` |
 | gate simulation, equivalence | pass | gatesim 24 of 24, equiv and rtl pass | `gatesim`, `equiv`, `rtl` |
 | scan | 8 chains, flushed on the final netlist | pass (7 chains on core_clk, 1 on pkt_clk) | `tests/scan` |
-| CI | about 20 minutes | 22 min 13 s from a fresh clone of 4bed7da with an empty HOME, with the checks of the 1.1 copy | run ci_clean_clone_7 |
+| CI | about 20 minutes | 13 min 30 s from a fresh clone of 78695a5 with an empty HOME, with the checks of the 1.1 copy | run ci_clean_clone_8 |
 
 The power figures and the macro paths rest on the typical-only view of the
 register file, so they are estimates. Two settings of the limits differ on
@@ -107,10 +130,11 @@ extracted timing reports and the memory list (`make views`); `make signoff`
 and the release bars from a clean checkout (runs s8 and s9); CI (`make test`,
 two lanes in parallel).
 
-Release 1.1 is open: the patch, the ECO stages and configuration, the 1.1
-views rule and the CI checks of the patched copy have landed, but no ECO run
-has ended, and every layout item of hdmc-release_1_1 stands in
-`signoff/pending`. No item of release 1.0 is pending.
+Release 1.1 is closed: the patch and the bench phases of the patched copy,
+the netlist change, the ECO stages, the ECO configuration and its record, the
+1.1 views with the LEF compared with that of 1.0, the own checks of 1.1 and the
+CI checks of the patched copy (run e3, `runs/e2_eco.rst`). No item of either
+release is pending, and `signoff/pending` does not exist.
 
 The known weaknesses below are listed in `doc/design_review.rst`, section 2.
 
@@ -120,11 +144,15 @@ The known weaknesses below are listed in `doc/design_review.rst`, section 2.
 - the packet ISSUE wait is reached only by a pkt_rst_n pulse shorter than the
   specified minimum, and no test would miss it;
 - the north and south ends of the pin-edge band stay nearly empty;
-- the worst slew, on the scan enable of u_ifwht, is 0.3129 ns at FF against
-  0.32 ns;
+- in release 1.0 the worst slew, on the scan enable of u_ifwht, is 0.3129 ns
+  at FF against 0.32 ns (release 1.1 splits that net: 0.2468 ns at FF);
 - the DRC deck runs only on the windows that sign-off draws;
-- the release 1.1 netlist change is 667 new and 489 removed cells, and its
-  ECO script has no timing or slew repair yet;
+- in release 1.1 a copied gate of the core answer word loads the flop
+  u_config.offset_q[2][8] 10 um away, and its 1.0 path to the cancel stage of
+  slice 2 fell from +21.96 ps to +3.43 ps at SS, the block's worst; the ECO
+  buffers new loads only on paths that miss;
+- the ECO takes the clock trunks' double-spacing rule off before its route, so
+  the 1.1 database carries no such rule for a later ECO;
 - the stage stamps hash the checkout's absolute path, so a build folder made
   in another folder is rebuilt in full.
 
@@ -137,6 +165,7 @@ The known weaknesses below are listed in `doc/design_review.rst`, section 2.
 | `make eco` | the ECO stage on the routed database (`flow/eco.tcl`, variant eco): SPEF-safe names and an SLVT swap of each driver over the slew limit, then the flow's final report and GDS |
 | `make views` | hand-off views of variant eco in `build/handoff/`, and those of release 1.1 in `build/handoff_1_1/` with its LEF compared with that of 1.0: GDS, LEF, Liberty per corner, netlist, SPEF per RC corner, stand-alone SDC per mode and corner (each timed against its sign-off SDC), timing and clock reports, memory list |
 | `make release-1.1` | release 1.1: the patched copy in `build/release_1_1`, its synthesis, the digest check of the 1.0 database, the netlist change and the ECO (variant release_1_1) |
+| `make image-1.1` | the 1.1 layout with the ECO cells marked (`eco/eco_image.tcl`, `runs/img/e3_eco_cells.png`) |
 | `make model-1.1` | the offset-tracking study of HDMC Specification, section 5.5, on the patched model |
 | `make signoff` | the whole flow, `signoff run signoff/hdmc.toml` and the own checks (scan shift, four-state run, SLVT share, withdrawn shape), then release 1.1: `signoff run signoff/hdmc_eco.toml` and the same checks on the ECO netlist (`make checks-1.1`) |
 
@@ -162,7 +191,7 @@ Python 3 with NumPy, and bash with taskset for the two CI lanes. `build/` holds 
 | `tech/` | technology script that removes the withdrawn 128x64 views, and its check |
 | `constraints/` | SDC of the func and shift modes, and the flow's SDC |
 | `flow/` | ORFS settings, the fixed outline, and the floorplan, grid, scan, clock-tree, routing, ECO and hand-off view scripts |
-| `signoff/` | sign-off configurations of 1.0 and 1.1, locked limits, bump feed points, pending list of 1.1 |
+| `signoff/` | sign-off configurations of 1.0 and 1.1, locked limits, bump feed points |
 | `eco/` | release 1.1: the RTL and bench patch, its design description, the digest of 1.0, the netlist change, the ECO script and its make rules |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | table of runs and the records of the runs that decided something |

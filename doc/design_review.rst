@@ -181,10 +181,13 @@ They are listed in the following table with the run that showed them.
 |                                             | without the wait passed the capture run  |                                  |
 |                                             | too.                                     |                                  |
 +---------------------------------------------+------------------------------------------+----------------------------------+
-| The scan enable of u_ifwht has the worst    | 0 pins over the limit, with 7 ps to      | run s7_record, ``electrical``    |
-| slew of the block, 0.3129 ns at FF at       | spare. The ECO stage swaps drivers only  |                                  |
-| corrected_e8[69]/SE against the Liberty     | for a miss at SS, so a miss at FF alone  |                                  |
-| limit of 0.32 ns.                           | would pass it by.                        |                                  |
+| In release 1.0 the scan enable of u_ifwht   | 0 pins over the limit, with 7 ps to      | run s7_record, ``electrical``;   |
+| has the worst slew of the block, 0.3129 ns  | spare. The 1.0 ECO stage swaps drivers   | run e3 for 1.1                   |
+| at FF at corrected_e8[69]/SE against the    | only for a miss at SS, so a miss at FF   |                                  |
+| Liberty limit of 0.32 ns.                   | alone would pass it by. Release 1.1      |                                  |
+|                                             | splits the net (r11_slew_1, 36 of 73     |                                  |
+|                                             | loads): worst slew 0.2468 ns at FF and   |                                  |
+|                                             | 0.2661 ns at SS (run e3).                |                                  |
 +---------------------------------------------+------------------------------------------+----------------------------------+
 | Sign-off allows at most 12 bench runs, so   | The packet-clock phase of seed 2 is no   | run b1_bench (13 runs refused)   |
 | the second random run (seed 2) gave way to  | longer run. Its 10 rounds were added to  |                                  |
@@ -209,10 +212,11 @@ They are listed in the following table with the run that showed them.
 | with the flow SDC, before the second        | second route would not be buffered. In   |                                  |
 | detailed route.                             | runs e3 and e4 sign-off found none.      |                                  |
 +---------------------------------------------+------------------------------------------+----------------------------------+
-| The stage stamps hash the absolute path of  | A clean checkout in a new folder always  | run e1                           |
-| tech.sha, so a build folder made in one     | rebuilds 1.0 (about two hours). Run e1   |                                  |
-| checkout folder is rebuilt in full from     | rewrote the stamps by hand for its       |                                  |
-| another.                                    | folder.                                  |                                  |
+| The stage stamps hash the absolute path of  | A clean checkout in a new folder always  | runs e1 and e3                   |
+| tech.sha, so a build folder made in one     | rebuilds 1.0 (52 minutes on the replaced |                                  |
+| checkout folder is rebuilt in full from     | machine in run e3, about two hours       |                                  |
+| another.                                    | before). Run e1 rewrote the stamps by    |                                  |
+|                                             | hand for its folder.                     |                                  |
 +---------------------------------------------+------------------------------------------+----------------------------------+
 
 

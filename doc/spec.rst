@@ -327,7 +327,7 @@ tracking cancels it like an offset. otrack must therefore stay clear whenever
 the input can carry such a tone. This is a condition of use.
 
 The reference model of release 1.1 shows both cases (``model/tracking.py``,
-seed 20261223). In the first case a test tone of 1,000 LSB at 82.7 MHz runs for
+seed 20261223, ``make model-1.1``, run t2_tracking). In the first case a test tone of 1,000 LSB at 82.7 MHz runs for
 131,072 vectors while the lane offsets, which start within 4 LSB of zero, drift
 linearly by up to 4 LSB. The offset registers start at the exact values, as a
 complete calibration would leave them, and the table is zero. In the second

@@ -31,3 +31,4 @@ m1_signoff,3ccc8d4 (s8 build),make signoff (release 1.1 failed),-12.6,-95.4,,,0,
 m2_release,78695a5 (s8 build),release 1.1 second detailed route (lost),,,,,26 after pass 0,,,,,ECO route 1028 107 75 0; isolation buffers on _11742_ and _00399_; the machine was shut down in the second route and nothing was kept
 e3_signoff,78695a5 then 7178165 and cf62189 (RTL 0a77b2a; 1.1 patch),make signoff from an empty cache folder (three calls),+3.4,0,+14.4,0,0,6442,49014,54.5,9.93,1.0 rebuilt in 52 min on the replaced machine with the s8 digest; hdmc.toml SIGNOFF PASS 29; call 1 stopped on the Liberty wildcard and call 2 on port_buffers (cmd_in_data[2] behind a hold buffer); call 3: hdmc-release_1_1 29 passed and failed only on the missing record; frozen equiv rtl goals passed; 139 cells added 89 removed 0 moved 575 nets rerouted; worst slew 0.2661 ns SS 0.2468 ns FF; ECO 28 min; own checks passed; 1.1 LEF equal to 1.0
 e3_record,cf62189 (e3 build),signoff run hdmc_eco.toml --record,+3.4,0,+14.4,0,0,6442,49014,54.5,9.93,SIGNOFF PASS hdmc-release_1_1 with 29 passed (record n/a as it wrote the figures); scan shift of the 1.1 netlist with the 1.0 chain list failed on chain 2 as expected
+t2_tracking,5781b34 (1.1 patch),make model-1.1 (model/tracking.py seed 20261223),,,,,,,,,,drift case: offset spurs -73.4 to -53.4 dBFS with otrack 0 and -78.3 to -81.1 dBFS with otrack 1 (input -55.1 to -49.9); 1.125 GHz tone -28.3 dBFS with otrack 0 and removed with otrack 1 (-51.8 dBFS first window then no line); no clip; 3.3 s

@@ -105,7 +105,7 @@ requirements). Every figure below is from run s8 unless its run is named.
 | coverage | 90% lines and branches | 100% lines (464), 100% branches (184) | `coverage` |
 | gate simulation, equivalence | pass | gatesim 24 of 24, equiv and rtl pass | `gatesim`, `equiv`, `rtl` |
 | scan | 8 chains, flushed on the final netlist | pass (7 chains on core_clk, 1 on pkt_clk) | `tests/scan` |
-| CI | about 20 minutes | 13 min 30 s from a fresh clone of 78695a5 with an empty HOME, with the checks of the 1.1 copy | run ci_clean_clone_8 |
+| CI | about 20 minutes | 11 min 54 s from a fresh clone of 53ea7a1 with an empty HOME, with the checks of the 1.1 copy | run ci_clean_clone_9 |
 
 The power figures and the macro paths rest on the typical-only view of the
 register file, so they are estimates. Two settings of the limits differ on

@@ -468,4 +468,5 @@ IR drop VDD, VSS                1.92%, 1.94%           1.92%, 1.94%
 cell area                       6,437.6 um2            6,442.3 um2
 ==============================  =====================  =====================
 
-Release 1.1 is signed off (hdmc-release_1_1, run e3, with its record).
+Release 1.1 is signed off (hdmc-release_1_1, runs e3 and e4; e4 is one
+``make signoff`` from a clean checkout).

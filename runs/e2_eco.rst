@@ -1,5 +1,5 @@
 =====================================================
-Runs e2 to e3: release 1.1 ECO routed and signed off
+Runs e2 to e4: release 1.1 ECO routed and signed off
 =====================================================
 
 This record follows run e1 (``runs/e1_eco.rst``). It gives the ECO runs that
@@ -9,6 +9,7 @@ made on the 1.0 build of run s8. That build and the logs of those runs were
 lost when the machine was replaced; their figures below are those written down
 while the runs went. Run e3 is the first one made from an empty cache folder on
 the new machine, and every figure of release 1.1 in the documents is from it.
+Run e4 repeated it as one ``make signoff`` from a clean clone (section 5).
 
 1 Edit list
 ===========
@@ -241,3 +242,41 @@ within 11 um of freeze at (45.3, 84.8) um, and otrack at (50.7, 85.1) um. The
 copied cones form two groups, about 50 cells around (30, 100) um and about 40
 around (40, 80) um. r11_slew_1 stands at (6.0, 81.3) um, and the isolation
 buffers at (40.3, 136.4) and (42.7, 82.9) um.
+
+5 Run e4: one make signoff from a clean checkout
+================================================
+
+Commit cf62189 was cloned into a new folder, with ``build/`` linked to an empty
+cache folder, and ``make signoff`` was run once with an empty HOME,
+NUM_CORES = 12 and nice 10, from 00:46 to 02:49 UTC (123 minutes). Call 3 of
+run e3 (to 01:35) and CI run ci_clean_clone_9 (01:51 to 02:03) shared the
+machine with it. At 01:47, during the 1.0 route stage, the clone was
+fast-forwarded to c6332a0, which adds only the record row of
+hdmc-release_1_1 in ``runs/signoff.csv``, the layout picture, the scan excerpt
+and one paragraph of the specification. No stage input changed, and no stage
+ran again. make exited 0, and the run ended::
+
+    check_start: PASS .../eco/6_final.odb is the release 1.0 database (3d4109f895b08062ef496435d745baa5d81b03e95ac3e30234a15bf8bded6248)
+    views: the release 1.1 LEF equals that of release 1.0
+    SIGNOFF PASS hdmc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    fourstate: PASS
+    scan-shift: PASS
+    vt-share: PASS (SLVT 9.91%, limit 28.00%)
+    check_withdrawn: PASS (1 files, no view or instance of the withdrawn shape)
+    SIGNOFF PASS hdmc-release_1_1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    fourstate: PASS
+    scan-shift: PASS
+    vt-share: PASS (SLVT 9.93%, limit 28.00%)
+    check_withdrawn: PASS (1 files, no view or instance of the withdrawn shape)
+
+In hdmc-release_1_1, frozen (6 of 6), equiv, rtl, goals (7 of 7) and record
+(18 of 18, against the row of run e3) passed. The router's violation counts of
+the ECO route were those of e3 call 3 in every pass (1,067, 118, 74, 0; then
+34, 0), with the same two isolation buffers. The 1.1 netlist and DEF are
+byte-equal to those of e3, and of the 100 figures in sign-off's report only
+the bench's simulation time differs. The 1.1 database and GDS are not
+byte-equal to e3's (the GDS differs in its header's date); what else differs
+in the database was not looked at. Stage times of e4, with the machine
+shared: 1.0 to the ECO database 68 minutes, 1.0 views 6 minutes, ECO from the
+copy's synthesis to the GDS 25 minutes, 1.1 views 6 minutes, sign-off of both
+and the own checks 18 minutes.

@@ -33,3 +33,4 @@ e3_signoff,78695a5 then 7178165 and cf62189 (RTL 0a77b2a; 1.1 patch),make signof
 e3_record,cf62189 (e3 build),signoff run hdmc_eco.toml --record,+3.4,0,+14.4,0,0,6442,49014,54.5,9.93,SIGNOFF PASS hdmc-release_1_1 with 29 passed (record n/a as it wrote the figures); scan shift of the 1.1 netlist with the 1.0 chain list failed on chain 2 as expected
 t2_tracking,5781b34 (1.1 patch),make model-1.1 (model/tracking.py seed 20261223),,,,,,,,,,drift case: offset spurs -73.4 to -53.4 dBFS with otrack 0 and -78.3 to -81.1 dBFS with otrack 1 (input -55.1 to -49.9); 1.125 GHz tone -28.3 dBFS with otrack 0 and removed with otrack 1 (-51.8 dBFS first window then no line); no clip; 3.3 s
 ci_clean_clone_9,53ea7a1,place (make test),,,,,,,,,,make test from a fresh clone with an empty HOME passed (test: 7 passed 0 failed in 11 min 53 s; .ci/run 11 min 54 s; function checks of 1.0 4 min 25 s and of the 1.1 copy 6 min 43 s; flow 8 min 52 s) while run e4 rebuilt 1.0 and began its ECO
+e4_release_1_1,cf62189 then c6332a0 (RTL 0a77b2a; 1.1 patch),make signoff from a clean clone (release 1.1),+3.4,0,+14.4,0,0,6442,49014,54.5,9.93,SIGNOFF PASS hdmc (29 passed) and hdmc-release_1_1 (30 passed with record 18 of 18 and goals 7 of 7); own checks of both passed; 1.0 digest equal; 1.1 LEF equal to 1.0; 1.1 netlist and DEF byte-equal to e3; make exited 0 after 123 min on a shared machine; checkout fast-forwarded during the 1.0 route to add the record row

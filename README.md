@@ -50,10 +50,19 @@ extraction, routes again and writes the GDS (`eco/eco_1_1_route.tcl`). Its
 sign-off configuration is `signoff/hdmc_eco.toml` (name hdmc-release_1_1),
 with the locked limits, a [frozen] table and its own goals.
 
-Release 1.1 is **signed off** by run e3, on commits 7178165 and cf62189 (the
-ECO stages) after its 1.0 stages had been rebuilt at 78695a5 from an empty
-cache folder, and by `signoff run signoff/hdmc_eco.toml --record` on that
-build:
+Release 1.1 is **signed off** by run e4, one `make signoff` from a clean
+clone of cf62189 with `build/` linked to an empty cache folder (fast-forwarded
+during its 1.0 route stage to c6332a0, which adds only the record row and
+documents), which rebuilt 1.0 with its digest, ran both configurations and the
+own checks, built both sets of views and exited 0:
+
+    SIGNOFF PASS hdmc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS hdmc-release_1_1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its figures were first written by run e3, on commits 7178165 and cf62189
+(the ECO stages) after its 1.0 stages had been rebuilt at 78695a5 from an
+empty cache folder, and by `signoff run signoff/hdmc_eco.toml --record` on
+that build:
 
     SIGNOFF PASS hdmc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS hdmc-release_1_1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
@@ -62,7 +71,8 @@ with frozen (0 changes to ports, pins, pin order, outline and the placement of
 kept cells), equiv, rtl and the goals passing, and the own checks of 1.1
 (four-state run of the patched copy, scan shift against the 1.1 chain list,
 SLVT share 9.93%, withdrawn shape) passing. The 1.1 views in
-`build/handoff_1_1` have a LEF equal to that of 1.0. @@E4@@ The record is
+`build/handoff_1_1` have a LEF equal to that of 1.0. Run e4 gave the same figures (its netlist and DEF are byte-equal to
+e3's). The record is
 `runs/e2_eco.rst`.
 
 | Figure | Release 1.0 (runs s8 and e3, one database) | Release 1.1 (run e3) |
@@ -133,7 +143,7 @@ two lanes in parallel).
 Release 1.1 is closed: the patch and the bench phases of the patched copy,
 the netlist change, the ECO stages, the ECO configuration and its record, the
 1.1 views with the LEF compared with that of 1.0, the own checks of 1.1 and the
-CI checks of the patched copy (run e3, `runs/e2_eco.rst`). No item of either
+CI checks of the patched copy (runs e3 and e4, `runs/e2_eco.rst`). No item of either
 release is pending, and `signoff/pending` does not exist.
 
 The known weaknesses below are listed in `doc/design_review.rst`, section 2.

@@ -212,12 +212,6 @@ They are listed in the following table with the run that showed them.
 | with the flow SDC, before the second        | second route would not be buffered. In   |                                  |
 | detailed route.                             | runs e3 and e4 sign-off found none.      |                                  |
 +---------------------------------------------+------------------------------------------+----------------------------------+
-| The stage stamps hash the absolute path of  | A clean checkout in a new folder always  | runs e1 and e3                   |
-| tech.sha, so a build folder made in one     | rebuilds 1.0 (52 minutes on the replaced |                                  |
-| checkout folder is rebuilt in full from     | machine in run e3, about two hours       |                                  |
-| another.                                    | before). Run e1 rewrote the stamps by    |                                  |
-|                                             | hand for its folder.                     |                                  |
-+---------------------------------------------+------------------------------------------+----------------------------------+
 
 
 2.1 Surviving mutants

@@ -162,9 +162,7 @@ The known weaknesses below are listed in `doc/design_review.rst`, section 2.
   slice 2 fell from +21.96 ps to +3.43 ps at SS, the block's worst; the ECO
   buffers new loads only on paths that miss;
 - the ECO takes the clock trunks' double-spacing rule off before its route, so
-  the 1.1 database carries no such rule for a later ECO;
-- the stage stamps hash the checkout's absolute path, so a build folder made
-  in another folder is rebuilt in full.
+  the 1.1 database carries no such rule for a later ECO.
 
 ## Use
 

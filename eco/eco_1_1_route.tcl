@@ -63,7 +63,14 @@ detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -drc_report_iter_
 # test_mode and scan_en constant in both modes, so paths from them are the
 # flow's own and are left out.
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+
+# The database keeps the rules file name as given, and 6_1_fill.odb is written
+# after this extraction, so the name is given without the checkout's path.
+set flow_folder [pwd]
+cd [file dirname $::env(RCX_RULES)]
+extract_parasitics -ext_model_file [file tail $::env(RCX_RULES)]
+cd $flow_folder
+
 set spef $::env(RESULTS_DIR)/6_0_eco_route.spef
 write_spef $spef
 file delete $::env(DESIGN_NAME).totCap

@@ -29,6 +29,7 @@ ORFS      := TMPDIR=/tmp $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
              DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
              NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 STAMP     := $(PYTHON) $(ROOT)/flow/stamp.py
+GDS_DATE  := $(PYTHON) $(ROOT)/flow/fixed_gds_date.py
 WITHDRAWN := $(PYTHON) $(ROOT)/tech/check_withdrawn.py
 OPENROAD  := openroad -exit -no_init -no_splash -threads $(NUM_CORES)
 
@@ -53,8 +54,10 @@ INPUTS_cts       := $(FLOW_COMMON) flow/cts_pre.tcl flow/cts_post.tcl flow/vt_sh
                     $(RESULTS)/3_place.odb
 INPUTS_route     := $(FLOW_COMMON) flow/grt_post.tcl flow/vt_share.tcl flow/supply_connect.tcl \
                     $(RESULTS)/4_cts.odb
-INPUTS_final     := $(FLOW_COMMON) flow/final_pre.tcl flow/final_post.tcl $(RESULTS)/5_route.odb
-INPUTS_eco       := $(FLOW_COMMON) flow/eco.tcl flow/final_pre.tcl flow/final_post.tcl $(RESULTS)/6_final.odb
+INPUTS_final     := $(FLOW_COMMON) flow/final_pre.tcl flow/final_post.tcl flow/fixed_gds_date.py \
+                    $(RESULTS)/5_route.odb
+INPUTS_eco       := $(FLOW_COMMON) flow/eco.tcl flow/final_pre.tcl flow/final_post.tcl flow/fixed_gds_date.py \
+                    $(RESULTS)/6_final.odb
 INPUTS_views     := constraints/hdmc_func.sdc constraints/hdmc_shift.sdc /opt/signoff/sdc.tcl \
                     flow/views.tcl flow/views_common.tcl flow/handoff_sdc.tcl flow/handoff_check.tcl \
                     $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules $(PLATFORM)/memories.txt \
@@ -120,6 +123,7 @@ $(STAMPS)/route.done: $(STAMPS)/route.sha
 
 $(STAMPS)/final.done: $(STAMPS)/final.sha
 	$(ORFS) do-finish do-gds
+	$(GDS_DATE) $(RESULTS)/6_final.gds
 	$(WITHDRAWN) $(LOGS) $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds $(RESULTS)/6_final.def $(RESULTS)/6_final.v
 	touch $@
 
@@ -131,6 +135,7 @@ $(STAMPS)/final.done: $(STAMPS)/final.sha
 $(STAMPS)/eco.done: $(STAMPS)/eco.sha
 	$(ORFS) FLOW_VARIANT=eco HDMC_ECO_FROM=base run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	$(GDS_DATE) $(ECO_RESULTS)/6_final.gds
 	$(WITHDRAWN) $(ECO_LOGS) $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.v
 	touch $@
 

@@ -21,7 +21,7 @@ INPUTS_r11_place  := $(FLOW_COMMON) eco/eco_1_1.tcl eco/check_start.sh eco/relea
                      $(R11_RESULTS)/eco_edits.tcl $(RESULTS)/scan_chains.txt \
                      $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.spef
 INPUTS_r11_eco    := $(FLOW_COMMON) eco/eco_1_1_route.tcl flow/final_pre.tcl flow/final_post.tcl \
-                     $(R11_RESULTS)/6_0_eco.odb
+                     flow/fixed_gds_date.py $(R11_RESULTS)/6_0_eco.odb
 
 $(STAMPS)/r11_synth.sha: $(STAMPS)/r11_source.done $(STAMPS)/tech.done
 $(STAMPS)/r11_netlist.sha: $(STAMPS)/r11_synth.done
@@ -83,6 +83,7 @@ $(STAMPS)/r11_place.done: $(STAMPS)/r11_place.sha
 $(STAMPS)/r11_eco.done: $(STAMPS)/r11_eco.sha
 	$(R11_ORFS) HDMC_ECO_FROM=eco run RUN_SCRIPT=$(ROOT)/eco/eco_1_1_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route
 	$(R11_ORFS) do-6_report do-gds
+	$(GDS_DATE) $(R11_RESULTS)/6_final.gds
 	$(WITHDRAWN) $(R11_LOGS) $(R11_RESULTS)/6_final.odb $(R11_RESULTS)/6_final.gds $(R11_RESULTS)/6_final.v
 	touch $@
 

@@ -30,6 +30,7 @@ ORFS      := TMPDIR=/tmp $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
              NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 STAMP     := $(PYTHON) $(ROOT)/flow/stamp.py
 GDS_DATE  := $(PYTHON) $(ROOT)/flow/fixed_gds_date.py
+DIGEST    := sh $(ROOT)/flow/check_digest.sh
 WITHDRAWN := $(PYTHON) $(ROOT)/tech/check_withdrawn.py
 OPENROAD  := openroad -exit -no_init -no_splash -threads $(NUM_CORES)
 
@@ -185,6 +186,18 @@ $(STAMPS)/views.done: $(STAMPS)/views.sha
 # Checks
 # ---------------------------------------------------------------------------
 CHECK_ODB ?= $(RESULTS)/3_place.odb
+
+# A release rebuilt from a clean checkout must give its recorded database
+# byte for byte. Each release names its own (DIGEST_DATABASE_1.0 and
+# DIGEST_RECORD_1.0), and record-digest-1.1 writes a record from a rebuild.
+digest-%:
+	cd $(ROOT) && $(DIGEST) $(DIGEST_DATABASE_$*) $(DIGEST_RECORD_$*)
+
+record-digest-%:
+	cd $(ROOT) && test -f "$(DIGEST_DATABASE_$*)" && test -n "$(DIGEST_RECORD_$*)"
+	cd $(ROOT) && sha256sum $(DIGEST_DATABASE_$*) | \
+	  awk '{print $$1 "  release $* database, $(patsubst $(ROOT)/%,%,$(DIGEST_DATABASE_$*))"}' > $(DIGEST_RECORD_$*)
+	cat $(DIGEST_RECORD_$*)
 
 check-floorplan:
 	cd $(ROOT) && HDMC_CHECK_ODB=$(CHECK_ODB) HDMC_PLATFORM=$(PLATFORM)/asap7 \

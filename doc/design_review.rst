@@ -138,8 +138,8 @@ covers each.
 +---------+------------------------------------------+----------+------------------------------------------+--------------------------------+
 | R17     | Release 1.0 recorded only a 16-digit     | low      | eco/release_1_0.sha256 holds the full    | make release-1.1-start in runs |
 |         | prefix of the database digest, so a full |          | SHA-256 of the 1.0 database, and         | e3 and e4, each on a 1.0       |
-|         | compare has nothing to compare with.     |          | eco/check_start.sh compares the rebuilt  | database rebuilt on the new    |
-|         |                                          |          | database with it before the ECO.         | machine, digest equal. The     |
+|         | compare has nothing to compare with.     |          | flow/check_digest.sh compares the        | database rebuilt on the new    |
+|         |                                          |          | rebuilt database with it before the ECO. | machine, digest equal. The     |
 |         |                                          |          |                                          | check failed on a copy of the  |
 |         |                                          |          |                                          | database with freeze moved by  |
 |         |                                          |          |                                          | 0.054 um (run e1).             |

@@ -17,7 +17,7 @@ R11_LIBERTY  = $(wildcard $(PLATFORM)/asap7/lib/NLDM/*_SS_*.lib*) $(PLATFORM)/as
 INPUTS_r11_source := $(R11_PATCHES) $(R11_PARTS)
 INPUTS_r11_synth  := $(FLOW_COMMON) $(STAMPS)/r11_source.sha
 INPUTS_r11_netlist = eco/netlist_change.py $(RESULTS)/1_2_yosys.v $(R11_RESULTS)/1_2_yosys.v $(R11_LIBERTY)
-INPUTS_r11_place  := $(FLOW_COMMON) eco/eco_1_1.tcl eco/check_start.sh eco/release_1_0.sha256 \
+INPUTS_r11_place  := $(FLOW_COMMON) eco/eco_1_1.tcl flow/check_digest.sh eco/release_1_0.sha256 \
                      $(R11_RESULTS)/eco_edits.tcl $(RESULTS)/scan_chains.txt \
                      $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.spef
 INPUTS_r11_eco    := $(FLOW_COMMON) eco/eco_1_1_route.tcl flow/final_pre.tcl flow/final_post.tcl \
@@ -55,10 +55,13 @@ $(STAMPS)/r11_synth.done: $(STAMPS)/r11_synth.sha
 # ---------------------------------------------------------------------------
 # Start
 # ---------------------------------------------------------------------------
+DIGEST_DATABASE_1.0 := $(ECO_RESULTS)/6_final.odb
+DIGEST_RECORD_1.0   := eco/release_1_0.sha256
+
 # The ECO starts only from the signed-off 1.0 database, whose SHA-256 is
 # recorded in full. The compare runs on every call.
 $(STAMPS)/r11_start.done: $(STAMPS)/eco.done FORCE
-	cd $(ROOT) && sh eco/check_start.sh $(ECO_RESULTS)/6_final.odb eco/release_1_0.sha256
+	cd $(ROOT) && $(DIGEST) $(DIGEST_DATABASE_1.0) $(DIGEST_RECORD_1.0)
 	@[ -f $@ ] || touch $@
 
 # ---------------------------------------------------------------------------
@@ -86,6 +89,10 @@ $(STAMPS)/r11_eco.done: $(STAMPS)/r11_eco.sha
 	$(GDS_DATE) $(R11_RESULTS)/6_final.gds
 	$(WITHDRAWN) $(R11_LOGS) $(R11_RESULTS)/6_final.odb $(R11_RESULTS)/6_final.gds $(R11_RESULTS)/6_final.v
 	touch $@
+
+# database digest of 1.1 (record-digest-1.1, digest-1.1)
+DIGEST_DATABASE_1.1 := $(R11_RESULTS)/6_final.odb
+DIGEST_RECORD_1.1   := eco/release_1_1.sha256
 
 # ---------------------------------------------------------------------------
 # Hand-off views of 1.1

@@ -1,23 +1,24 @@
 #!/bin/sh
 # ============================================================================
-# check_start.sh : the ECO start database against its recorded digest
+# check_digest.sh : a database against its recorded SHA-256
 # ============================================================================
 
 database=$1
 record=$2
 if [ ! -f "$database" ] || [ ! -f "$record" ]; then
-  echo "check_start: FAIL missing $database or $record"
+  echo "check_digest: FAIL missing database '$database' or record '$record'"
   exit 1
 fi
 
 expected=$(awk 'NR == 1 {print $1}' "$record")
+release=$(awk 'NR == 1 {$1 = ""; sub(/^ +/, ""); sub(/,.*/, ""); print}' "$record")
 actual=$(sha256sum "$database" | awk '{print $1}')
 if [ ${#expected} -ne 64 ]; then
-  echo "check_start: FAIL $record holds no full SHA-256"
+  echo "check_digest: FAIL $record holds no full SHA-256"
   exit 1
 fi
 if [ "$actual" != "$expected" ]; then
-  echo "check_start: FAIL $database has SHA-256 $actual, release 1.0 has $expected"
+  echo "check_digest: FAIL $database has SHA-256 $actual, the $release has $expected"
   exit 1
 fi
-echo "check_start: PASS $database is the release 1.0 database ($actual)"
+echo "check_digest: PASS $database is the $release ($actual)"

@@ -40,7 +40,7 @@ release 1.0 stays buildable from the same checkout: `rtl/`, `constraints/`,
 applies to a copy in `build/release_1_1`.
 
 `make release-1.1` rebuilds or reuses the 1.0 database, compares its SHA-256
-with the full digest in `eco/release_1_0.sha256` (`eco/check_start.sh`, which
+with the full digest in `eco/release_1_0.sha256` (`flow/check_digest.sh`, which
 fails on a database with one flop moved), synthesizes the copy, derives the
 gate edits from the two syntheses (`eco/netlist_change.py`, with every reused
 net and every unchanged register proved by an ABC SAT sweep) and applies them
@@ -173,6 +173,7 @@ The known weaknesses below are listed in `doc/design_review.rst`, section 2.
 | `make eco` | the ECO stage on the routed database (`flow/eco.tcl`, variant eco): SPEF-safe names and an SLVT swap of each driver over the slew limit, then the flow's final report and GDS |
 | `make views` | hand-off views of variant eco in `build/handoff/`, and those of release 1.1 in `build/handoff_1_1/` with its LEF compared with that of 1.0: GDS, LEF, Liberty per corner, netlist, SPEF per RC corner, stand-alone SDC per mode and corner (each timed against its sign-off SDC), timing and clock reports, memory list |
 | `make release-1.1` | release 1.1: the patched copy in `build/release_1_1`, its synthesis, the digest check of the 1.0 database, the netlist change and the ECO (variant release_1_1) |
+| `make digest-1.0`, `digest-1.1` | compares the rebuilt database of a release with its recorded SHA-256 (`eco/release_1_0.sha256`, `eco/release_1_1.sha256`); `make record-digest-1.1` writes the record from a rebuild |
 | `make image-1.1` | the 1.1 layout with the ECO cells marked (`eco/eco_image.tcl`, `runs/img/e3_eco_cells.png`) |
 | `make model-1.1` | the offset-tracking study of HDMC Specification, section 5.5, on the patched model |
 | `make signoff` | the whole flow, `signoff run signoff/hdmc.toml` and the own checks (scan shift, four-state run, SLVT share, withdrawn shape), then release 1.1: `signoff run signoff/hdmc_eco.toml` and the same checks on the ECO netlist (`make checks-1.1`) |

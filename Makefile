@@ -226,3 +226,4 @@ clean:
 	rm -rf $(ORFS_WORK) $(STAMPS) $(HANDOFF) $(PLATFORM)
 include $(ROOT)/tests/test.mk
 include $(ROOT)/eco/eco.mk
+include $(ROOT)/release_1_2/release.mk

@@ -5,7 +5,8 @@
 SIGNOFF_CONFIG := signoff/hdmc.toml
 TEST_OUT       := $(BUILD)/test
 TEST_LOGS      := $(TEST_OUT)/logs
-PLACED_ODB      = $(RESULTS)/3_place.odb
+PLACED_ODB      = $(R12_RESULTS)/3_place.odb
+PLACED_CONFIG  := signoff/hdmc_1_2.toml
 TEST_MAKE      := $(MAKE) --no-print-directory
 
 # ---------------------------------------------------------------------------
@@ -20,16 +21,20 @@ TEST_CPUS        = $(shell $(PYTHON) -c "import os; cpus = sorted(os.sched_getaf
                      print(','.join(map(str, cpus[-count:])), ','.join(map(str, cpus[:-count] or cpus)))")
 
 .PHONY: test test-function test-model test-flow test-function-1.1 test-model-1.1 test-fourstate-1.1 \
-        test-placed-floorplan test-placed-supply test-placed-early test-placed-withdrawn
+        test-proof-1.2 test-placed-floorplan test-placed-supply test-placed-early test-placed-withdrawn
 
 # ---------------------------------------------------------------------------
 # Test parts in two lanes
 # ---------------------------------------------------------------------------
 # One lane runs the function checks, the model test and the four-state run in
-# turn, for release 1.0 and then for the patched copy of release 1.1, the
-# other the flow to placement and its checks. Every part runs to its
-# end and writes its own log, which is tailed here when the part fails. Each
-# lane has its own process group, so an interrupt stops the whole lane.
+# turn, for release 1.0 and then for the patched copies of releases 1.1 and
+# 1.2, the other the 1.2 flow to placement, its checks, the proof of the 1.2
+# synthesis against that of 1.1 and the function checks of the 1.2 copy. Every part runs to its end and writes its
+# own log, which is tailed here when the part fails. Each lane has its own
+# process group, so an interrupt stops the whole lane.
+#
+# The patched copies are made before the lanes start, because both lanes
+# read them and a copy is first removed and then made again.
 test: SHELL := /bin/bash
 test:
 	@set -m; \
@@ -50,19 +55,25 @@ test:
 	echo "$$(date +%T) function checks on CPUs $$check_cpus, flow on CPUs $$flow_cpus with $(NUM_CORES) threads"; \
 	begin=$$(date +%s); \
 	trap 'kill -TERM -- -$$checks -$$flow 2>/dev/null; wait; echo "test: interrupted"; exit 1' INT TERM HUP; \
+	part sources $(TEST_MAKE) -j1 release-1.1-source release-1.2-source; \
 	( part function taskset -c $$check_cpus $(TEST_MAKE) -j1 test-function; \
 	  part model taskset -c $$check_cpus $(TEST_MAKE) -j1 test-model; \
 	  part fourstate taskset -c $$check_cpus $(TEST_MAKE) -j1 fourstate; \
 	  part function_1_1 taskset -c $$check_cpus $(TEST_MAKE) -j1 test-function-1.1; \
 	  part model_1_1 taskset -c $$check_cpus $(TEST_MAKE) -j1 test-model-1.1; \
-	  part fourstate_1_1 taskset -c $$check_cpus $(TEST_MAKE) -j1 test-fourstate-1.1 ) & \
+	  part fourstate_1_1 taskset -c $$check_cpus $(TEST_MAKE) -j1 test-fourstate-1.1; \
+	  part model_1_2 taskset -c $$check_cpus $(TEST_MAKE) -j1 model-1.2; \
+	  part fourstate_1_2 taskset -c $$check_cpus $(TEST_MAKE) -j1 fourstate-1.2 ) & \
 	checks=$$!; \
-	part flow taskset -c $$flow_cpus $(TEST_MAKE) -j1 test-flow & \
+	( part flow taskset -c $$flow_cpus $(TEST_MAKE) -j1 test-flow; \
+	  part proof_1_2 taskset -c $$flow_cpus $(TEST_MAKE) -j1 test-proof-1.2; \
+	  part function_1_2 taskset -c $$flow_cpus $(TEST_MAKE) -j1 function-1.2 ) & \
 	flow=$$!; \
 	wait $$checks $$flow; \
 	passed=0; \
 	failed=0; \
-	for name in function model fourstate function_1_1 model_1_1 fourstate_1_1 flow; do \
+	for name in sources function model fourstate function_1_1 model_1_1 fourstate_1_1 \
+	            model_1_2 fourstate_1_2 flow proof_1_2 function_1_2; do \
 	  if [ "$$(cat $(TEST_LOGS)/$$name.status 2>/dev/null)" = 0 ]; then \
 	    passed=$$((passed + 1)); \
 	  else \
@@ -98,13 +109,19 @@ test-fourstate-1.1: release-1.1-source
 	cd $(ROOT) && $(PYTHON) $(R11_SOURCE)/tests/fourstate/run.py --out $(TEST_OUT)/fourstate_1_1
 
 # ---------------------------------------------------------------------------
-# Flow to placement
+# Release 1.2 flow to placement
 # ---------------------------------------------------------------------------
-# The flow itself runs with -j1, since the flow's own makefile orders its
-# goals only by their sequence on the command line. The checks of the placed
-# design then run side by side, each printed whole when it ends.
-test-flow: place
+# The 1.0 stages are fixed by the digest check of the 1.0 database, so CI
+# places release 1.2. The flow itself runs with -j1, since the flow's own
+# makefile orders its goals only by their sequence on the command line. The
+# checks of the placed design then run side by side, each printed whole when
+# it ends.
+test-flow: release-1.2-place
 	$(TEST_MAKE) -j4 -k -Otarget test-placed-floorplan test-placed-supply test-placed-early test-placed-withdrawn
+
+# The proof needs the synthesis of the 1.1 copy, which only this lane makes.
+test-proof-1.2: release-1.1-synth
+	$(TEST_MAKE) proof-1.2
 
 test-placed-floorplan:
 	cd $(ROOT) && HDMC_CHECK_ODB=$(PLACED_ODB) HDMC_PLATFORM=$(PLATFORM)/asap7 $(OPENROAD) flow/check_floorplan.tcl
@@ -113,7 +130,7 @@ test-placed-supply:
 	cd $(ROOT) && HDMC_CHECK_ODB=$(PLACED_ODB) $(OPENROAD) flow/check_supply.tcl
 
 test-placed-early:
-	cd $(ROOT) && signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out $(TEST_OUT)/early
+	cd $(ROOT) && signoff run $(PLACED_CONFIG) --early $(PLACED_ODB) --out $(TEST_OUT)/early
 
 test-placed-withdrawn:
-	$(WITHDRAWN) $(PLATFORM)/asap7 $(LOGS) $(PLACED_ODB)
+	$(WITHDRAWN) $(PLATFORM)/asap7 $(R12_LOGS) $(PLACED_ODB)

@@ -64,6 +64,22 @@ def main():
     if missing:
         finish(False, "missing " + ", ".join(missing))
 
+    # The kit has Verilog models of its RVT cells only. An LVT cell that the
+    # RTL names gets the model of its RVT twin, which has the same function.
+    args.out.mkdir(parents=True, exist_ok=True)
+    models = CELL_MODELS.read_text()
+    twins = []
+    for cell in sorted({name for path in sources[:-3]
+                        for name in re.findall(r"\b(\w+)_ASAP7_75t_L\b", path.read_text())}):
+        found = re.search(rf"^module {cell}_ASAP7_75t_R\b.*?^endmodule", models, re.M | re.S)
+        if not found:
+            finish(False, f"no RVT model of {cell}_ASAP7_75t_L in {CELL_MODELS}")
+        twins.append(found.group(0).replace(f"{cell}_ASAP7_75t_R", f"{cell}_ASAP7_75t_L", 1))
+    if twins:
+        twin_models = args.out / "lvt_models.v"
+        twin_models.write_text("\n\n".join(twins) + "\n")
+        sources.insert(-1, twin_models)
+
     # compile
     version = subprocess.run(["iverilog", "-V"], capture_output=True, text=True).stdout.splitlines()
     print(f"{shutil.which('iverilog')}: {version[0] if version else 'no version'}")

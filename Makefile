@@ -208,15 +208,18 @@ check-withdrawn:
 
 # The own checks run even when the sign-off command fails, and the target then
 # fails with its status. The checks are called through CHECKS_MAKE, so that
-# make -n lists the recipe without starting the sign-off run.
+# make -n lists the recipe without starting the sign-off run. Releases 1.1 and
+# 1.2 are compared byte for byte with their recorded databases.
 CHECKS_MAKE := $(MAKE) --no-print-directory
-signoff: views eco release-1.1
+signoff: views eco release-1.1 release-1.2
 	cd $(ROOT) && { signoff run signoff/hdmc.toml; status=$$?; \
 	  $(CHECKS_MAKE) fourstate scan-shift vt-share ORFS_WORK=$(ORFS_WORK) \
 	    SCAN_NETLIST=$(ECO_RESULTS)/6_final.v VT_SHARE_DB=$(ECO_RESULTS)/6_final.odb || status=1; \
 	  $(WITHDRAWN) $(ECO_RESULTS)/6_final.gds || status=1; \
 	  signoff run signoff/hdmc_eco.toml || status=1; \
-	  $(CHECKS_MAKE) checks-1.1 ORFS_WORK=$(ORFS_WORK) || status=1; \
+	  $(CHECKS_MAKE) checks-1.1 digest-1.1 ORFS_WORK=$(ORFS_WORK) || status=1; \
+	  signoff run signoff/hdmc_1_2.toml || status=1; \
+	  $(CHECKS_MAKE) checks-1.2 digest-1.2 ORFS_WORK=$(ORFS_WORK) || status=1; \
 	  exit $$status; }
 
 CHECKS_RESULTS := $(RESULTS)

@@ -4,6 +4,8 @@
 
 set block [ord::get_db_block]
 
+# These two procs repeat those of flow/cts_post.tcl, which stays as release
+# 1.0 ran it.
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {

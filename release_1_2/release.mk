@@ -42,7 +42,7 @@ INPUTS_r12_route     := $(R12_LATE) release_1_2/grt_pre.tcl release_1_2/grt_post
                         $(R12_RESULTS)/4_cts.odb
 INPUTS_r12_final     := $(R12_LATE) flow/final_pre.tcl flow/final_post.tcl flow/fixed_gds_date.py \
                         $(R12_RESULTS)/5_route.odb
-INPUTS_r12_eco       := $(R12_LATE) flow/eco.tcl flow/final_pre.tcl flow/final_post.tcl flow/fixed_gds_date.py \
+INPUTS_r12_eco       := $(R12_LATE) flow/eco.tcl release_1_2/eco_timing.tcl flow/vt_share.tcl flow/final_pre.tcl flow/final_post.tcl flow/fixed_gds_date.py \
                         $(R12_RESULTS)/6_final.odb
 
 $(STAMPS)/r12_synth.sha:     $(STAMPS)/r12_source.done $(STAMPS)/tech.done
@@ -107,10 +107,14 @@ $(STAMPS)/r12_final.done: $(STAMPS)/r12_final.sha
 	$(WITHDRAWN) $(R12_LOGS) $(R12_RESULTS)/6_final.odb $(R12_RESULTS)/6_final.v
 	touch $@
 
-# The 1.0 ECO script, on the routed 1.2 design
+# The 1.0 ECO script, then setup and hold repair by Vt swap, on the routed 1.2 design
 $(STAMPS)/r12_eco.done: $(STAMPS)/r12_eco.sha
 	$(R12_ORFS) FLOW_VARIANT=$(R12_VARIANT)_eco HDMC_ECO_FROM=$(R12_VARIANT) \
 	  run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	for step in setup hold check; do \
+	  $(R12_ORFS) FLOW_VARIANT=$(R12_VARIANT)_eco HDMC_ECO_FROM=$(R12_VARIANT) HDMC_ECO_STEP=$$step \
+	    run RUN_SCRIPT=$(ROOT)/release_1_2/eco_timing.tcl RUN_LOG_NAME_STEM=6_0_eco_$$step || exit 1; \
+	done
 	$(R12_ORFS) FLOW_VARIANT=$(R12_VARIANT)_eco do-6_report do-gds
 	$(GDS_DATE) $(R12_FINAL)/6_final.gds
 	cp $(R12_RESULTS)/scan_chains.txt $(R12_FINAL)/scan_chains.txt
@@ -156,8 +160,19 @@ checks-1.2:
 	    --out $(BUILD)/checks/scan_1_2 || status=1; \
 	  $(MAKE) --no-print-directory vt-share VT_SHARE_DB=$(R12_FINAL)/6_final.odb || status=1; \
 	  $(WITHDRAWN) $(R12_FINAL)/6_final.gds || status=1; \
-	  $(MAKE) --no-print-directory hold-count HOLD_DB=$(R12_FINAL)/6_final.odb || status=1; \
+	  $(MAKE) --no-print-directory hold-count HOLD_DB=$(R12_FINAL)/6_final.odb \
+	    HOLD_REPORT=$(BUILD)/checks/hold_count_1_2.txt || status=1; \
 	  exit $$status
 
-HOLD_MK_PENDING := release_1_2/hold.mk
+include $(ROOT)/release_1_2/hold.mk
 include $(ROOT)/release_1_2/checks.mk
+
+# layout of release 1.2 and the same with the clock gates marked
+# (runs/img/r12_route.png, runs/img/r12_macro_gates.png)
+.PHONY: image-1.2
+image-1.2:
+	mkdir -p $(BUILD)/images/r12
+	cd $(ROOT) && HDMC_IMAGE_ODB=$(R12_FINAL)/6_final.odb HDMC_IMAGE_DIR=$(BUILD)/images/r12 HDMC_IMAGE_ROUTED=1 \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/layout_image.tcl
+	cd $(ROOT) && HDMC_IMAGE_ODB=$(R12_FINAL)/6_final.odb HDMC_IMAGE_FILE=$(BUILD)/images/r12/macro_gates.png \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) release_1_2/gates_image.tcl

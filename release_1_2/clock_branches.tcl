@@ -455,6 +455,57 @@ if {$report ne ""} {
   puts "report       $report"
 }
 
+# ----------------------------------------------------------------------------
+# Macro clock pins and paths
+# ----------------------------------------------------------------------------
+set macro_lines {}
+set macro_outputs {}
+set macro_inputs {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin_name {rclk wclk} {
+    set pin [sta::find_pin "[$inst getName]/$pin_name"]
+    lappend macro_lines [format "%-40s %-5s %8.1f %8.1f" [$inst getName] $pin_name \
+      [get_property $pin arrival_max_rise] [get_property $pin slew_max]]
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set name [[$iterm getMTerm] getName]
+    set pin [sta::find_pin "[$inst getName]/$name"]
+    if {[$iterm isOutputSignal]} {
+      lappend macro_outputs $pin
+    } elseif {$name ni {rclk wclk}} {
+      lappend macro_inputs $pin
+    }
+  }
+}
+if {![llength $macro_lines]} {
+  branch_fail "no macro clock pin"
+}
+set read_path  [lindex [find_timing_paths -path_delay max -from $macro_outputs] 0]
+set read_slack [get_property $read_path slack]
+set read_end   [get_full_name [get_property $read_path endpoint]]
+set input_path  [lindex [find_timing_paths -path_delay min -to $macro_inputs] 0]
+set input_slack [get_property $input_path slack]
+set input_end   [get_full_name [get_property $input_path endpoint]]
+puts [format "macro clock  %d pins, slew at most %.1f ps" [llength $macro_lines] \
+  [tcl::mathfunc::max {*}[lmap line $macro_lines {lindex $line end}]]]
+puts [format "macro read   worst setup %.1f ps from a macro output to %s" $read_slack $read_end]
+puts [format "macro input  worst hold %.1f ps at %s" $input_slack $input_end]
+if {$report ne ""} {
+  set handle [open $report a]
+  puts $handle ""
+  puts $handle [format "%-40s %-5s %8s %8s" macro pin arrival slew]
+  puts $handle [join $macro_lines "\n"]
+  puts $handle [format "worst setup from a macro output %.1f ps at %s" $read_slack $read_end]
+  puts $handle [format "worst hold at a macro input %.1f ps at %s" $input_slack $input_end]
+  close $handle
+}
+
 foreach line [lrange $untimed 0 9] {
   puts "untimed      $line"
 }

@@ -23,8 +23,9 @@ set setup_margin $::env(SETUP_SLACK_MARGIN)
 # Setup
 # ---------------------------------------------------------------------------
 # The cells of a path that misses the setup margin take their next faster
-# twin (RVT to LVT, LVT to SLVT). The resizer's own Vt swap crashed on this
-# database (signal 11 in repair_timing -sequence vt_swap).
+# twin (RVT to LVT, LVT to SLVT), except the flops. The resizer's own Vt
+# swap crashed on this database (signal 11 in repair_timing -sequence
+# vt_swap).
 proc faster_twin {master} {
   if {[regsub {_ASAP7_75t_R$} $master {_ASAP7_75t_L} twin] || [regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} twin]} {
     return $twin
@@ -39,16 +40,50 @@ if {$step eq "setup"} {
   foreach path $paths {
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
-      if {![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
-        lappend cells [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {![string match SDFH* [[$inst getMaster] getName]]} {
+        lappend cells $inst
       }
     }
   }
+  # Drivers of pins over 90% of the Liberty slew limit at SS take their
+  # faster twin too, as the flow repaired slew to that margin before the
+  # route. The scan order leaves some long hops (113 um in run g3), whose
+  # flop drives 0.3199 ns at SS against 0.32 ns. Hold buffers keep their Vt.
+  set slew_limit [expr {0.9 * 320}]
+  set_max_transition $slew_limit [current_design]
+  with_output_to_variable text {report_check_types -max_slew -violators -corner slow}
+  set slew_pins 0
+  foreach line [split $text "\n"] {
+    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> name slack]} {
+      continue
+    }
+    incr slew_pins
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      if {![string match HB* [[$inst getMaster] getName]]} {
+        lappend cells $inst
+      }
+    }
+  }
+  if {$slew_pins != [sta::max_slew_violation_count]} {
+    puts "eco_timing: FAIL read $slew_pins pins over $slew_limit ps from the report, STA counts [sta::max_slew_violation_count]"
+    exit 1
+  }
+  puts "eco_timing: $slew_pins pins over $slew_limit ps of slew at SS"
+
   set swapped 0
   foreach inst [lsort -unique $cells] {
     set master [[$inst getMaster] getName]
     set twin [faster_twin $master]
-    if {[string match SDFH* $master] || $twin eq "" || [[ord::get_db] findMaster $twin] eq "NULL"} {
+    if {$twin eq "" || [[ord::get_db] findMaster $twin] eq "NULL"} {
       continue
     }
     $inst swapMaster [[ord::get_db] findMaster $twin]

@@ -176,3 +176,12 @@ image-1.2:
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/layout_image.tcl
 	cd $(ROOT) && HDMC_IMAGE_ODB=$(R12_FINAL)/6_final.odb HDMC_IMAGE_FILE=$(BUILD)/images/r12/macro_gates.png \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) release_1_2/gates_image.tcl
+
+# delay and slew of the macro clock gate candidates (HDMC Specification,
+# section 11.2; runs/excerpts/r12_gate_drive.txt)
+.PHONY: gate-drive
+gate-drive:
+	cd $(ROOT) && for corner in SS TT FF; do \
+	  HDMC_GATE_CORNER=$$corner HDMC_GATE_PLATFORM=$(PLATFORM)/asap7 HDMC_GATE_WORK=$(BUILD)/checks/gate_drive \
+	    sta -no_splash -exit release_1_2/gate_drive.tcl || exit 1; \
+	done

@@ -10,7 +10,8 @@ no part in it and had only the requirements and the architecture. Each finding
 was shown with a failing case worked through the design. Findings R11 and R12
 came from a second review of the revised table load and packet rules. Findings
 R13 to R17 came from the review of the release 1.1 plan, an ECO on the
-released 1.0 layout. The
+released 1.0 layout, and R18 to R22 from the review of the release 1.2 plan,
+gated macro clocks and hold-buffer recovery in a new implementation. The
 architecture was then fixed as listed. The findings are listed in the following
 table with the testbench run (``+test=NAME``) or the sign-off or flow item that
 covers each.
@@ -143,6 +144,52 @@ covers each.
 |         |                                          |          |                                          | check failed on a copy of the  |
 |         |                                          |          |                                          | database with freeze moved by  |
 |         |                                          |          |                                          | 0.054 um (run e1).             |
++---------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R18     | The plan put one stage-gate wrapper on   | high     | The macro gates have a wrapper of their  | make gate-drive (SS, TT, FF).  |
+|         | each macro clock pin. Its ICGx1 gives    |          | own with an ICGx8DC_ASAP7_75t_L, 34.7 ps | make clock-branches on the     |
+|         | about 186 ps of delay and 371 ps of slew |          | and 40.6 ps at SS on 25 fF, chosen from  | 1.2 sign-off database (run     |
+|         | at SS on a 25 fF pin, so the macro is    |          | the candidates at three corners. A new   | g4): macro clock slew at most  |
+|         | clocked over 100 ps late, and run r2     |          | clock-tree hook places each gate beside  | 34.7 ps at SS and 23.4 ps at   |
+|         | showed where that ends: 616 macro pins   |          | its pin and feeds it from the stage      | TT, worst macro input hold     |
+|         | failing hold and 7,393 hold buffers.     |          | gates' leaf net, as the 1.0 BUFx12 was   | +24.2 ps at FF, read path      |
+|         |                                          |          | (HDMC Specification, sections 11.2 and   | +359.1 ps at SS; 64 hold       |
+|         |                                          |          | 11.3).                                   | buffers on macro pins against  |
+|         |                                          |          |                                          | 151 in 1.0. clocks and         |
+|         |                                          |          |                                          | electrical of hdmc-release_1_2 |
+|         |                                          |          |                                          | (runs g4 and e5).              |
++---------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R19     | The plan ordered hops so that few launch | medium   | After the tree each chain is ordered by  | make clock-branches (run g4):  |
+|         | late and capture early, but the hold     |          | clock gate, later mean arrival first,    | 108 of 4,546 hops join two     |
+|         | risk is a capture later than the launch  |          | then by leaf net, later first, and by    | gates (2,372 in 1.0), 16       |
+|         | (run s7: 38 ps). The chains were also    |          | location within a leaf, from the         | capture over 10 ps late, 25    |
+|         | stitched after global placement, before  |          | arrivals of the built tree (HDMC         | hold buffers on scan hops      |
+|         | any arrival exists.                      |          | Specification, section 11.4).            | against 4,689 (make            |
+|         |                                          |          |                                          | hold-count, runs r12_count and |
+|         |                                          |          |                                          | g4). Scan shift against the    |
+|         |                                          |          |                                          | 1.2 list passes and fails with |
+|         |                                          |          |                                          | the 1.0 list (run g4).         |
++---------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R20     | Gathering each gate's flops would pull   | medium   | No flop is gathered. The 1.2 flow places | placement of run g4: the flops |
+|         | three quarters of W 36 to 108 um from    |          | with the 1.0 settings, so every flop     | keep the 1.0 placement rules.  |
+|         | their macros, and the read, bank select  |          | stays in its column or lane band. No     | Setup at SS passes in both     |
+|         | and forwarding cycle fails.              |          | gate was split: the hold count did not   | modes (+8.4 ps func, +188.2 ps |
+|         |                                          |          | call for it. The LMS gates whose flops   | shift) and the read path from  |
+|         |                                          |          | span the columns keep an arrival spread  | the macros has +359.1 ps at SS |
+|         |                                          |          | of up to 48 ps at FF (section 2).        | (runs g4 and e5).              |
++---------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R21     | Sign-off has no hold-buffer figure, so a | low      | The hold buffers are counted by a check  | signoff validate of            |
+|         | goal on it cannot run, and the area      |          | of the project's own on the final        | signoff/hdmc_1_2.toml. make    |
+|         | target depends on the hold buffers.      |          | database (make hold-count, at most       | hold-count: 6,114 on the 1.0   |
+|         |                                          |          | 1,500). The count showed 6,114 hold      | database, failing as intended  |
+|         |                                          |          | buffers in 1.0 where the repair log      | (run r12_count); 1,012 on the  |
+|         |                                          |          | said 2,925, 77% on scan hops, so the     | 1.2 database (runs g4 and e5). |
+|         |                                          |          | plan's assumption held and the hold and  |                                |
+|         |                                          |          | area targets stand.                      |                                |
++---------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R22     | CI's flow part took 8 min 52 s, and a    | low      | CI places 1.2 in place of 1.0, whose     | CI from a fresh clone with an  |
+|         | 1.2 flow to placement beside that of 1.0 |          | stages the digest check fixes, and adds  | empty HOME (run                |
+|         | takes CI well past its 20-minute aim.    |          | the proof and the function checks of the | ci_clean_clone_10).            |
+|         |                                          |          | 1.2 copy.                                |                                |
 +---------+------------------------------------------+----------+------------------------------------------+--------------------------------+
 
 

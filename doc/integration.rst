@@ -470,3 +470,41 @@ cell area                       6,437.6 um2            6,442.3 um2
 
 Release 1.1 is signed off (hdmc-release_1_1, runs e3 and e4; e4 is one
 ``make signoff`` from a clean checkout).
+
+11 Release 1.2
+==============
+
+Release 1.2 changes nothing at the boundary. Ports, pins and their order,
+outline, macro places, supplies, bumps, clocks, modes, constraints, registers
+and the latency of 9 cycles are those of release 1.1, and the block is
+cycle-exact to 1.1 at every port (HDMC Interface, section 4.1). It is a new
+layout, built by a full flow from synthesis, in which each macro clock passes
+a gate and most hold buffers are gone (HDMC Specification, section 11).
+
+The 1.2 views are written by ``make views`` into ``build/handoff_1_2`` with
+the recipe of section 9, and make requires their LEF to equal that of 1.0.
+The netlist, GDS, SPEF, Liberty models, timing reports and the scan chain
+list are new. The chains keep their lengths and flops, but the order of the
+flops in each chain changed, so a test program must take the order from the
+1.2 ``scan_chains.txt``.
+
+The figures that moved are listed in the following table, from sign-off of
+run g4 on the 1.2 database and run e3 on the 1.1 database. A top that was
+balanced to the 1.1 views should be timed again with those of 1.2, and its
+power budget can take the new figure.
+
+==============================  ========================  ========================
+Figure                          Release 1.1               Release 1.2
+==============================  ========================  ========================
+setup at SS, func               +3.4 ps                   +8.4 ps
+setup at SS, shift              +117.0 ps                 +188.2 ps
+hold at SS, TT, FF              +29.4, +22.4, +14.4 ps    +24.9, +14.2, +5.3 ps
+port skew at SS, core_clk       21.0 ps (1.0 tree)        35.1 ps (limit 44.5)
+power on the workload (TT)      91.75 mW                  64.43 mW
+of it in the macros             59.15 mW                  32.89 mW
+of it in the clock tree         7.16 mW                   7.11 mW
+IR drop VDD, VSS                1.92%, 1.94%              1.11%, 1.14%
+cell area                       6,442.3 um2               6,106.3 um2
+==============================  ========================  ========================
+
+Release 1.2 is signed off (hdmc-release_1_2, runs g4 and e5).

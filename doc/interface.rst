@@ -196,6 +196,12 @@ answered 0x03 by the packet unit's address check and changes nothing. Release
 1.0 has neither. In release 1.0, CONTROL bit 1 reads 0 and ignores writes, and
 address 0x04 is a bad address for reads and writes alike.
 
+Release 1.2 changes nothing in this document. Its ports, registers, packet
+commands, status codes and timing at the ports are those of release 1.1, and
+the block is cycle-exact to 1.1 at every port. REVISION therefore still reads
+0x0000_0101, so software cannot tell release 1.2 from release 1.1 by reading
+it. The changes of 1.2 are inside the block (HDMC Specification, section 11).
+
 4.2 Access
 ----------
 

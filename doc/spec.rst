@@ -833,3 +833,158 @@ moved or removed pin, 316 in all. The router also rips up and reroutes 1.0
 nets where it repairs a violation beside them, so nets_rerouted is bounded at
 four times that, 1,300. cells_moved is 0, since the ECO locks every 1.0
 cell.
+
+11 Release 1.2
+==============
+
+Release 1.2 is a new implementation of the 1.1 function that gates the macro
+clocks and removes most hold buffers. It keeps the ports, pins and their order,
+the outline, the macro places, the power grid and bumps, the clocks, modes and
+constraints, the pipeline, the latency of 9 cycles and every register of 1.1,
+and it is cycle-exact to 1.1 at every port. The reason for the change after
+freeze is the power report of run e3 and the hold-buffer count of run
+r12_count. Of 91.75 mW on the workload at TT, 59.15 mW was in the macros, and
+the macro view charges 1.345 pJ on every edge of rclk and of wclk with no
+enable condition, so a macro drew the same power reading, writing or idle.
+The 1.0 database held 6,114 hold buffers, 12.5% of the placed cells, and
+4,689 of them served scan hops.
+
+11.1 Macro clocking
+-------------------
+
+Each macro's rclk passes a clock gate enabled by read_enable_q of its bank,
+and its wclk a gate enabled by write_enable_q of its bank. These are the flops
+that drive ren_in and wen_in, loaded one cycle before the edge that uses them,
+so the macro takes the same reads and writes as with a free clock. A served
+readback sets read_enable_q, and write_enable_q is 11 while the core reset
+lasts, so the readbacks and the table clear keep their clocks. test_enable of
+each gate is scan_en, as on the stage gates. Each valid vector reads the four
+macros of one bank and writes the four of one bank, and a cycle without a
+valid vector or readback clocks no macro.
+
+The gates stand in ``hdmc_table_ram`` (instances ``u_gate_read`` and
+``u_gate_write`` of each macro wrapper). The read-during-write case of a
+colliding bank is forwarded from the write data as in 1.1 (section 4.3), so
+the order in which a simulator raises the two gated clocks of one macro does
+not reach a port.
+
+11.2 Gate wrapper and drive
+---------------------------
+
+The stage gates' wrapper holds an ICGx1_ASAP7_75t_R, which the flow may not
+resize. On a macro clock pin it is far too slow, so the macro gates have a
+wrapper of their own, ``hdmc_macro_clock_gate``, with an
+ICGx8DC_ASAP7_75t_L. The candidates were compared at a load of 25 fF, the
+macro clock pin with its stub, from a 30 ps clock edge (``make gate-drive``,
+``runs/excerpts/r12_gate_drive.txt``). The results are listed in the
+following table as delay and output slew in ps.
+
+==========================  =============  =============  =============
+Candidate                   SS             TT             FF
+==========================  =============  =============  =============
+ICGx1_ASAP7_75t_R           181.5, 356.7   114.6, 219.7   77.5, 149.3
+ICGx4_ASAP7_75t_L           56.5, 77.6     39.8, 50.7     29.8, 36.7
+ICGx6p67DC_ASAP7_75t_L      37.3, 47.6     26.1, 31.1     19.5, 22.5
+ICGx8DC_ASAP7_75t_L         34.7, 40.6     24.6, 26.6     18.5, 19.3
+ICGx2 and BUFx12 (LVT)      56.2, 34.3     40.9, 23.6     31.7, 18.2
+BUFx12_ASAP7_75t_L (1.0)    41.0, 34.6     31.1, 24.1     24.6, 18.7
+==========================  =============  =============  =============
+
+ICGx8DC is the fastest gate and within the 60 ps clock slew limit at every
+corner. It is faster than the BUFx12 that clocked each macro in 1.0, so the
+macro keeps its place in the tree, while a gate followed by a BUFx12 would
+clock it about 15 ps later at SS.
+
+11.3 Macro clock tree
+---------------------
+
+The clock-tree hook of release 1.2 (``release_1_2/cts_pre.tcl``) takes the
+16 macro gates off core_clk before the tree is built. Once it is built
+(``release_1_2/cts_post.tcl``), each gate is placed in the 12 um channel
+beside its macro clock pin and fed from the nearest leaf net of the ungated
+tree that clocks the stage gates, as the BUFx12 of 1.0 was. The macro is
+then clocked about one gated subtree ahead of the flops that drive its
+inputs, which covers most of its 50 ps input hold, and the read path from E3
+to E4 keeps its 1.0 length. In the sign-off database the macro clock pins are
+clocked from 104 to 177 ps at FF, against 153 to 207 ps for the flops of
+the gated branches (run g4, ``make clock-branches``). The enable of each gate is checked
+for setup against that early clock.
+
+11.4 Scan order
+---------------
+
+Global placement stitches the eight chains as in 1.0 (section 7.5). After the
+clock tree, ``release_1_2/scan_order.tcl`` traces each chain in the database
+and orders its flops again: by clock gate, the gate with the later mean
+arrival first, then by leaf net of the tree within a gate, later first, and
+by location within a leaf. A hop then captures no later than it launches
+except where it passes from one gate or leaf to the next. The chains keep the
+flops and lengths of 1.0 (603 in chains 0 to 2, 4 and 5, 604 in chains 3 and
+6, 331 in chain 7 on pkt_clk), and the scan shift check runs against the 1.2
+chain list, which the clock-tree stage writes.
+
+In the sign-off database 108 of the 4,546 hops join two gates, against 2,372
+in 1.0, and 16 hops capture more than 10 ps after they launch, the worst
+42.0 ps later at FF (run g4, ``make clock-branches``).
+
+11.5 Hold
+---------
+
+Hold is repaired to the flow's margin of 20 ps (HOLD_SLACK_MARGIN) on every
+path except the scan hops. A hop between two flops of one leaf has about
+13 ps of hold slack at FF in the flow's view, after the 8 ps hold
+uncertainty, so at 20 ps every hop took a buffer in 1.0. The scan inputs are
+repaired to a margin of their own, 10 ps (``release_1_2/scan_hold.tcl``),
+which run s3 showed enough for a repaired path (10 ps in the flow, 3.3 ps at
+sign-off, FF). The hold buffers may be HB1xp67 to HB4xp67, which 1.0 barred
+with the platform's ``*xp*`` pattern, so a repair takes one cell where 1.0
+took up to six BUFx2.
+
+After the route the ECO stage of 1.2 (``release_1_2/eco_timing.tcl``) swaps
+the cells of every path under 5 ps of setup slack, and the drivers of every
+pin over 90% of the slew limit at SS, to their next faster Vt, and the
+launching flop of every path under 5 ps of hold slack to its RVT twin. Each
+swap keeps the footprint, so no wire moves. In run g4 it swapped 16 cells
+for setup (the worst path was at -2.3 ps before it), one flop for slew
+(0.3199 ns at SS before it, on a 113 um scan hop) and 3 flops for hold.
+
+The hold buffers of the sign-off database (``make hold-count``, which fails
+above 1,500) are listed in the following table by the kind of path that each
+serves, against the 1.0 database (run r12_count).
+
+==================================  =========  =========
+Kind                                1.0        1.2 (g4)
+==================================  =========  =========
+scan hop                            4,689      25
+register to register, two branches  747        831
+register to register, one branch    8          6
+macro pin                           151        64
+port                                519        86
+total                               6,114      1,012
+==================================  =========  =========
+
+The repair log of 1.0 reports 2,925 hold buffers. It counts only those made
+after the last insertion that the resizer rolled back, and the database holds
+6,114 (run r12_count, section 2).
+
+11.6 Power and size
+-------------------
+
+The figures of release 1.2 are listed in the following table against those
+of 1.1, each from sign-off on the workload at TT. The macro figure holds the
+views' power and the limits' macro_mw of 9.6 mW.
+
+======================  ===============  ===============  ================
+Figure                  1.1 (run e3)     1.2 (run g4)     1.2 target
+======================  ===============  ===============  ================
+power_mw                91.75 mW         64.43 mW         at most 70 mW
+macro_power_mw          59.15 mW         32.89 mW         at most 36 mW
+clock_power_mw          7.16 mW          7.11 mW          at most 7.1556
+cell_area_um2           6,442.35 um2     6,106.3 um2      at most 6,437.6
+hold buffers            6,114            1,012            at most 1,500
+placed cells            49,014           44,064
+======================  ===============  ===============  ================
+
+The macro views now give 23.3 mW against 49.6 mW. The gates add 16
+ICGx8DC cells and remove the eight BUFx12 of 1.0, and the clock power stays
+just under that of 1.0 (7.1556 mW in run e3).

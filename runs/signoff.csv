@@ -31,3 +31,19 @@ hdmc-release_1_1,setup_slack_ns,0.003438
 hdmc-release_1_1,synth_cells,40574
 hdmc-release_1_1,timed_endpoints,19814
 hdmc-release_1_1,wire_length_um,238535
+hdmc-release_1_2,bench_latency_cycles,9
+hdmc-release_1_2,bench_vectors_per_kcycle,1000
+hdmc-release_1_2,cell_area_um2,6106.29
+hdmc-release_1_2,core_area_um2,15407.4
+hdmc-release_1_2,die_area_um2,16098.8
+hdmc-release_1_2,excepted_endpoints,3048
+hdmc-release_1_2,exceptions,15
+hdmc-release_1_2,hold_slack_ns,0.005344
+hdmc-release_1_2,latency_spread_cycles,0
+hdmc-release_1_2,max_delays_ns,0.889
+hdmc-release_1_2,period_ns,0.889
+hdmc-release_1_2,power_mw,64.4342
+hdmc-release_1_2,setup_slack_ns,0.008394
+hdmc-release_1_2,synth_cells,40881
+hdmc-release_1_2,timed_endpoints,19846
+hdmc-release_1_2,wire_length_um,255174

@@ -42,7 +42,7 @@ INPUTS_r12_route     := $(R12_LATE) release_1_2/grt_pre.tcl release_1_2/grt_post
                         $(R12_RESULTS)/4_cts.odb
 INPUTS_r12_final     := $(R12_LATE) flow/final_pre.tcl flow/final_post.tcl flow/fixed_gds_date.py \
                         $(R12_RESULTS)/5_route.odb
-INPUTS_r12_eco       := $(R12_LATE) flow/eco.tcl release_1_2/eco_timing.tcl flow/vt_share.tcl flow/final_pre.tcl flow/final_post.tcl flow/fixed_gds_date.py \
+INPUTS_r12_eco       := $(R12_LATE) flow/eco.tcl release_1_2/eco_margin.tcl release_1_2/eco_timing.tcl flow/vt_share.tcl flow/final_pre.tcl flow/final_post.tcl flow/fixed_gds_date.py \
                         $(R12_RESULTS)/6_final.odb
 
 $(STAMPS)/r12_synth.sha:     $(STAMPS)/r12_source.done $(STAMPS)/tech.done
@@ -107,10 +107,13 @@ $(STAMPS)/r12_final.done: $(STAMPS)/r12_final.sha
 	$(WITHDRAWN) $(R12_LOGS) $(R12_RESULTS)/6_final.odb $(R12_RESULTS)/6_final.v
 	touch $@
 
-# The 1.0 ECO script, then setup and hold repair by Vt swap, on the routed 1.2 design
+# The 1.0 ECO script, the east margin cleared, then setup, slew and hold repair by Vt swap,
+# on the routed 1.2 design
 $(STAMPS)/r12_eco.done: $(STAMPS)/r12_eco.sha
 	$(R12_ORFS) FLOW_VARIANT=$(R12_VARIANT)_eco HDMC_ECO_FROM=$(R12_VARIANT) \
 	  run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(R12_ORFS) FLOW_VARIANT=$(R12_VARIANT)_eco run RUN_SCRIPT=$(ROOT)/release_1_2/eco_margin.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco_margin
 	for step in setup hold check; do \
 	  $(R12_ORFS) FLOW_VARIANT=$(R12_VARIANT)_eco HDMC_ECO_FROM=$(R12_VARIANT) HDMC_ECO_STEP=$$step \
 	    run RUN_SCRIPT=$(ROOT)/release_1_2/eco_timing.tcl RUN_LOG_NAME_STEM=6_0_eco_$$step || exit 1; \
@@ -149,7 +152,12 @@ views: $(STAMPS)/r12_views.done
 # ---------------------------------------------------------------------------
 # The scan shift runs against the chain list that the clock tree stage wrote,
 # and the hold buffers are counted on the final database.
-DIGEST_DATABASE_1.2 := $(R12_FINAL)/6_final.odb
+# The 1.2 database is not byte-repeatable: from global route on, two builds of
+# the same inputs differ in a few hundred bytes of internal order (runs g4
+# and e5, and a third global route of the same tree), while the DEF written
+# from it and the GDS are byte-equal. The DEF, which holds every placement
+# and wire, is compared.
+DIGEST_DATABASE_1.2 := $(R12_FINAL)/6_final.def
 DIGEST_RECORD_1.2   := release_1_2/release_1_2.sha256
 
 .PHONY: checks-1.2

@@ -187,9 +187,9 @@ covers each.
 |         |                                          |          | area targets stand.                      |                                |
 +---------+------------------------------------------+----------+------------------------------------------+--------------------------------+
 | R22     | CI's flow part took 8 min 52 s, and a    | low      | CI places 1.2 in place of 1.0, whose     | CI from a fresh clone with an  |
-|         | 1.2 flow to placement beside that of 1.0 |          | stages the digest check fixes, and adds  | empty HOME (run                |
-|         | takes CI well past its 20-minute aim.    |          | the proof and the function checks of the | ci_clean_clone_10).            |
-|         |                                          |          | 1.2 copy.                                |                                |
+|         | 1.2 flow to placement beside that of 1.0 |          | stages the digest check fixes, and adds  | empty HOME: 12 parts passed in |
+|         | takes CI well past its 20-minute aim.    |          | the proof and the function checks of the | 20 min 25 s on 7 CPUs (run     |
+|         |                                          |          | 1.2 copy.                                | ci_clean_clone_10).            |
 +---------+------------------------------------------+----------+------------------------------------------+--------------------------------+
 
 
@@ -258,6 +258,41 @@ They are listed in the following table with the run that showed them.
 | flow's own extraction of the routed ECO,    | meets at that point but misses after the |                                  |
 | with the flow SDC, before the second        | second route would not be buffered. In   |                                  |
 | detailed route.                             | runs e3 and e4 sign-off found none.      |                                  |
++---------------------------------------------+------------------------------------------+----------------------------------+
+| Release 1.2 has no step that balances the   | The spread of the branch means rose from | make clock-branches, runs        |
+| gated branches. The tree builder's          | 23.4 to 33.7 ps at FF and port skew at   | r12_count and g4; sign-off       |
+| -balance_levels is obsolete in the          | SS from 21.0 to 35.1 ps (limit 44.5).    | ``clocks`` (run g4)              |
+| installed OpenROAD, and no gate was split   | u_lms.u_gate_last and u_gate_update      |                                  |
+| per column.                                 | spread 44 and 48 ps across the columns,  |                                  |
+|                                             | and most of the 831 hold buffers between |                                  |
+|                                             | two branches serve their copies.         |                                  |
++---------------------------------------------+------------------------------------------+----------------------------------+
+| The 1.2 scan hops are repaired to 10 ps of  | The scan hops keep 5.3 ps of hold at FF  | sign-off ``slack`` of runs g2    |
+| hold in the flow, and routing takes up to   | after the ECO's three swaps to RVT       | and g4                           |
+| 10 ps from them.                            | (13.2 ps in 1.0).                        |                                  |
++---------------------------------------------+------------------------------------------+----------------------------------+
+| The 1.2 scan order moves between leaf nets  | Some hops are long: one of 113 um drove  | sign-off ``electrical`` of runs  |
+| by arrival, not by distance.                | 0.3199 ns at SS until the ECO swapped    | g3 and g4                        |
+|                                             | its flop to SLVT (0.3054 ns worst after  |                                  |
+|                                             | it). The total scan wire was not         |                                  |
+|                                             | measured.                                |                                  |
++---------------------------------------------+------------------------------------------+----------------------------------+
+| REVISION reads 0x0000_0101 in 1.1 and 1.2,  | Software cannot tell the releases apart  | HDMC Interface, section 4.1      |
+| since 1.2 may change no register.           | by reading the block.                    |                                  |
++---------------------------------------------+------------------------------------------+----------------------------------+
+| The resizer's message RSZ-0032 resets its   | The flow logs of 1.0 gave 2,925 hold     | run r12_count, section 2         |
+| count after a rolled-back insertion.        | buffers where the database holds 6,114;  |                                  |
+|                                             | make hold-count gives the count.         |                                  |
++---------------------------------------------+------------------------------------------+----------------------------------+
+| The 1.2 database is not byte-repeatable.    | Runs g4 and e5 and a third global route  | runs g4, g5 and e5               |
+| From global route on, two builds of the     | of the same tree gave databases that     |                                  |
+| same inputs differ in a few hundred bytes   | differ, so the digest of 1.2 is taken of |                                  |
+| of internal order. The cause was not found. | the DEF written from the database, which |                                  |
+|                                             | was byte-equal, as was the GDS.          |                                  |
++---------------------------------------------+------------------------------------------+----------------------------------+
+| The 1.2 ECO stage takes the clock trunks'   | The 1.2 database carries no such rule    | release_1_2/eco_margin.tcl,      |
+| double-spacing rule off before it routes    | for a later ECO, as in 1.1.              | runs g5 and e5                   |
+| the nets that crossed the core's east edge. |                                          |                                  |
 +---------------------------------------------+------------------------------------------+----------------------------------+
 
 

@@ -947,6 +947,10 @@ launching flop of every path under 5 ps of hold slack to its RVT twin. Each
 swap keeps the footprint, so no wire moves. In run g4 it swapped 16 cells
 for setup (the worst path was at -2.3 ps before it), one flop for slew
 (0.3199 ns at SS before it, on a 113 um scan hop) and 3 flops for hold.
+Before the swaps the stage routes again any net with a wire east of the
+core, with the 1.35 um margin there blocked (``release_1_2/eco_margin.tcl``),
+since the hand-off LEF takes its obstructions from the extent of the routed
+block and must equal that of 1.0. In run e5 one net had such a wire.
 
 The hold buffers of the sign-off database (``make hold-count``, which fails
 above 1,500) are listed in the following table by the kind of path that each

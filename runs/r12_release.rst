@@ -93,6 +93,19 @@ SLVT share 11.48%, withdrawn shape and 1,012 hold buffers. The scan shift of
 the same netlist with the 1.0 chain list failed on every chain ("flop order
 differs from chain list"), as it must.
 
+Run e5 (section 5) then found that the 1.2 LEF differed from that of 1.0:
+every obstruction of the LEF was 0.059 um wider, since the router had taken
+one net (net6252) 45 nm beyond the core's east edge, into the margin where no
+pin stands, and the LEF takes its obstructions from the extent of the routed
+block. Run g5 added ``release_1_2/eco_margin.tcl`` to the ECO stage, ahead of
+the swaps. It found the one net, blocked the margin on every routing layer,
+took the clock trunks' double-spacing rule off (with it kept, the router's
+first pass reported 483 violations on the trunks, as in the 1.1 ECO), routed
+the net again (no violation after the last pass) and removed the blockage.
+The routed block then ends at the core's edge (102.708 um), as 1.0's does.
+The swaps were the same as in run g4. Sign-off was not run on the g5 build
+itself, since its DEF is byte-equal to that of run e5, which was signed off.
+
 3 Before and after
 ==================
 
@@ -151,12 +164,58 @@ u_lms.hold1_word_q[165], in both modes.
 4 Run times
 ===========
 
-RUNTIMES
+The stage times of run e5 are listed in the following table, from the dates
+of its stage stamps. Release 1.0 ran at 12 threads and 1.2 at 8, each pinned
+to eight CPUs, while the development runs and CI used the others, so both
+are longer than on a quiet machine (run e3 built 1.0 in 52 min).
+
+=============  ==============  ==============
+Stage          1.0 (min)       1.2 (min)
+=============  ==============  ==============
+synthesis      2.4             2.2
+floorplan      1.3             1.4
+placement      6.2             5.7
+clock tree     6.1             4.1
+route          50.7            41.3
+final          3.8             3.2
+ECO stage      4.1             5.4
+total          74.7            63.3
+=============  ==============  ==============
+
+The 1.1 ECO of run e5 took 38 min from its copy to its GDS.
 
 5 Release run e5
 ================
 
-RELEASE
+Run e5 was a clean clone of 5f56ab7 beside the development checkout, with ``build/`` linked to an empty cache folder. ``make views``
+rebuilt 1.0 in 74.7 min with the database digest of run e3 (3d4109f8...), the
+1.1 ECO in 38 min and all views. The clone was then fast-forwarded to
+972b2ef for ``make release-1.2`` and, while that ran, to later commits that
+changed the 1.2 ECO stage before it was reached and added records and
+documents. The 1.1 digest (63912e99...) was recorded from this build. A
+first ``make signoff`` at 85bcba8 stopped at the LEF compare of the 1.2
+views (section 2). At be2198d, ``make signoff`` took 56 min: it re-ran the
+syntheses of the two copies, whose outputs were unchanged, so no later stage
+of 1.1 or 1.2 ran again, rebuilt the 1.2 ECO stage and the 1.2 views, and
+exited 0::
+
+    views: the release 1.2 LEF equals that of release 1.0
+    SIGNOFF PASS hdmc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS hdmc-release_1_1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS hdmc-release_1_2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    check_digest: PASS .../release_1_1/6_final.odb is the release 1.1 database (63912e99...)
+    check_digest: PASS .../release_1_2_eco/6_final.def is the release 1.2 database (b1cdfd81...)
+    hold-count: PASS (1012 hold buffers, limit 1500)
+
+The own checks of all three releases passed. The 1.2 record held 16 of 16
+figures within 2% of run g4 (setup +8.39 ps, hold +5.35 ps, 64.434 mW). The
+1.2 DEF digest was recorded from this build's ECO stage while the run went,
+and the DEF of run g5, built at another checkout path, has the same digest.
+The 1.2 databases of runs e5 and g4 differ in 356 bytes of internal order,
+and the global-route database differed again when the same tree was routed a
+third time, so the database digest is not used for 1.2. The 1.1 database was
+not rebuilt at a second path, so its byte-equal rebuild rests on the fix of
+the extraction path (commit 8cb352b), not on a second run.
 
 6 Not done and weaknesses
 =========================

@@ -34,3 +34,11 @@ e3_record,cf62189 (e3 build),signoff run hdmc_eco.toml --record,+3.4,0,+14.4,0,0
 t2_tracking,5781b34 (1.1 patch),make model-1.1 (model/tracking.py seed 20261223),,,,,,,,,,drift case: offset spurs -73.4 to -53.4 dBFS with otrack 0 and -78.3 to -81.1 dBFS with otrack 1 (input -55.1 to -49.9); 1.125 GHz tone -28.3 dBFS with otrack 0 and removed with otrack 1 (-51.8 dBFS first window then no line); no clip; 3.3 s
 ci_clean_clone_9,53ea7a1,place (make test),,,,,,,,,,make test from a fresh clone with an empty HOME passed (test: 7 passed 0 failed in 11 min 53 s; .ci/run 11 min 54 s; function checks of 1.0 4 min 25 s and of the 1.1 copy 6 min 43 s; flow 8 min 52 s) while run e4 rebuilt 1.0 and began its ECO
 e4_release_1_1,cf62189 then c6332a0 (RTL 0a77b2a; 1.1 patch),make signoff from a clean clone (release 1.1),+3.4,0,+14.4,0,0,6442,49014,54.5,9.93,SIGNOFF PASS hdmc (29 passed) and hdmc-release_1_1 (30 passed with record 18 of 18 and goals 7 of 7); own checks of both passed; 1.0 digest equal; 1.1 LEF equal to 1.0; 1.1 netlist and DEF byte-equal to e3; make exited 0 after 123 min on a shared machine; checkout fast-forwarded during the 1.0 route to add the record row
+r12_count,30fde80 (e3 build of 1.0 and 1.1),count on the 1.0 database (make hold-count clock-branches power-split),,,,,,6437.6,48964,,,"6,114 hold buffers in the 1.0 database (RSZ-0032 said 2,925: the count resets after a rolled-back insertion); 4,689 on scan hops, 747 between two branches, 519 at ports, 151 at macro pins; branch-mean spread 23.4 ps FF, 44.5 ps SS; 2,372 of 4,545 hops join two gates; power 91.74 mW, macros 59.15, clock 7.16"
+g1_cts,076f4ec (RTL 0a77b2a; 1.1 and 1.2 patches),cts (variant release_1_2),,,,,,,,,,"first 1.2 tree: 16 ICGx8DC gates placed beside their pins; scan order by gate and leaf: 2,235 of 4,546 hops capture later, 35 by over 2 ps; 2,332 hold buffers (1,975 on scan inputs, all HB4xp67) at the 20 ps margin"
+g2_route,076f4ec then 972b2ef,make release-1.2 and signoff run hdmc_1_2.toml,-2.3,-2.3,+0.13,0,0,6106,44064,,11.5,"scan inputs repaired to 10 ps: 964 hold buffers after the tree, 1,012 after global route, no overflow; sign-off failed setup at SS by 2.25 ps (ostep[2] to offset_q[7][9]); hold FF +0.13 ps on a scan hop between two gates; goals 8 of 8 (64.43 mW, macros 32.89, clock 7.11, 6,106.3 um2)"
+g3_eco,972b2ef,1.2 ECO stage with Vt swaps and signoff run hdmc_1_2.toml (--record),+8.4,0,+5.3,0,0,6106,44064,,11.5,"resizer Vt swap crashed (signal 11) and path ends read after a swap crashed a session, so three sessions; 16 cells swapped for setup, 3 flops to RVT for hold; 29 passed, record missing, then --record SIGNOFF PASS; worst slew 0.3199 ns at SS on a 113 um scan hop"
+g4_record,83a9080,1.2 ECO stage with the slew swap and signoff run hdmc_1_2.toml --record,+8.4,0,+5.3,0,0,6106,44064,,11.48,"one flop swapped to SLVT for slew (0.3054 ns worst after); SIGNOFF PASS hdmc-release_1_2 29 passed; own checks passed (1,012 hold buffers, SLVT 11.48%); scan shift failed with the 1.0 chain list as it must; branch-mean spread 33.7 ps FF; 108 hops join two gates; digest cb2486a3... recorded"
+ci_clean_clone_10,184ab21,place (make test),,,,,,,,,,"make test from a fresh clone with an empty HOME passed (test: 12 passed 0 failed in 20 min 25 s; .ci/run 20 min 25 s) on 7 CPUs (8 to 14) while run e5 built 1.2 on the others; function checks of 1.0 5 min 35 s, of the 1.1 copy 7 min 32 s and of the 1.2 copy 6 min 30 s; 1.2 flow to placement with its checks 11 min 12 s; proof of the 1.2 synthesis 2 min 42 s"
+g5_margin,be2198d,1.2 ECO stage with the east-margin reroute (make release-1.2),,,,,0,6106,44064,,11.48,"net6252 rerouted with the core's east margin blocked and the clock NDR taken off (483 violations after the first pass with it kept; 0 after the last pass without); block extent 102.708 um as in 1.0; DEF byte-equal to run e5 (b1cdfd81...); sign-off not run on this build"
+e5_release_1_2,5f56ab7 then 972b2ef to be2198d (clean clone),make views then make release-1.2 then make signoff,+8.4,0,+5.3,0,0,6106,44064,,11.48,"1.0 rebuilt in 74.7 min with digest 3d4109f8...; 1.1 ECO 38 min (digest 63912e99... recorded); 1.2 full flow 63.3 min at 8 threads; first make signoff stopped on the 1.2 LEF (0.059 um wider obstructions); final make signoff 56 min exit 0: SIGNOFF PASS hdmc 29, hdmc-release_1_1 30, hdmc-release_1_2 30 (record 16 of 16, goals 8 of 8); own checks and digests of 1.1 and 1.2 passed; 1.2 LEF equal to 1.0"

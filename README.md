@@ -9,7 +9,7 @@ corrected vector 9 cycles later. A sign-error LMS adapts 128 amplitude bins
 of weights held in eight fakeregfile_64x64 macros. The block is one flat
 level, `hdmc`, in ASAP7, built with OpenROAD-flow-scripts.
 
-<img src="runs/img/s8_route.png" width="200" alt="routed layout"> <img src="runs/img/e3_eco_cells.png" width="200" alt="release 1.1 ECO cells marked">
+<img src="runs/img/s8_route.png" width="200" alt="routed layout"> <img src="runs/img/e3_eco_cells.png" width="200" alt="release 1.1 ECO cells marked"> <img src="runs/img/g4_route.png" width="200" alt="release 1.2 routed layout"> <img src="runs/img/g4_macro_gates.png" width="200" alt="release 1.2 macro clock gates marked">
 
 ## Release 1.0
 
@@ -87,35 +87,107 @@ e3's). The record is
 | power, IR drop | 91.74 mW, 1.92% VDD, 1.94% VSS | 91.75 mW, 1.92% VDD, 1.94% VSS |
 | time | 52 min, full flow to the ECO database (run e3) | 28 min, copy synthesis to GDS (run e3) |
 
+## Release 1.2
+
+Release 1.2 is a new implementation of the 1.1 function that gates each
+macro clock and removes most hold buffers (HDMC Specification, section 11).
+Each macro's rclk passes an ICGx8DC gate enabled by read_enable_q of its bank
+and its wclk one enabled by write_enable_q, the flops that already drive
+ren_in and wen_in, so the block stays cycle-exact to 1.1 at every port.
+Ports, pins, outline, macro places, grid, bumps, clocks, modes, constraints,
+registers and latency are those of 1.1. The change is an RTL patch in
+`release_1_2/` (`rtl.patch`), applied after the 1.1 patches to a copy in
+`build/release_1_2`, and the flow is a full one from synthesis in variant
+release_1_2 with settings of its own (`release_1_2/config.mk`,
+`config_late.mk`): a clock-tree hook that places each macro gate beside its
+pin, the scan chains ordered again by clock gate and leaf arrival after the
+tree, the scan hops repaired to a 10 ps hold margin and the others to 20 ps,
+the hold buffers HB1xp67 to HB4xp67 allowed, and an ECO stage that swaps Vt
+on the routed database for setup, slew and hold. The 1.0 stages keep their
+inputs, so the 1.0 digest still holds and 1.1 is still built by its ECO. The
+sign-off configuration is `signoff/hdmc_1_2.toml` (name hdmc-release_1_2),
+with the locked limits, the 1.0 database as the start of its [frozen] table
+and the 1.2 goals.
+
+Release 1.2 is commit be2198d. The 1.2 figures are from run g4 at commit
+83a9080 (the development build, `runs/r12_release.rst`), whose `signoff run
+signoff/hdmc_1_2.toml --record` ended
+
+    SIGNOFF PASS hdmc-release_1_2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+with frozen, equiv, rtl and the goals passing, and the own checks of 1.2
+(four-state run of the copy, scan shift against the 1.2 chain list, SLVT
+share 11.48%, withdrawn shape, 1,012 hold buffers) passing. Run g5 then added a step that
+keeps signal wires inside the core's east edge, so that the 1.2 LEF equals
+that of 1.0 (one net had been routed 45 nm into the margin).
+
+Release 1.2 is **signed off** by run e5, a clean clone of 5f56ab7 with
+`build/` linked to an empty cache folder. It ran `make views` there (1.0
+rebuilt with its digest, 1.1 by its ECO), was fast-forwarded to 972b2ef for
+`make release-1.2` and, while that ran, to later commits that changed the
+ECO stage before it was reached. A first `make signoff` at 85bcba8 stopped
+at the LEF compare of the 1.2 views, which run g5 then fixed. At be2198d,
+`make signoff` rebuilt the 1.2 ECO stage and the views and exited 0:
+
+    SIGNOFF PASS hdmc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS hdmc-release_1_1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS hdmc-release_1_2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+with the own checks of every release, the digest compares of 1.0, 1.1 and
+1.2, and the 1.2 LEF equal to that of 1.0. The DEF of the 1.2 database of
+run e5 is byte-equal to that of run g5, built in another checkout, and its
+sign-off figures equal those of run g4 in the table below within 0.01 ps
+(record 16 of 16 within 2%), with the goals 8 of 8.
+
+| Figure | 1.1 (run e3) | 1.2 (run g4) | 1.2 target |
+|---|---|---|---|
+| power on the workload at TT | 91.75 mW | 64.43 mW | at most 70 mW |
+| macro power (views and macro_mw) | 59.15 mW | 32.89 mW | at most 36 mW |
+| clock power | 7.16 mW (1.0: 7.1556 mW, run e3) | 7.11 mW | at most 1.0's |
+| cell area | 6,442.35 um2 | 6,106.3 um2 | at most 6,437.6 um2 |
+| hold buffers (`make hold-count`) | 6,114 (1.0, run r12_count) | 1,012 | at most 1,500 |
+| scan hops joining two gates | 2,372 (1.0) | 108 | |
+| setup at SS, func and shift | +3.4 ps, +117.0 ps | +8.4 ps, +188.2 ps | >= 0 |
+| hold at SS, TT, FF | +29.4, +22.4, +14.4 ps | +24.9, +14.2, +5.3 ps | >= 0 |
+| worst slew | 0.2661 ns at SS | 0.3054 ns at SS | 0.32 ns |
+| IR drop VDD, VSS | 1.92%, 1.94% | 1.11%, 1.14% | 3% |
+| placed cells | 49,014 | 44,064 | |
+
+The repair log of 1.0 gave 2,925 hold buffers, and the plan took that
+figure. The database holds 6,114: the message counts only the buffers made
+after the last rolled-back insertion (run r12_count). 77% of them served scan
+hops, so the plan's assumption held and the targets stand.
+
 ## Targets and results
 
 The targets are the specification's (`signoff/hdmc.limits.toml` and the
-requirements). Every figure below is from run s8 unless its run is named.
+requirements). Every figure below is from run s8 for 1.0 and from run g4 for
+1.2 unless its run is named.
 
-| Target | Limit | Measured | Check |
-|---|---|---|---|
-| setup at SS 0.63 V 100 C, 5% OCV, extracted | 889 ps, slack >= 0 | +8.8 ps func, +190.3 ps shift | `slack` |
-| hold at SS, TT and FF | >= 0 | +29.4 ps SS, +22.5 ps TT, +13.2 ps FF (func and shift) | `slack` |
-| setup and hold uncertainty | 27 ps, 8 ps | in both SDCs | `sdc` |
-| port budgets and port skew | 355 ps in, 400 ps out, 1.25 ns packet; skew 44 ps | met; port skew 21.0 ps core_clk, 15.6 ps pkt_clk | `slack`, `clocks` |
-| modes | func and shift | both timed at SS, TT, FF | `corners` |
-| slew, capacitance, fanout | Liberty's | 0 over; worst slew 0.3129 ns at FF against 0.32 ns | `electrical` |
-| clock slew | 60 ps | 53.0 ps | `clocks` |
-| input-to-output latency | constant, <= 12 cycles | 9 cycles, spread 0 | `goals` |
-| throughput | 1,000 vectors per 1,000 cycles | 1,000 | `goals` |
-| outline | fixed at freeze, die <= 16,100 um2 | die 104.058 x 154.710 um (16,098.8 um2), core 101.358 x 152.010 um | `goals`; `flow/check_floorplan.tcl` |
-| starting utilization | 47% | 47.0% at floorplan, 54.5% final | `flow/check_floorplan.tcl`, `placement` |
-| cells | about 50,000 placed | 40,891 at synthesis, 48,964 placed | `size`, `placement` |
-| SLVT share | <= 28% of cells | 9.91% | `tests/vt_share.tcl` |
-| signal and supply layers | M1 to M7, M8 and M9 for power | signals M2 to M7, supply to M9 | `routing` |
-| static IR drop | <= 3% per rail | 1.92% VDD, 1.94% VSS at 91.7 mW | `ir` |
-| DRC and LVS | no marker beyond a stock block's | DRC pass, LVS pass | `drc`, `lvs` |
-| withdrawn 128x64 macro | none read or placed | none in any stage, the GDS or the hand-off views | `tech/check_withdrawn.py` |
-| mutants | 85% of all, 70% of control | 28 of 30, 19 of 20 | `mutants` |
-| coverage | 90% lines and branches | 100% lines (464), 100% branches (184) | `coverage` |
-| gate simulation, equivalence | pass | gatesim 24 of 24, equiv and rtl pass | `gatesim`, `equiv`, `rtl` |
-| scan | 8 chains, flushed on the final netlist | pass (7 chains on core_clk, 1 on pkt_clk) | `tests/scan` |
-| CI | about 20 minutes | 11 min 54 s from a fresh clone of 53ea7a1 with an empty HOME, with the checks of the 1.1 copy | run ci_clean_clone_9 |
+| Target | Limit | 1.0 (run s8) | 1.2 (run g4) | Check |
+|---|---|---|---|---|
+| setup at SS 0.63 V 100 C, 5% OCV, extracted | 889 ps, slack >= 0 | +8.8 ps func, +190.3 ps shift | +8.4 ps func, +188.2 ps shift | `slack` |
+| hold at SS, TT and FF | >= 0 | +29.4 ps SS, +22.5 ps TT, +13.2 ps FF (func and shift) | +24.9 ps SS, +14.2 ps TT, +5.3 ps FF (func and shift) | `slack` |
+| setup and hold uncertainty | 27 ps, 8 ps | in both SDCs | in both SDCs | `sdc` |
+| port budgets and port skew | 355 ps in, 400 ps out, 1.25 ns packet; skew 44 ps | met; port skew 21.0 ps core_clk, 15.6 ps pkt_clk | met; port skew 35.1 ps core_clk, 16.9 ps pkt_clk | `slack`, `clocks` |
+| modes | func and shift | both timed at SS, TT, FF | both timed at SS, TT, FF | `corners` |
+| slew, capacitance, fanout | Liberty's | 0 over; worst slew 0.3129 ns at FF against 0.32 ns | 0 over; worst slew 0.3054 ns at SS against 0.32 ns | `electrical` |
+| clock slew | 60 ps | 53.0 ps | 45.3 ps | `clocks` |
+| input-to-output latency | constant, <= 12 cycles | 9 cycles, spread 0 | 9 cycles, spread 0 | `goals` |
+| throughput | 1,000 vectors per 1,000 cycles | 1,000 | 1,000 | `goals` |
+| outline | fixed at freeze, die <= 16,100 um2 | die 104.058 x 154.710 um (16,098.8 um2), core 101.358 x 152.010 um | as 1.0 (frozen: ports, pins, pin order, outline) | `goals`; `flow/check_floorplan.tcl` |
+| starting utilization | 47% | 47.0% at floorplan, 54.5% final | 47.0% at floorplan | `flow/check_floorplan.tcl`, `placement` |
+| cells | about 50,000 placed | 40,891 at synthesis, 48,964 placed | 40,881 at synthesis, 44,064 placed | `size`, `placement` |
+| SLVT share | <= 28% of cells | 9.91% | 11.48% | `tests/vt_share.tcl` |
+| signal and supply layers | M1 to M7, M8 and M9 for power | signals M2 to M7, supply to M9 | as 1.0 | `routing` |
+| static IR drop | <= 3% per rail | 1.92% VDD, 1.94% VSS at 91.7 mW | 1.11% VDD, 1.14% VSS at 64.4 mW | `ir` |
+| DRC and LVS | no marker beyond a stock block's | DRC pass, LVS pass | DRC pass, LVS pass | `drc`, `lvs` |
+| withdrawn 128x64 macro | none read or placed | none in any stage, the GDS or the hand-off views | none | `tech/check_withdrawn.py` |
+| mutants | 85% of all, 70% of control | 28 of 30, 19 of 20 | 27 of 30, 19 of 20 (1.2 copy) | `mutants` |
+| coverage | 90% lines and branches | 100% lines (464), 100% branches (184) | 100% lines (467), 100% branches (185) | `coverage` |
+| gate simulation, equivalence | pass | gatesim 24 of 24, equiv and rtl pass | gatesim 24 of 24, equiv and rtl pass | `gatesim`, `equiv`, `rtl` |
+| scan | 8 chains, flushed on the final netlist | pass (7 chains on core_clk, 1 on pkt_clk) | pass against the 1.2 chain list | `tests/scan` |
+| CI | about 20 minutes | 11 min 54 s from a fresh clone of 53ea7a1 with an empty HOME, with the checks of the 1.1 copy | 20 min 25 s from a fresh clone of 184ab21 with an empty HOME on 7 CPUs, beside a flow on the others, with the checks of the 1.1 and 1.2 copies (12 parts) | runs ci_clean_clone_9 and ci_clean_clone_10 |
 
 The power figures and the macro paths rest on the typical-only view of the
 register file, so they are estimates. Two settings of the limits differ on
@@ -143,8 +215,22 @@ two lanes in parallel).
 Release 1.1 is closed: the patch and the bench phases of the patched copy,
 the netlist change, the ECO stages, the ECO configuration and its record, the
 1.1 views with the LEF compared with that of 1.0, the own checks of 1.1 and the
-CI checks of the patched copy (runs e3 and e4, `runs/e2_eco.rst`). No item of either
-release is pending, and `signoff/pending` does not exist.
+CI checks of the patched copy (runs e3 and e4, `runs/e2_eco.rst`).
+
+Release 1.2 is closed: the count before the change (run r12_count), the RTL
+patch with its proof against the 1.1 synthesis, the function checks of the
+1.2 copy, the 1.2 flow and its ECO stage, the configuration with its goals
+and record, the own hold-buffer count, the 1.2 views with the LEF compared
+with that of 1.0, the own checks of 1.2, the recorded digests of the 1.1
+database and of the 1.2 DEF (two 1.2 builds at different paths gave the same
+DEF and GDS; the 1.2 database itself is not byte-repeatable, and 1.1 was
+rebuilt only once), stage stamps that hash contents and relative paths only
+(the 1.0 digest held in run e5), the CI parts of 1.2, and
+the documents (runs g1 to g4 and e5, `runs/r12_release.rst`). No target of
+1.2 is pending. `signoff/pending` lists the four mutants of the 1.2 copy that
+the locked bench cannot catch (survivors 5, 12, 13 and 107), each with its
+reason. Survivor 13 is new in 1.2 (one macro gate's SE stuck at 1), and the
+proof of `make proof-1.2` fails on it. No item of 1.0 or 1.1 is pending.
 
 The known weaknesses below are listed in `doc/design_review.rst`, section 2.
 
@@ -162,30 +248,51 @@ The known weaknesses below are listed in `doc/design_review.rst`, section 2.
   slice 2 fell from +21.96 ps to +3.43 ps at SS, the block's worst; the ECO
   buffers new loads only on paths that miss;
 - the ECO takes the clock trunks' double-spacing rule off before its route, so
-  the 1.1 database carries no such rule for a later ECO.
+  the 1.1 database carries no such rule for a later ECO;
+- in release 1.2 no step balances the gated branches: the spread of their
+  mean arrivals rose from 23.4 to 33.7 ps at FF, the LMS gates u_gate_last and
+  u_gate_update spread 44 and 48 ps across the four columns, and no gate was
+  split per column; port skew at SS rose from 21.0 to 35.1 ps (limit 44.5);
+- in release 1.2 the scan hops keep 5.3 ps of hold at FF (13.2 ps in 1.0),
+  since they are repaired to 10 ps, and the scan order jumps between leaf nets
+  by arrival, so some hops are long (113 um);
+- REVISION still reads 0x0000_0101 in release 1.2, so software cannot tell it
+  from 1.1;
+- the 1.2 database differs run to run in a few hundred bytes of internal
+  order from global route on (cause not found), so its digest is taken of the
+  DEF; the 1.2 ECO stage takes the clock trunks' double-spacing rule off, as
+  the 1.1 ECO does;
+- the resizer's hold-buffer message undercounts after a rolled-back insertion,
+  so the flow logs' hold figures are not the count (`make hold-count` is).
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test, in two lanes side by side: sign-off's function checks (bench, coverage, mutants), the model's self-checks and the four-state run on three CPUs, for 1.0 and then for the patched copy of 1.1; the flow to placement with the floorplan, supply and withdrawn-shape checks and `signoff run --early` on the others. Each part's log is in `build/test/logs/` |
+| `make test` | the CI test, in two lanes side by side: sign-off's function checks (bench, coverage, mutants), the model's self-checks and the four-state run on three CPUs, for 1.0 and then for the patched copies of 1.1 and 1.2 (model and four-state run); on the others the 1.2 flow to placement with the floorplan, supply and withdrawn-shape checks and `signoff run --early`, the proof of the 1.2 synthesis against that of 1.1, and sign-off's function checks of the 1.2 copy. Each part's log is in `build/test/logs/` |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | one flow stage each (variant base); a stage reruns when the content of its inputs changes |
 | `make eco` | the ECO stage on the routed database (`flow/eco.tcl`, variant eco): SPEF-safe names and an SLVT swap of each driver over the slew limit, then the flow's final report and GDS |
-| `make views` | hand-off views of variant eco in `build/handoff/`, and those of release 1.1 in `build/handoff_1_1/` with its LEF compared with that of 1.0: GDS, LEF, Liberty per corner, netlist, SPEF per RC corner, stand-alone SDC per mode and corner (each timed against its sign-off SDC), timing and clock reports, memory list |
+| `make views` | hand-off views of variant eco in `build/handoff/`, and those of releases 1.1 and 1.2 in `build/handoff_1_1/` and `build/handoff_1_2/`, each with its LEF compared with that of 1.0: GDS, LEF, Liberty per corner, netlist, SPEF per RC corner, stand-alone SDC per mode and corner (each timed against its sign-off SDC), timing and clock reports, memory list |
 | `make release-1.1` | release 1.1: the patched copy in `build/release_1_1`, its synthesis, the digest check of the 1.0 database, the netlist change and the ECO (variant release_1_1) |
-| `make digest-1.0`, `digest-1.1` | compares the rebuilt database of a release with its recorded SHA-256 (`eco/release_1_0.sha256`, `eco/release_1_1.sha256`); `make record-digest-1.1` writes the record from a rebuild |
+| `make release-1.2` | release 1.2: the patched copy in `build/release_1_2`, the full flow in variant release_1_2 (`release-1.2-synth` to `release-1.2-final` stop at a stage) and the ECO stage in variant release_1_2_eco |
+| `make proof-1.2`, `function-1.2`, `model-1.2`, `fourstate-1.2` | the proof of the 1.2 synthesis against that of 1.1 (`release_1_2/equivalence.py`), and the function checks of the 1.2 copy |
+| `make hold-count`, `clock-branches`, `power-split` | own measures on a database (`HOLD_DB`): the hold buffers by kind, failing above `HOLD_MAX` (1,500); the clock arrival of each gated branch, scan hop and macro clock pin; the power split from sign-off's instance table |
+| `make gate-drive` | delay and slew of the macro clock gate candidates at each corner |
+| `make digest-1.0`, `digest-1.1`, `digest-1.2` | compares the rebuilt database of a release with its recorded SHA-256 (`eco/release_1_0.sha256`, `eco/release_1_1.sha256`, `release_1_2/release_1_2.sha256`); `make record-digest-1.1` and `record-digest-1.2` write a record from a rebuild |
 | `make image-1.1` | the 1.1 layout with the ECO cells marked (`eco/eco_image.tcl`, `runs/img/e3_eco_cells.png`) |
+| `make image-1.2` | the 1.2 layout and the same with the clock gates marked (`runs/img/g4_route.png`, `runs/img/g4_macro_gates.png`) |
 | `make model-1.1` | the offset-tracking study of HDMC Specification, section 5.5, on the patched model |
-| `make signoff` | the whole flow, `signoff run signoff/hdmc.toml` and the own checks (scan shift, four-state run, SLVT share, withdrawn shape), then release 1.1: `signoff run signoff/hdmc_eco.toml` and the same checks on the ECO netlist (`make checks-1.1`) |
+| `make signoff` | the whole flow, `signoff run signoff/hdmc.toml` and the own checks (scan shift, four-state run, SLVT share, withdrawn shape), then release 1.1: `signoff run signoff/hdmc_eco.toml`, the same checks on the ECO netlist (`make checks-1.1`) and the digest compare, then release 1.2: `signoff run signoff/hdmc_1_2.toml`, the same checks with the hold-buffer count (`make checks-1.2`) and the digest compare |
 
 The block is one level, so the sign-off command's timing is already flat
 timing, and no flat run across a hierarchy is needed. Thread counts are pinned
-by `NUM_CORES` (12), since routing repeats exactly only at a fixed count.
+by `NUM_CORES` (12) for 1.0 and 1.1 and by `R12_CORES` (8) for 1.2, since
+routing repeats exactly only at a fixed count.
 
 The project needs these tools on the machine: the `signoff` command (the
 project's sign-off), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`) with its
 ASAP7 platform, Yosys with read_slang and its ABC (`yosys-abc`, for the proofs of the 1.1
-netlist change), GNU patch, Verilator, Icarus Verilog 13, KLayout,
+netlist change and of the 1.2 synthesis), GNU patch, Verilator, Icarus Verilog 13, KLayout,
 Python 3 with NumPy, and bash with taskset for the two CI lanes. `build/` holds every result and is never committed.
 
 ## Contents
@@ -200,7 +307,8 @@ Python 3 with NumPy, and bash with taskset for the two CI lanes. `build/` holds 
 | `tech/` | technology script that removes the withdrawn 128x64 views, and its check |
 | `constraints/` | SDC of the func and shift modes, and the flow's SDC |
 | `flow/` | ORFS settings, the fixed outline, and the floorplan, grid, scan, clock-tree, routing, ECO and hand-off view scripts |
-| `signoff/` | sign-off configurations of 1.0 and 1.1, locked limits, bump feed points |
-| `eco/` | release 1.1: the RTL and bench patch, its design description, the digest of 1.0, the netlist change, the ECO script and its make rules |
+| `signoff/` | sign-off configurations of 1.0, 1.1 and 1.2, locked limits, bump feed points, pending list |
+| `eco/` | release 1.1: the RTL and bench patch, its design description, the digests of 1.0 and 1.1, the netlist change, the ECO script and its make rules |
+| `release_1_2/` | release 1.2: the RTL patch, its design description, the flow settings and hooks (clock tree, scan order, scan hold, ECO), the proof, the own count and measures, the digest of 1.2 and the make rules |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | table of runs and the records of the runs that decided something |

@@ -230,3 +230,4 @@ clean:
 include $(ROOT)/tests/test.mk
 include $(ROOT)/eco/eco.mk
 include $(ROOT)/release_1_2/release.mk
+include $(ROOT)/release_1_3/release.mk

@@ -42,3 +42,4 @@ g4_record,83a9080,1.2 ECO stage with the slew swap and signoff run hdmc_1_2.toml
 ci_clean_clone_10,184ab21,place (make test),,,,,,,,,,"make test from a fresh clone with an empty HOME passed (test: 12 passed 0 failed in 20 min 25 s; .ci/run 20 min 25 s) on 7 CPUs (8 to 14) while run e5 built 1.2 on the others; function checks of 1.0 5 min 35 s, of the 1.1 copy 7 min 32 s and of the 1.2 copy 6 min 30 s; 1.2 flow to placement with its checks 11 min 12 s; proof of the 1.2 synthesis 2 min 42 s"
 g5_margin,be2198d,1.2 ECO stage with the east-margin reroute (make release-1.2),,,,,0,6106,44064,,11.48,"net6252 rerouted with the core's east margin blocked and the clock NDR taken off (483 violations after the first pass with it kept; 0 after the last pass without); block extent 102.708 um as in 1.0; DEF byte-equal to run e5 (b1cdfd81...); sign-off not run on this build"
 e5_release_1_2,5f56ab7 then 972b2ef to be2198d (clean clone),make views then make release-1.2 then make signoff,+8.4,0,+5.3,0,0,6106,44064,,11.48,"1.0 rebuilt in 74.7 min with digest 3d4109f8...; 1.1 ECO 38 min (digest 63912e99... recorded); 1.2 full flow 63.3 min at 8 threads; first make signoff stopped on the 1.2 LEF (0.059 um wider obstructions); final make signoff 56 min exit 0: SIGNOFF PASS hdmc 29, hdmc-release_1_1 30, hdmc-release_1_2 30 (record 16 of 16, goals 8 of 8); own checks and digests of 1.1 and 1.2 passed; 1.2 LEF equal to 1.0"
+r13_count,32d9b4a (1.2 databases of run e5),count only (make count-1.3),-80.6,-46529,,,,6106,44064,,11.48,"1.2 placed and routed databases timed at SS with the 1.3 functional SDC (800 ps); 948 failing endpoints routed, 893 placed; LMS loop -80.6 ps, offset-to-cancel -78.3 ps, E5 products -76.9 ps, offset step -73.8 ps (wire-bound), E7 -70.8 ps, E8 -62.1 ps"

@@ -1,0 +1,268 @@
+# ============================================================================
+# cts_post.tcl : macro clocks, branch balance, scan order, repair
+# ============================================================================
+
+set block [ord::get_db_block]
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+# Root of a clock net through the tree buffers: the port name, or "gated"
+proc clock_root {net} {
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      set ports [$net getBTerms]
+      return [expr {[llength $ports] ? [[lindex $ports 0] getName] : "none"}]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return gated
+    }
+    if {![regexp {^(BUF|HB)} $master]} {
+      return "none"
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+proc late_arrival {name} {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    utl::error FLW 970 "cts_post: no pin $name"
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival]} {
+    utl::error FLW 971 "cts_post: no clock arrival at $name"
+  }
+  return $arrival
+}
+
+proc is_register {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[regexp {^(SDFH|DFF|DHL|DLL)} $master] && [$inst findITerm CLK] ne "NULL"}]
+}
+
+proc mean {values} {
+  set sum 0.0
+  foreach value $values {
+    set sum [expr {$sum + $value}]
+  }
+  return [expr {$sum / [llength $values]}]
+}
+
+set ::clock_tree_built 1
+source $::env(HDMC_FLOW_SDC)
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------------------
+# Macro clock gates
+# ---------------------------------------------------------------------------
+# Leaf nets of the ungated tree that clock the stage gates
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  set drives_gates 0
+  foreach load [$net getITerms] {
+    if {[[$load getMTerm] getName] eq "CLK" && [string match ICGx1_* [[[$load getInst] getMaster] getName]]} {
+      set drives_gates 1
+      break
+    }
+  }
+  if {$drives_gates && [clock_root $net] eq "core_clk"} {
+    lappend leaves [list $inst [late_arrival "[$inst getName]/Y"]]
+  }
+}
+if {![llength $leaves]} {
+  utl::error FLW 972 "cts_post: no leaf net of the core_clk clock gates"
+}
+
+# In 1.2 each gate took the nearest such leaf, and the one nearest the
+# column-3 pins was the end of a long branch, about 60 ps (FF) after those
+# of the other columns. Each gate now takes the earliest leaf within reach
+# of its pin, which keeps the read path short and the macro input hold easy.
+set reach [expr {60 * [$block getDefUnits]}]
+set gap [expr {[$block getDefUnits] / 2}]
+foreach entry $::macro_clock_gates {
+  lassign $entry macro_name pin gate_name
+  set macro [$block findInst $macro_name]
+  set gate  [$block findInst $gate_name]
+
+  set box [[$macro findITerm $pin] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set chosen ""
+  set chosen_arrival 1e18
+  set nearest ""
+  set nearest_distance 1e18
+  foreach leaf $leaves {
+    lassign $leaf inst arrival
+    lassign [$inst getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $nearest_distance} {
+      set nearest $inst
+      set nearest_distance $distance
+    }
+    if {$distance <= $reach && $arrival < $chosen_arrival} {
+      set chosen $inst
+      set chosen_arrival $arrival
+    }
+  }
+  if {$chosen eq ""} {
+    set chosen $nearest
+  }
+  set feed [[$chosen findITerm Y] getNet]
+  [$gate findITerm CLK] connect $feed
+
+  set master [$gate getMaster]
+  set macro_box [$macro getBBox]
+  if {$x > ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+    set gate_x [expr {[$macro_box xMax] + $gap}]
+  } else {
+    set gate_x [expr {[$macro_box xMin] - $gap - [$master getWidth]}]
+  }
+  $gate setLocation $gate_x [expr {$y - [$master getHeight] / 2}]
+  $gate setPlacementStatus PLACED
+  puts [format "cts_post: %s/%s gated by %s from %s (%.1f ps)" $macro_name $pin $gate_name [$feed getName] \
+    [late_arrival "[$chosen getName]/Y"]]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------------------
+# Branch balance
+# ---------------------------------------------------------------------------
+# The tree builder gives every stage gate's branch less insertion delay than
+# the ungated registers (33.7 ps of spread between branch means at FF in
+# 1.2). Each early branch gets delay buffers ahead of its gate, until its
+# mean is within the tolerance of the ungated registers' mean.
+proc branch_means {} {
+  set block [ord::get_db_block]
+  set ungated {}
+  array set gate_arrivals {}
+  foreach inst [$block getInsts] {
+    if {![is_register $inst]} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    set root [clock_root $net]
+    set arrival [late_arrival "[$inst getName]/CLK"]
+    if {$root eq "core_clk"} {
+      lappend ungated $arrival
+      continue
+    }
+    if {$root ne "gated"} {
+      continue
+    }
+    # the gate behind the leaf buffers
+    while {1} {
+      set driver [[net_driver $net] getInst]
+      if {[string match ICG* [[$driver getMaster] getName]]} {
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+    if {[clock_root [[$driver findITerm CLK] getNet]] eq "core_clk"} {
+      lappend gate_arrivals([$driver getName]) $arrival
+    }
+  }
+  set means {}
+  foreach gate [lsort [array names gate_arrivals]] {
+    lappend means $gate [mean $gate_arrivals($gate)] [llength $gate_arrivals($gate)]
+  }
+  return [list [mean $ungated] [llength $ungated] $means]
+}
+
+proc report_branches {title} {
+  lassign [branch_means] target count means
+  set low 1e18
+  set high -1e18
+  foreach {gate value flops} $means {
+    set low [expr {min($low, $value)}]
+    set high [expr {max($high, $value)}]
+  }
+  puts [format "cts_post: %s, ungated mean %.1f ps (%d registers), gated branch means %.1f to %.1f ps" \
+    $title $target $count $low $high]
+  return [list $target $means]
+}
+
+set balance_cell  [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set balance_tolerance 5.0
+set balance_step  15.0
+set balance_count 0
+for {set round 0} {$round < 4} {incr round} {
+  lassign [report_branches "balance round $round"] target means
+  set inserted 0
+  foreach {gate_name value flops} $means {
+    set deficit [expr {$target - $value}]
+    if {$deficit <= $balance_tolerance} {
+      continue
+    }
+    set buffers [expr {max(1, int(floor(($deficit - $balance_tolerance) / $balance_step + 0.5)))}]
+    set gate [$block findInst $gate_name]
+    set clock_pin [$gate findITerm CLK]
+    lassign [$gate getLocation] gate_x gate_y
+    for {set index 0} {$index < $buffers} {incr index} {
+      set feed [$clock_pin getNet]
+      set name "clkbalance_$balance_count"
+      set buffer [odb::dbInst_create $block $balance_cell $name]
+      set net [odb::dbNet_create $block "${name}_net"]
+      $net setSigType CLOCK
+      $clock_pin disconnect
+      [$buffer findITerm A] connect $feed
+      [$buffer findITerm Y] connect $net
+      $clock_pin connect $net
+      $buffer setLocation $gate_x $gate_y
+      $buffer setPlacementStatus PLACED
+      incr balance_count
+      incr inserted
+    }
+  }
+  if {$inserted == 0} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+lassign [report_branches "balanced with $balance_count buffers"] target means
+foreach {gate_name value flops} $means {
+  puts [format "cts_post: branch %-40s %4d flops, mean %6.1f ps, %+6.1f ps from the ungated mean" \
+    $gate_name $flops $value [expr {$value - $target}]]
+}
+
+# ---------------------------------------------------------------------------
+# Scan order from the clock arrivals
+# ---------------------------------------------------------------------------
+source $::env(HDMC_ROOT)/release_1_3/scan_order.tcl
+
+# ---------------------------------------------------------------------------
+# Timing repair with the built tree
+# ---------------------------------------------------------------------------
+estimate_parasitics -placement
+source $::env(HDMC_ROOT)/release_1_2/scan_hold.tcl
+scan_hold_exclude
+repair_timing_helper
+scan_hold_repair
+detailed_placement
+check_placement -verbose
+
+source $::env(HDMC_ROOT)/flow/vt_share.tcl
+limit_slvt_share $::env(HDMC_SLVT_LIMIT) $::env(HDMC_SLVT_SWAP_MARGIN)
+
+estimate_parasitics -placement
+report_tns
+report_wns
+report_worst_slack -min
+
+# supplies of the tree and repair buffers
+global_connect

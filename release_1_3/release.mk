@@ -1,0 +1,139 @@
+# ============================================================================
+# release.mk : release 1.3, the 1.25 GHz speed grade
+# ============================================================================
+
+# Release 1.3 is a full flow from synthesis in variant release_1_3, on a copy
+# of the 1.2 sources with the 1.3 RTL patch applied, at 800 ps.
+
+R13_VARIANT := release_1_3
+R13_SOURCE  := $(BUILD)/release_1_3
+R13_RESULTS := $(ORFS_WORK)/results/asap7/hdmc/$(R13_VARIANT)
+R13_LOGS    := $(ORFS_WORK)/logs/asap7/hdmc/$(R13_VARIANT)
+R13_REPORTS := $(ORFS_WORK)/reports/asap7/hdmc/$(R13_VARIANT)
+# the routed design after the 1.0 slew and name repair, which sign-off judges
+R13_FINAL   := $(ORFS_WORK)/results/asap7/hdmc/$(R13_VARIANT)_eco
+R13_FINAL_LOGS := $(ORFS_WORK)/logs/asap7/hdmc/$(R13_VARIANT)_eco
+R13_PATCHES := $(R12_PATCHES) release_1_3/rtl.patch
+# own thread count, and the hold buffers that 1.2 frees
+R13_CORES   ?= 8
+R13_DONT_USE := $(R12_DONT_USE)
+R13_ORFS    := TMPDIR=/tmp $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
+               DESIGN_CONFIG=$(ROOT)/release_1_3/config.mk WORK_HOME=$(ORFS_WORK) \
+               FLOW_VARIANT=$(R13_VARIANT) NUM_CORES=$(R13_CORES) DONT_USE_CELLS="$(R13_DONT_USE)"
+
+R13_COMMON := release_1_3/config.mk release_1_3/hdmc_flow_1_3.sdc $(FLOW_COMMON)
+R13_LATE   := $(R13_COMMON) release_1_3/config_late.mk
+
+INPUTS_r13_source    := $(R13_PATCHES) $(R11_PARTS)
+INPUTS_r13_synth     := $(R13_COMMON) $(STAMPS)/r13_source.sha
+INPUTS_r13_floorplan := $(R13_COMMON) flow/floorplan.tcl flow/outline.tcl flow/scan_swap.tcl flow/pdn.tcl \
+                        $(R13_RESULTS)/1_synth.odb $(R13_RESULTS)/1_synth.sdc
+INPUTS_r13_place     := $(R13_COMMON) flow/global_place_post.tcl flow/supply_connect.tcl \
+                        $(R13_RESULTS)/2_floorplan.odb
+INPUTS_r13_cts       := $(R13_LATE) release_1_2/cts_pre.tcl release_1_3/cts_post.tcl release_1_3/scan_order.tcl \
+                        release_1_2/scan_hold.tcl flow/vt_share.tcl $(R13_RESULTS)/3_place.odb
+INPUTS_r13_route     := $(R13_LATE) release_1_3/grt_pre.tcl release_1_2/grt_pre.tcl release_1_2/grt_post.tcl release_1_3/route_post.tcl \
+                        release_1_2/scan_hold.tcl flow/grt_post.tcl flow/vt_share.tcl flow/supply_connect.tcl \
+                        $(R13_RESULTS)/4_cts.odb
+INPUTS_r13_final     := $(R13_LATE) flow/final_pre.tcl flow/final_post.tcl flow/fixed_gds_date.py \
+                        $(R13_RESULTS)/5_route.odb
+INPUTS_r13_eco       := $(R13_LATE) flow/eco.tcl release_1_3/eco_margin.tcl release_1_3/eco_timing.tcl flow/vt_share.tcl flow/final_pre.tcl flow/final_post.tcl flow/fixed_gds_date.py \
+                        $(R13_RESULTS)/6_final.odb
+
+$(STAMPS)/r13_synth.sha:     $(STAMPS)/r13_source.done $(STAMPS)/tech.done
+$(STAMPS)/r13_floorplan.sha: $(STAMPS)/r13_synth.done
+$(STAMPS)/r13_place.sha:     $(STAMPS)/r13_floorplan.done
+$(STAMPS)/r13_cts.sha:       $(STAMPS)/r13_place.done
+$(STAMPS)/r13_route.sha:     $(STAMPS)/r13_cts.done
+$(STAMPS)/r13_final.sha:     $(STAMPS)/r13_route.done
+$(STAMPS)/r13_eco.sha:       $(STAMPS)/r13_final.done
+
+.PHONY: release-1.3-source release-1.3-synth release-1.3-floorplan release-1.3-place \
+        release-1.3-cts release-1.3-route release-1.3-final release-1.3
+release-1.3-source:    $(STAMPS)/r13_source.done
+release-1.3-synth:     $(STAMPS)/r13_synth.done
+release-1.3-floorplan: $(STAMPS)/r13_floorplan.done
+release-1.3-place:     $(STAMPS)/r13_place.done
+release-1.3-cts:       $(STAMPS)/r13_cts.done
+release-1.3-route:     $(STAMPS)/r13_route.done
+release-1.3-final:     $(STAMPS)/r13_final.done
+release-1.3:           $(STAMPS)/r13_eco.done
+
+# ---------------------------------------------------------------------------
+# Patched copy
+# ---------------------------------------------------------------------------
+$(STAMPS)/r13_source.done: $(STAMPS)/r13_source.sha
+	rm -rf $(R13_SOURCE)
+	mkdir -p $(R13_SOURCE)
+	cd $(ROOT) && cp -r $(R11_PARTS) $(R13_SOURCE)/
+	cd $(ROOT) && for patch in $(R13_PATCHES); do patch -s -p1 -d $(R13_SOURCE) < $$patch || exit 1; done
+	touch $@
+
+# ---------------------------------------------------------------------------
+# Flow
+# ---------------------------------------------------------------------------
+$(STAMPS)/r13_synth.done: $(STAMPS)/r13_synth.sha
+	$(R13_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	$(WITHDRAWN) $(R13_LOGS) $(R13_RESULTS)/1_2_yosys.v $(R13_RESULTS)/1_synth.odb
+	touch $@
+
+$(STAMPS)/r13_floorplan.done: $(STAMPS)/r13_floorplan.sha
+	$(R13_ORFS) do-floorplan
+	$(WITHDRAWN) $(R13_LOGS) $(R13_RESULTS)/2_floorplan.odb
+	touch $@
+
+$(STAMPS)/r13_place.done: $(STAMPS)/r13_place.sha
+	$(R13_ORFS) do-place
+	$(WITHDRAWN) $(R13_LOGS) $(R13_RESULTS)/3_place.odb
+	touch $@
+
+$(STAMPS)/r13_cts.done: $(STAMPS)/r13_cts.sha
+	$(R13_ORFS) do-cts
+	$(WITHDRAWN) $(R13_LOGS) $(R13_RESULTS)/4_cts.odb
+	touch $@
+
+$(STAMPS)/r13_route.done: $(STAMPS)/r13_route.sha
+	$(R13_ORFS) do-route
+	$(WITHDRAWN) $(R13_LOGS) $(R13_RESULTS)/5_route.odb
+	touch $@
+
+$(STAMPS)/r13_final.done: $(STAMPS)/r13_final.sha
+	$(R13_ORFS) do-finish
+	$(WITHDRAWN) $(R13_LOGS) $(R13_RESULTS)/6_final.odb $(R13_RESULTS)/6_final.v
+	touch $@
+
+# The 1.0 ECO script, the east margin cleared, then setup, slew and hold repair by Vt swap,
+# on the routed 1.2 design
+$(STAMPS)/r13_eco.done: $(STAMPS)/r13_eco.sha
+	$(R13_ORFS) FLOW_VARIANT=$(R13_VARIANT)_eco HDMC_ECO_FROM=$(R13_VARIANT) \
+	  run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(R13_ORFS) FLOW_VARIANT=$(R13_VARIANT)_eco run RUN_SCRIPT=$(ROOT)/release_1_3/eco_margin.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco_margin
+	for step in setup hold check; do \
+	  $(R13_ORFS) FLOW_VARIANT=$(R13_VARIANT)_eco HDMC_ECO_FROM=$(R13_VARIANT) HDMC_ECO_STEP=$$step \
+	    run RUN_SCRIPT=$(ROOT)/release_1_3/eco_timing.tcl RUN_LOG_NAME_STEM=6_0_eco_$$step || exit 1; \
+	done
+	$(R13_ORFS) FLOW_VARIANT=$(R13_VARIANT)_eco do-6_report do-gds
+	$(GDS_DATE) $(R13_FINAL)/6_final.gds
+	cp $(R13_RESULTS)/scan_chains.txt $(R13_FINAL)/scan_chains.txt
+	$(WITHDRAWN) $(R13_FINAL_LOGS) $(R13_FINAL)/6_final.odb $(R13_FINAL)/6_final.gds $(R13_FINAL)/6_final.v
+	touch $@
+
+# ---------------------------------------------------------------------------
+# Failing endpoints at 800 ps
+# ---------------------------------------------------------------------------
+# Count of the setup misses by stage and kind at the slow corner with the
+# 1.3 functional SDC, on the placed and on the routed database of a release
+# (runs/r13_count.rst).
+COUNT_RELEASE ?= 1.2
+COUNT_FROM    := $(if $(filter 1.2,$(COUNT_RELEASE)),$(R12_VARIANT),$(R13_VARIANT))
+COUNT_OUT     := $(BUILD)/checks/count_$(subst .,_,$(COUNT_RELEASE))
+COUNT_ENV      = HDMC_COUNT_SDC=release_1_3/hdmc_func_1_3.sdc HDMC_COUNT_PLATFORM=$(PLATFORM)/asap7
+
+.PHONY: count-1.3
+count-1.3:
+	cd $(ROOT) && $(COUNT_ENV) HDMC_COUNT_DB=$(ORFS_WORK)/results/asap7/hdmc/$(COUNT_FROM)/3_place.odb \
+	  HDMC_COUNT_REPORT=$(COUNT_OUT)/placed.txt $(OPENROAD) release_1_3/count.tcl
+	cd $(ROOT) && $(COUNT_ENV) HDMC_COUNT_DB=$(ORFS_WORK)/results/asap7/hdmc/$(COUNT_FROM)_eco/6_final.odb \
+	  HDMC_COUNT_SPEF=$(ORFS_WORK)/results/asap7/hdmc/$(COUNT_FROM)_eco/6_final.spef \
+	  HDMC_COUNT_REPORT=$(COUNT_OUT)/routed.txt $(OPENROAD) release_1_3/count.tcl

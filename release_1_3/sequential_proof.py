@@ -1,0 +1,698 @@
+#!/usr/bin/env python3
+# ============================================================================
+# sequential_proof.py : release 1.3 netlist proved against release 1.2
+# ============================================================================
+
+import argparse
+import os
+import re
+import signal
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+LIBRARY = ROOT / "build" / "platform" / "asap7" / "lib" / "NLDM"
+MACRO = "fakeregfile_64x64"
+
+CLOCKS = {"core_clk": "core", "pkt_clk": "pkt"}
+RESETS = ("core_rst_n", "pkt_rst_n")
+FUNCTIONAL_ZERO = ("scan_en", "test_mode")
+
+# Both resets are held low for 80 steps, each with a core_clk edge and every
+# third with a pkt_clk edge as well: 80 core cycles and 27 pkt cycles, the
+# minimum lengths of HDMC Specification, section 7.3. The synchronizers have
+# asserted both resets by the fourth step, and the compare starts there.
+RESET_STEPS = 80
+PKT_EVERY = 3
+COMPARE_FROM = 4
+
+FLOP = re.compile(r"^(DFFHQN|DFFHQ|SDFH)x\d+_ASAP7_75t_(R|L|SL|SRAM)$")
+CLOCK_GATE = re.compile(r"^ICGx\w+_ASAP7_75t_(R|L|SL|SRAM)$")
+BUFFER = re.compile(r"^(BUF|HB)\w+_ASAP7_75t_(R|L|SL|SRAM)$")
+OTHER_SEQUENTIAL = re.compile(r"^(DFFL|SDFL|DHL|DLL|DFFASR)\w*_ASAP7")
+MACRO_CLOCK_PINS = ("rclk", "wclk")
+
+
+class ProofError(Exception):
+    pass
+
+
+def finish(result_file, line, details=()):
+    text = "\n".join([line, *details]) + "\n"
+    result_file.parent.mkdir(parents=True, exist_ok=True)
+    result_file.write_text(text)
+    print(text, end="")
+    sys.exit(0 if line.startswith("proof-1.3: PASS") else 1)
+
+
+# ============================================================================
+# Netlist structure
+# ============================================================================
+
+INSTANCE = re.compile(r"^  ([A-Za-z_]\w*) (\\\S+ |[A-Za-z_][\w$.\[\]]*) ?\($")
+PIN = re.compile(r"^    \.(\w+)\((.*)\),?$")
+
+
+def plain(net):
+    return net.strip().lstrip("\\").strip()
+
+
+def nets_of(expression):
+    expression = expression.strip()
+    if expression.startswith("{"):
+        return [plain(part) for part in expression[1:-1].split(" , ")]
+    return [plain(expression)]
+
+
+class Netlist:
+    def __init__(self, path):
+        self.path = path
+        self.cells = {}
+        self.loads = {}
+        self.driver = {}
+        current = None
+        for line in path.read_text().splitlines():
+            match = INSTANCE.match(line)
+            if match:
+                current = plain(match.group(2))
+                self.cells[current] = (match.group(1), {})
+                continue
+            if current is None:
+                continue
+            match = PIN.match(line)
+            if match:
+                self.cells[current][1][match.group(1)] = match.group(2)
+            elif line.strip() == ");":
+                current = None
+        for name, (master, pins) in self.cells.items():
+            for pin, expression in pins.items():
+                for net in nets_of(expression):
+                    if pin in ("Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L") or pin == "rdata_out":
+                        self.driver[net] = (name, pin)
+                    else:
+                        self.loads.setdefault(net, []).append((name, pin))
+
+    def census(self):
+        counts = {"flops": 0, "scan flops": 0, "clock gates": 0, "macros": 0}
+        for master, _ in self.cells.values():
+            if FLOP.match(master):
+                counts["flops"] += 1
+                if master.startswith("SDFH"):
+                    counts["scan flops"] += 1
+            elif CLOCK_GATE.match(master):
+                counts["clock gates"] += 1
+            elif master == MACRO:
+                counts["macros"] += 1
+        return counts
+
+    # Every clock pin must reach a clock port through buffers and clock gates
+    # alone, and a clock net must feed nothing but clock pins, buffers and
+    # gates. The edge model below rests on both.
+    def check_clocks(self):
+        errors = []
+        domains = {}
+        for name, (master, pins) in sorted(self.cells.items()):
+            if OTHER_SEQUENTIAL.match(master):
+                errors.append(f"{name} is {master}, which the proof does not model")
+            if FLOP.match(master) or CLOCK_GATE.match(master):
+                clock_pins = ["CLK"]
+            elif master == MACRO:
+                clock_pins = list(MACRO_CLOCK_PINS)
+            else:
+                continue
+            for pin in clock_pins:
+                net = plain(pins.get(pin, ""))
+                seen = set()
+                while net not in CLOCKS and net in self.driver and net not in seen:
+                    seen.add(net)
+                    source, source_pin = self.driver[net]
+                    source_master, source_pins = self.cells[source]
+                    if BUFFER.match(source_master) and source_pin == "Y":
+                        net = plain(source_pins["A"])
+                    elif CLOCK_GATE.match(source_master) and source_pin == "GCLK":
+                        net = plain(source_pins["CLK"])
+                    else:
+                        break
+                if net not in CLOCKS:
+                    errors.append(f"{name} {pin} is not clocked from a clock port through buffers and gates")
+                else:
+                    domains[CLOCKS[net]] = domains.get(CLOCKS[net], 0) + 1
+        clock_nets = set(CLOCKS)
+        pending = list(CLOCKS)
+        while pending:
+            net = pending.pop()
+            for name, pin in self.loads.get(net, []):
+                master, pins = self.cells[name]
+                if BUFFER.match(master) and pin == "A":
+                    following = plain(pins["Y"])
+                elif CLOCK_GATE.match(master) and pin == "CLK":
+                    following = plain(pins["GCLK"])
+                elif (FLOP.match(master) and pin == "CLK") or (master == MACRO and pin in MACRO_CLOCK_PINS):
+                    continue
+                else:
+                    errors.append(f"clock net {net} reaches {name} pin {pin}")
+                    continue
+                if following not in clock_nets:
+                    clock_nets.add(following)
+                    pending.append(following)
+        return domains, errors
+
+    def register(self, text):
+        for name, (master, _) in sorted(self.cells.items()):
+            if FLOP.match(master) and name.split("$")[0] == text:
+                return name
+        return None
+
+
+# The changed copy takes an inverter in front of D of one flop
+def mutate(source, target, register):
+    lines = source.read_text().splitlines()
+    inside = False
+    done = False
+    for index, line in enumerate(lines):
+        match = INSTANCE.match(line)
+        if match:
+            inside = plain(match.group(2)) == register
+            continue
+        if inside and line.startswith("    .D("):
+            net = PIN.match(line).group(2)
+            lines[index] = line.replace(f".D({net})", ".D(proof_mutant)")
+            done = True
+            inside = False
+    if not done:
+        raise ProofError(f"no D pin found on {register}")
+    end = max(i for i, line in enumerate(lines) if line.strip() == "endmodule")
+    lines[end:end] = ["  wire proof_mutant;",
+                      f"  INVx1_ASAP7_75t_R proof_mutant_inverter (.A({net}), .Y(proof_mutant));"]
+    target.write_text("\n".join(lines) + "\n")
+
+
+# ============================================================================
+# Cell models
+# ============================================================================
+
+# One step of the model is one set of simultaneous rising clock edges, and a
+# clock net is 1 in a step in which its clock rises. A flop takes D in a step
+# in which its clock net is 1. The clock gate is a latch on ENA | SE that is
+# open while CLK is low, with GCLK = CLK & latch: the latch holds the value
+# of ENA | SE from just before the edge, which is that of the step, so GCLK
+# rises exactly in the steps in which CLK rises and ENA | SE is 1.
+
+def cell_models(masters):
+    text = []
+    for master in sorted(masters):
+        if master.startswith("DFFHQN"):
+            text.append(f"module {master} (input CLK, input D, output QN);\n"
+                        "  reg state = 1'b0;\n"
+                        "  always @($global_clock) if (CLK) state <= D;\n"
+                        "  assign QN = ~state;\n"
+                        "endmodule\n")
+        elif master.startswith("DFFHQ"):
+            text.append(f"module {master} (input CLK, input D, output Q);\n"
+                        "  reg state = 1'b0;\n"
+                        "  always @($global_clock) if (CLK) state <= D;\n"
+                        "  assign Q = state;\n"
+                        "endmodule\n")
+        elif master.startswith("SDFH"):
+            text.append(f"module {master} (input CLK, input D, input SE, input SI, output QN);\n"
+                        "  reg state = 1'b0;\n"
+                        "  always @($global_clock) if (CLK) state <= SE ? SI : D;\n"
+                        "  assign QN = ~state;\n"
+                        "endmodule\n")
+        elif master.startswith("ICG"):
+            text.append(f"module {master} (input CLK, input ENA, input SE, output GCLK);\n"
+                        "  assign GCLK = CLK & (ENA | SE);\n"
+                        "endmodule\n")
+    return "\n".join(text)
+
+
+def combinational_libraries():
+    return sorted(str(path) for path in LIBRARY.glob("*_SS_*.lib*")
+                  if "_SEQ_" not in path.name and "FAKE" not in path.name)
+
+
+# ============================================================================
+# Tool runs
+# ============================================================================
+
+def run(command, log, timeout, cwd):
+    with open(log, "w") as output:
+        process = subprocess.Popen(command, stdout=output, stderr=subprocess.STDOUT, cwd=cwd,
+                                   start_new_session=True)
+        try:
+            status = process.wait(timeout=timeout)
+        except subprocess.TimeoutExpired:
+            os.killpg(process.pid, signal.SIGKILL)
+            process.wait()
+            return None
+    return status
+
+
+def start(command, log, cwd):
+    output = open(log, "w")
+    return subprocess.Popen(command, stdout=output, stderr=subprocess.STDOUT, cwd=cwd,
+                            start_new_session=True)
+
+
+def stop(process):
+    if process.poll() is None:
+        os.killpg(process.pid, signal.SIGKILL)
+        process.wait()
+
+
+def design_script(netlist, name, models, work):
+    libraries = " ".join(combinational_libraries())
+    return f"""read_verilog -formal {models}
+read_liberty -ignore_miss_func {libraries}
+read_liberty -lib {LIBRARY / (MACRO + '.lib')}
+read_verilog {netlist}
+hierarchy -check -top hdmc
+proc
+flatten -noscopeinfo
+expose -evert t:{MACRO}
+rename hdmc {name}
+opt_clean
+tee -q -o {work / (name + '_ports.txt')} portlist {name}
+write_rtlil {work / (name + '.il')}
+"""
+
+
+def read_ports(path):
+    ports = {}
+    for line in path.read_text().splitlines()[1:]:
+        direction, width, name = line.split()
+        high, low = width[1:-1].split(":")
+        ports[name] = (direction, int(high) - int(low) + 1)
+    return ports
+
+
+# ============================================================================
+# Miter
+# ============================================================================
+
+def identifier(name):
+    return "\\" + name + " "
+
+
+def label(name):
+    return re.sub(r"\W", "_", name)
+
+
+def miter_text(ports):
+    inputs = []
+    wires = []
+    logic = []
+    old_connect = []
+    new_connect = []
+    compares = []
+    macros = sorted({name.rsplit(".", 1)[0] for name in ports if "." in name})
+
+    for name, (direction, width) in sorted(ports.items()):
+        if "." in name:
+            continue
+        vector = f"[{width - 1}:0] " if width > 1 else ""
+        if direction == "input":
+            if name in CLOCKS:
+                value = f"{CLOCKS[name]}_tick"
+            elif name in FUNCTIONAL_ZERO:
+                value = f"{width}'d0"
+            else:
+                inputs.append(f"  input {vector}{name},")
+                value = f"prefix ? {width}'d0 : {name}"
+            old_connect.append(f"    .{name}({value}),")
+            new_connect.append(f"    .{name}({value}),")
+        else:
+            wires.append(f"  wire {vector}old_{name};")
+            wires.append(f"  wire {vector}new_{name};")
+            old_connect.append(f"    .{name}(old_{name}),")
+            new_connect.append(f"    .{name}(new_{name}),")
+            compares.append((f"port {name}", width, f"old_{name} ^ new_{name}"))
+
+    for index, macro in enumerate(macros):
+        read = f"read_{index}"
+        inputs.append(f"  input [63:0] {read},")
+        logic.append(f"  reg [63:0] {read}_q = 64'd0;")
+        logic.append(f"  always @($global_clock) if (old_{label(macro)}_rclk) {read}_q <= prefix ? 64'd0 : {read};")
+        for name, (direction, width) in sorted(ports.items()):
+            if not name.startswith(macro + "."):
+                continue
+            pin = name.rsplit(".", 1)[1]
+            if direction == "input":
+                old_connect.append(f"    .{identifier(name)}({read}_q),")
+                new_connect.append(f"    .{identifier(name)}({read}_q),")
+                continue
+            vector = f"[{width - 1}:0] " if width > 1 else ""
+            old, new = f"old_{label(macro)}_{pin.split('_')[0]}", f"new_{label(macro)}_{pin.split('_')[0]}"
+            wires.append(f"  wire {vector}{old};")
+            wires.append(f"  wire {vector}{new};")
+            old_connect.append(f"    .{identifier(name)}({old}),")
+            new_connect.append(f"    .{identifier(name)}({new}),")
+        base = f"{label(macro)}"
+        read_event = f"old_{base}_rclk & old_{base}_ren"
+        write_event = f"old_{base}_wclk & old_{base}_wen"
+        compares += [
+            (f"{macro}.rclk", 1, f"old_{base}_rclk ^ new_{base}_rclk"),
+            (f"{macro}.ren_in at a read clock", 1, f"old_{base}_rclk & (old_{base}_ren ^ new_{base}_ren)"),
+            (f"{macro}.raddr_in at a read", 6, f"{{6{{{read_event}}}}} & (old_{base}_raddr ^ new_{base}_raddr)"),
+            (f"{macro}.wclk", 1, f"old_{base}_wclk ^ new_{base}_wclk"),
+            (f"{macro}.wen_in at a write clock", 1, f"old_{base}_wclk & (old_{base}_wen ^ new_{base}_wen)"),
+            (f"{macro}.waddr_in at a write", 6, f"{{6{{{write_event}}}}} & (old_{base}_waddr ^ new_{base}_waddr)"),
+            (f"{macro}.wdata_in at a write", 64, f"{{64{{{write_event}}}}} & (old_{base}_wdata ^ new_{base}_wdata)"),
+            (f"{macro}.wmask_in at a write", 64, f"{{64{{{write_event}}}}} & (old_{base}_wmask ^ new_{base}_wmask)"),
+        ]
+
+    outputs = []
+    names = []
+    for index, (name, width, expression) in enumerate(compares):
+        vector = f"[{width - 1}:0] " if width > 1 else ""
+        outputs.append(f"  output {vector}differs_{index},")
+        logic.append(f"  assign differs_{index} = {{{width}{{compare}}}} & ({expression});")
+        names.append((f"differs_{index}", name))
+    every = " | ".join(f"(|differs_{index})" for index in range(len(compares)))
+
+    text = f"""module proof_miter (
+  input core_edge,
+  input pkt_edge,
+{chr(10).join(inputs)}
+{chr(10).join(outputs)[:-1]}
+);
+
+  // reset prefix
+  reg [6:0] prefix_step = 7'd0;
+  reg [1:0] prefix_phase = 2'd0;
+  wire prefix = prefix_step != 7'd{RESET_STEPS};
+  wire compare = prefix_step >= 7'd{COMPARE_FROM};
+
+  always @($global_clock) begin
+    if (prefix) begin
+      prefix_step <= prefix_step + 7'd1;
+      prefix_phase <= prefix_phase == 2'd{PKT_EVERY - 1} ? 2'd0 : prefix_phase + 2'd1;
+    end
+  end
+
+  // clock edges
+  // A pkt_clk edge needs two core_clk edges since the one before, because
+  // the pkt_clk period is more than twice that of core_clk.
+  reg [1:0] core_since_pkt = 2'd2;
+  wire pkt_tick = prefix ? prefix_phase == 2'd0 : pkt_edge & core_since_pkt == 2'd2;
+  wire core_tick = prefix | core_edge | ~pkt_tick;
+
+  always @($global_clock) begin
+    if (pkt_tick)
+      core_since_pkt <= 2'd0;
+    else if (core_tick && core_since_pkt != 2'd2)
+      core_since_pkt <= core_since_pkt + 2'd1;
+  end
+
+{chr(10).join(wires)}
+
+  hdmc_old old_design (
+{chr(10).join(old_connect)[:-1]}
+  );
+
+  hdmc_new new_design (
+{chr(10).join(new_connect)[:-1]}
+  );
+
+  // macro read data and compares
+{chr(10).join(logic)}
+
+  always @* assert (!({every}));
+
+endmodule
+"""
+    return text, names
+
+
+def miter_script(work, names):
+    return f"""read_rtlil {work / 'hdmc_old.il'}
+read_rtlil {work / 'hdmc_new.il'}
+read_verilog -formal {work / 'miter.v'}
+hierarchy -check -top proof_miter
+proc
+flatten -noscopeinfo
+opt_clean
+chformal -lower
+sim -q -n {RESET_STEPS // 2} -w -assert proof_miter
+chformal -remove
+write_rtlil {work / 'miter_reset.il'}
+opt -fast
+techmap
+opt -fast
+aigmap
+opt_clean
+write_aiger -zinit -map {work / 'miter.aim'} {work / 'miter.aig'}
+"""
+
+
+# ============================================================================
+# Map and counterexample
+# ============================================================================
+
+def read_map(path):
+    inputs, outputs, latches = {}, {}, {}
+    for line in path.read_text().splitlines():
+        kind, index, bit, name = line.split(maxsplit=3)
+        table = {"input": inputs, "output": outputs, "latch": latches, "invlatch": latches}.get(kind)
+        if table is not None:
+            table[int(index)] = (name, int(bit), kind == "invlatch")
+    return inputs, outputs, latches
+
+
+def read_counterexample(path):
+    values = {}
+    failing = None
+    for line in path.read_text().splitlines():
+        if line.startswith("# FALSIFYING OUTPUTS:"):
+            failing = int(line.split(":")[1].split()[0][2:])
+        match = re.match(r"^(pi|lo)(\d+)@(\d+)=([01])$", line)
+        if match:
+            values[(match.group(1), int(match.group(2)), int(match.group(3)))] = int(match.group(4))
+    return failing, values
+
+
+# The edges in each step of the trace, from the free edge inputs and the
+# spacing counter, as in the miter
+def trace_edges(values, inputs, latches, frames):
+    by_name = {(name, bit): index for index, (name, bit, _) in inputs.items()}
+    since = 0
+    for index, (name, bit, inverted) in latches.items():
+        if name == "core_since_pkt":
+            since |= (values.get(("lo", index, 0), 0) ^ inverted) << bit
+    edges = []
+    for frame in range(frames):
+        core_edge = values.get(("pi", by_name[("core_edge", 0)], frame), 0)
+        pkt_edge = values.get(("pi", by_name[("pkt_edge", 0)], frame), 0)
+        pkt = pkt_edge and since == 2
+        core = core_edge or not pkt
+        edges.append((core, pkt))
+        if pkt:
+            since = 0
+        elif core and since != 2:
+            since += 1
+    return edges
+
+
+def steps_for(cycles):
+    steps = cycles
+    while steps - (steps + 2) // 3 < cycles:
+        steps += 1
+    return steps
+
+
+def failure_report(work, names, counterexample, label_text):
+    inputs, outputs, latches = read_map(work / "miter.aim")
+    failing, values = read_counterexample(counterexample)
+    if failing is None or failing not in outputs:
+        return [f"proof-1.3: FAIL {label_text}, counterexample not readable ({counterexample})"]
+    port, bit, _ = outputs[failing]
+    frame = max(key[2] for key in values if key[0] == "pi")
+    edges = trace_edges(values, inputs, latches, frame + 1)
+    core_cycles = sum(1 for core, _ in edges if core)
+    pkt_cycles = sum(1 for _, pkt in edges if pkt)
+    described = dict(names)[port]
+    lines = [f"proof-1.3: FAIL {label_text}: {described} bit {bit} differs at step {frame} after reset, "
+             f"after {core_cycles} core_clk and {pkt_cycles} pkt_clk edges"]
+    active = {}
+    for (kind, index, step), value in values.items():
+        if kind == "pi" and value and index in inputs:
+            name = inputs[index][0]
+            if name not in ("core_edge", "pkt_edge") and not name.startswith("read_"):
+                active.setdefault(step, set()).add(name)
+    for step in range(frame + 1):
+        core, pkt = edges[step]
+        clocks = "+".join(name for name, edge in (("core", core), ("pkt", pkt)) if edge)
+        lines.append(f"  step {step:3d} {clocks:8s} inputs at 1: {' '.join(sorted(active.get(step, []))) or '-'}")
+    lines.append(f"  trace: {counterexample}")
+    return lines
+
+
+# ============================================================================
+# Main
+# ============================================================================
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--old", required=True, type=Path, help="synthesis of release 1.2")
+    parser.add_argument("--new", required=True, type=Path, help="synthesis of release 1.3")
+    parser.add_argument("--depth", type=int, default=20, help="core_clk cycles after reset for the bounded check")
+    parser.add_argument("--timeout", type=int, default=2400, help="seconds for the whole run")
+    parser.add_argument("--work", required=True, type=Path)
+    parser.add_argument("--mutate", metavar="REGISTER", help="flop of the new netlist that gets an inverter on D")
+    parser.add_argument("--frames", type=int, default=2, help="time frames of the induction")
+    parser.add_argument("--conflicts", type=int, default=1000, help="conflict limit of one induction query")
+    args = parser.parse_args()
+    began = time.monotonic()
+    work = args.work.resolve()
+    work.mkdir(parents=True, exist_ok=True)
+    result = work / "result.txt"
+    name = "proof-1.3"
+
+    def remaining():
+        return args.timeout - (time.monotonic() - began)
+
+    try:
+        # --------------------------------------------------------------------
+        # Inputs
+        # --------------------------------------------------------------------
+        for path in (args.old, args.new, LIBRARY / (MACRO + ".lib")):
+            if not path.is_file():
+                raise ProofError(f"missing {path}")
+        if not combinational_libraries():
+            raise ProofError(f"no Liberty files in {LIBRARY}")
+        details = [f"old netlist  {args.old}", f"new netlist  {args.new}"]
+
+        old = Netlist(args.old)
+        new_path = args.new
+        if args.mutate:
+            register = Netlist(args.new).register(args.mutate)
+            if register is None:
+                raise ProofError(f"no flop {args.mutate} in {args.new}")
+            new_path = work / "new_mutant.v"
+            mutate(args.new, new_path, register)
+            details.append(f"changed copy {new_path}, inverter on D of {register}")
+        new = Netlist(new_path)
+
+        # --------------------------------------------------------------------
+        # Structure
+        # --------------------------------------------------------------------
+        for title, netlist in (("old", old), ("new", new)):
+            counts = netlist.census()
+            domains, errors = netlist.check_clocks()
+            if errors:
+                raise ProofError(f"{title} netlist: {len(errors)} clock errors: " + "; ".join(errors[:5]))
+            if counts["macros"] == 0 or counts["flops"] == 0:
+                raise ProofError(f"{title} netlist holds no flops or no macros")
+            details.append(f"{title:3s} cells {len(netlist.cells)}, flops {counts['flops']} "
+                           f"(scan flops {counts['scan flops']}), clock gates {counts['clock gates']}, "
+                           f"macros {counts['macros']}, clock pins on core_clk {domains.get('core', 0)} "
+                           f"and on pkt_clk {domains.get('pkt', 0)}")
+        masters = {master for netlist in (old, new) for master, _ in netlist.cells.values()
+                   if FLOP.match(master) or CLOCK_GATE.match(master)}
+        models = work / "cells.v"
+        models.write_text(cell_models(masters))
+
+        # --------------------------------------------------------------------
+        # Models of both netlists
+        # --------------------------------------------------------------------
+        runs = []
+        for title, path in (("hdmc_old", args.old), ("hdmc_new", new_path)):
+            script = work / f"{title}.ys"
+            script.write_text(design_script(path.resolve(), title, models, work))
+            runs.append((title, start(["yosys", "-q", "-l", str(work / f"{title}.log"), str(script)],
+                                      work / f"{title}.out", work)))
+        for title, process in runs:
+            try:
+                status = process.wait(timeout=max(1, remaining()))
+            except subprocess.TimeoutExpired:
+                for _, other in runs:
+                    stop(other)
+                raise ProofError(f"timeout reading the netlists after {args.timeout} s")
+            if status != 0:
+                raise ProofError(f"yosys failed on {title}, see {work / (title + '.log')}")
+        old_ports = read_ports(work / "hdmc_old_ports.txt")
+        new_ports = read_ports(work / "hdmc_new_ports.txt")
+        if old_ports != new_ports:
+            differ = sorted(set(old_ports.items()) ^ set(new_ports.items()))
+            raise ProofError("ports differ: " + " ".join(f"{n}" for n, _ in differ[:10]))
+
+        # --------------------------------------------------------------------
+        # Miter and reset
+        # --------------------------------------------------------------------
+        text, names = miter_text(old_ports)
+        (work / "miter.v").write_text(text)
+        (work / "miter.ys").write_text(miter_script(work, names))
+        status = run(["yosys", "-q", "-l", str(work / "miter.log"), str(work / "miter.ys")],
+                     work / "miter.out", max(1, remaining()), work)
+        if status is None:
+            raise ProofError(f"timeout building the miter after {args.timeout} s")
+        if status != 0:
+            log = (work / "miter.log").read_text()
+            if "Assertion" in log and "failed" in log:
+                step = log.count("Simulating cycle")
+                raise ProofError(f"outputs differ during the reset sequence (near half-step {step}), "
+                                 f"see {work / 'miter.log'}", )
+            raise ProofError(f"yosys failed on the miter, see {work / 'miter.log'}")
+        inputs, outputs, latches = read_map(work / "miter.aim")
+        expected = {"core_edge", "pkt_edge"} | {n for n, (d, _) in old_ports.items()
+                                                 if d == "input" and "." not in n
+                                                 and n not in CLOCKS and n not in FUNCTIONAL_ZERO}
+        expected |= {f"read_{i}" for i in range(sum(1 for n in old_ports if n.endswith(".rclk")))}
+        unexpected = sorted({n for n, _, _ in inputs.values()} - expected)
+        if unexpected:
+            raise ProofError(f"miter has inputs that are no ports: {' '.join(unexpected[:10])}")
+        details.append(f"miter: {len(inputs)} inputs, {len(outputs)} compared bits, {len(latches)} flops")
+
+        # --------------------------------------------------------------------
+        # Induction and bounded check, side by side
+        # --------------------------------------------------------------------
+        steps = steps_for(args.depth)
+        induction_script = (f"&r {work / 'miter.aig'}; &ps; &scorr -F {args.frames} -C {args.conflicts} -v; &ps; &put; "
+                            f"scleanup; print_stats")
+        bounded_script = (f"read_aiger {work / 'miter.aig'}; print_stats; bmc3 -F {steps + 1} -T {int(max(1, remaining()))} -v; "
+                          f"write_cex -n {work / 'counterexample.txt'}")
+        induction = start(["yosys-abc", "-c", induction_script], work / "induction.log", work)
+        bounded = start(["yosys-abc", "-c", bounded_script], work / "bounded.log", work)
+        induction_verdict = None
+        bounded_verdict = None
+        while induction_verdict != "pass" and (induction_verdict is None or bounded_verdict is None):
+            if remaining() <= 0:
+                break
+            if bounded_verdict is None and bounded.poll() is not None:
+                log = (work / "bounded.log").read_text()
+                if "was asserted in frame" in log:
+                    bounded_verdict = "fail"
+                    stop(induction)
+                    finish(result, *split(failure_report(work, names, work / "counterexample.txt",
+                                                          "counterexample"), details))
+                match = re.search(r"No output asserted in (\d+) frames", log)
+                bounded_verdict = "pass" if match and int(match.group(1)) >= steps + 1 else "undecided"
+            if induction_verdict is None and induction.poll() is not None:
+                log = (work / "induction.log").read_text()
+                match = re.findall(r"lat =\s*(\d+)\s+and =\s*(\d+)", log)
+                induction_verdict = "pass" if match and match[-1] == ("0", "0") else "undecided"
+            time.sleep(2)
+        stop(induction)
+        stop(bounded)
+        elapsed = time.monotonic() - began
+        details.append(f"induction: {induction_verdict or 'timeout'}; bounded check of {steps + 1} steps: "
+                       f"{bounded_verdict or 'timeout'}; {elapsed:.0f} s")
+        if induction_verdict == "pass":
+            finish(result, f"{name}: PASS proved (induction, signal correspondence over {args.frames} frames, "
+                           f"from the state after the reset sequence)", details)
+        if bounded_verdict == "pass":
+            finish(result, f"{name}: PASS bounded to {args.depth} cycles of core_clk from the all-zero state "
+                           f"and the reset sequence ({steps + 1} steps)", details)
+        finish(result, f"{name}: FAIL undecided/timeout after {elapsed:.0f} s", details)
+    except ProofError as error:
+        finish(result, f"{name}: FAIL {error}", details if "details" in locals() else [])
+
+
+def split(lines, details):
+    return lines[0], lines[1:] + details
+
+
+if __name__ == "__main__":
+    main()

@@ -155,7 +155,8 @@ VIEWS_MODES   := func shift
 VIEWS_CORNERS := SS TT FF
 VIEWS_ENV      = HDMC_VIEWS_DB=$(VIEWS_FROM)/6_final.odb HDMC_VIEWS_PLATFORM=$(PLATFORM)/asap7 \
                  HDMC_VIEWS_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
-                 HDMC_VIEWS_HANDOFF=$(HANDOFF) HDMC_VIEWS_WORK=$(VIEWS_WORK)
+                 HDMC_VIEWS_HANDOFF=$(HANDOFF) HDMC_VIEWS_WORK=$(VIEWS_WORK) \
+                 HDMC_VIEWS_FUNC_SDC=$(VIEWS_FUNC_SDC)
 
 # Release 1.1 runs the same recipe on its own database (eco/eco.mk).
 define VIEWS_RECIPE

@@ -9,6 +9,10 @@ set corner      [views_corner]
 set handoff     [views_setting HDMC_VIEWS_HANDOFF]
 set database    [views_file HDMC_VIEWS_DB]
 set signoff_sdc [file join $::views_root constraints hdmc_$mode.sdc]
+# a release with its own functional SDC names it (release 1.3 at 800 ps)
+if {$mode eq "func" && [info exists ::env(HDMC_VIEWS_FUNC_SDC)] && $::env(HDMC_VIEWS_FUNC_SDC) ne ""} {
+  set signoff_sdc $::env(HDMC_VIEWS_FUNC_SDC)
+}
 set helper      /opt/signoff/sdc.tcl
 set view_name   hdmc_${mode}_[string tolower $corner]
 if {![file isfile $signoff_sdc]} {

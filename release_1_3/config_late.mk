@@ -12,7 +12,7 @@ export POST_CTS_TCL = $(HDMC_ROOT)/release_1_3/cts_post.tcl
 # Scan order and hold of the scan hops
 # ---------------------------------------------------------------------------
 export HDMC_SCAN_HOP_BOUND     = 40
-export HDMC_SCAN_HOP_TOLERANCE = 5
+export HDMC_SCAN_HOP_TOLERANCE = 10
 export HDMC_SCAN_HOLD_MARGIN   = 10
 
 # ---------------------------------------------------------------------------

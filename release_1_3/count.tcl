@@ -11,7 +11,9 @@
 # that delay.
 #
 # A placed database is timed with ideal clocks and placement parasitics, a
-# routed one with propagated clocks and the SPEF that is given. An endpoint
+# routed one with propagated clocks and the SPEF that is given, and one with
+# a built tree but no SPEF (HDMC_COUNT_TREE=1) with propagated clocks and
+# placement parasitics. An endpoint
 # that fits no group stops the count, as does a missing file.
 
 proc count_fail {reason} {
@@ -62,6 +64,9 @@ if {$spef ne ""} {
     count_fail "read_spef: $message"
   }
 } else {
+  if {[info exists ::env(HDMC_COUNT_TREE)] && $::env(HDMC_COUNT_TREE) eq "1"} {
+    set ::clock_tree_built 1
+  }
   source [file join $platform setRC.tcl]
   estimate_parasitics -placement
 }
@@ -94,7 +99,7 @@ proc count_group {start end start_clock end_clock} {
   }
   set from [count_register $start]
   set to   [count_register $end]
-  if {[regexp {^u_lms\.(update_word|field_saturated_q)$} $to]
+  if {[regexp {^u_lms\.(update_word|field_saturated_q|update_column\.update_slice_q)$} $to]
       && [regexp {^u_lms\.} $from]} {
     return [list "LMS loop (U to U)" loop]
   }
@@ -124,6 +129,8 @@ proc count_group {start end start_clock end_clock} {
     {^u_align\.}                        E0
     {^u_output\.}                       E9
     {^u_lms\.update_word$}              E7
+    {^u_lms\.update_column\.last_slice_q$} E8
+    {^u_lms\.component\.}               E6
   } {
     if {[regexp $pattern $to]} {
       return [list $edge feed-forward]
@@ -240,7 +247,9 @@ foreach path $paths {
 
 file mkdir [file dirname $report]
 set handle [open $report w]
-puts $handle "count: [file tail $database] at SS, core_clk [format %.0f $period] ps, [expr {$spef eq {} ? {placement parasitics, ideal clocks} : {routed SPEF, propagated clocks}}]"
+set clocks [expr {[info exists ::clock_tree_built] ? "propagated clocks" : "ideal clocks"}]
+set parasitics [expr {$spef eq {} ? "placement parasitics" : "routed SPEF"}]
+puts $handle "count: [file tail $database] at SS, core_clk [format %.0f $period] ps, $parasitics, $clocks"
 set worst_slack [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 0.0}]
 puts $handle "count: worst failing slack [format %.1f $worst_slack] ps, failing endpoints $total_failing"
 puts $handle [format "%-36s %5s %-12s %-12s %8s %6s %7s  %s" group fail kind bound "worst" "wire%" "len_um" "worst path"]

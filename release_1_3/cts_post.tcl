@@ -65,33 +65,57 @@ estimate_parasitics -placement
 # ---------------------------------------------------------------------------
 # Macro clock gates
 # ---------------------------------------------------------------------------
-# Leaf nets of the ungated tree that clock the stage gates
-set leaves {}
-foreach inst [$block getInsts] {
-  if {![string match clkbuf* [$inst getName]]} {
-    continue
-  }
-  set net [[$inst findITerm Y] getNet]
-  set drives_gates 0
-  foreach load [$net getITerms] {
-    if {[[$load getMTerm] getName] eq "CLK" && [string match ICGx1_* [[[$load getInst] getMaster] getName]]} {
-      set drives_gates 1
-      break
+# Buffers of the ungated core_clk tree with their output arrival: those that
+# drive registers or gates, or every level with all set
+proc tree_leaves {{all 0}} {
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    set drives_sinks 0
+    foreach load [$net getITerms] {
+      if {[[$load getMTerm] getName] eq "CLK" && ![string match clkbuf* [[$load getInst] getName]]} {
+        set drives_sinks 1
+        break
+      }
+    }
+    if {($drives_sinks || $all) && [clock_root $net] eq "core_clk"} {
+      lappend leaves [list $inst [late_arrival "[$inst getName]/Y"]]
     }
   }
-  if {$drives_gates && [clock_root $net] eq "core_clk"} {
-    lappend leaves [list $inst [late_arrival "[$inst getName]/Y"]]
+  if {![llength $leaves]} {
+    utl::error FLW 972 "cts_post: no leaf net of the core_clk tree"
   }
-}
-if {![llength $leaves]} {
-  utl::error FLW 972 "cts_post: no leaf net of the core_clk clock gates"
+  return $leaves
 }
 
-# In 1.2 each gate took the nearest such leaf, and the one nearest the
-# column-3 pins was the end of a long branch, about 60 ps (FF) after those
-# of the other columns. Each gate now takes the earliest leaf within reach
-# of its pin, which keeps the read path short and the macro input hold easy.
-set reach [expr {60 * [$block getDefUnits]}]
+# leaf whose arrival plus a distance charge is nearest the wanted arrival
+proc best_leaf {leaves x y wanted} {
+  set units [[ord::get_db_block] getDefUnits]
+  set best ""
+  set best_cost 1e18
+  foreach leaf $leaves {
+    lassign $leaf inst leaf_arrival
+    lassign [$inst getLocation] leaf_x leaf_y
+    set distance [expr {double(abs($leaf_x - $x) + abs($leaf_y - $y)) / $units}]
+    set cost [expr {abs($leaf_arrival - $wanted) + $::leaf_distance_charge * $distance}]
+    if {$cost < $best_cost} {
+      set best $inst
+      set best_cost $cost
+    }
+  }
+  return $best
+}
+
+# In 1.2 each gate took the nearest leaf that clocked stage gates, and the
+# one nearest the column-3 pins was the end of a long branch, about 60 ps
+# (FF) after those of the other columns. Each gate now takes the earliest
+# leaf, charged 0.2 ps for each um from its pin, which keeps the read path
+# short and the macro input hold easy.
+set ::leaf_distance_charge 0.2
+set leaves [tree_leaves]
 set gap [expr {[$block getDefUnits] / 2}]
 foreach entry $::macro_clock_gates {
   lassign $entry macro_name pin gate_name
@@ -101,26 +125,7 @@ foreach entry $::macro_clock_gates {
   set box [[$macro findITerm $pin] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set chosen ""
-  set chosen_arrival 1e18
-  set nearest ""
-  set nearest_distance 1e18
-  foreach leaf $leaves {
-    lassign $leaf inst arrival
-    lassign [$inst getLocation] leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$distance < $nearest_distance} {
-      set nearest $inst
-      set nearest_distance $distance
-    }
-    if {$distance <= $reach && $arrival < $chosen_arrival} {
-      set chosen $inst
-      set chosen_arrival $arrival
-    }
-  }
-  if {$chosen eq ""} {
-    set chosen $nearest
-  }
+  set chosen [best_leaf $leaves $x $y 0.0]
   set feed [[$chosen findITerm Y] getNet]
   [$gate findITerm CLK] connect $feed
 
@@ -142,10 +147,12 @@ estimate_parasitics -placement
 # ---------------------------------------------------------------------------
 # Branch balance
 # ---------------------------------------------------------------------------
-# The tree builder gives every stage gate's branch less insertion delay than
-# the ungated registers (33.7 ps of spread between branch means at FF in
-# 1.2). Each early branch gets delay buffers ahead of its gate, until its
-# mean is within the tolerance of the ungated registers' mean.
+# The tree builder leaves the stage gates' branches up to 40 ps before or
+# after the ungated registers (33.7 ps of spread between branch means at FF
+# in 1.2). A branch off by more than the tolerance first moves its gate to
+# the tree net, at any level, whose arrival brings its mean nearest the
+# ungated registers' mean, and a branch still early then gets delay buffers
+# ahead of its gate.
 proc branch_means {} {
   set block [ord::get_db_block]
   set ungated {}
@@ -203,14 +210,30 @@ set balance_count 0
 for {set round 0} {$round < 4} {incr round} {
   lassign [report_branches "balance round $round"] target means
   set inserted 0
+  set leaves [tree_leaves 1]
   foreach {gate_name value flops} $means {
     set deficit [expr {$target - $value}]
+    if {abs($deficit) <= $balance_tolerance} {
+      continue
+    }
+    set gate [$block findInst $gate_name]
+    set clock_pin [$gate findITerm CLK]
+    set gate_arrival [late_arrival "$gate_name/CLK"]
+    set feed_driver [net_driver [$clock_pin getNet]]
+    if {$round == 0 && [string match clkbuf* [[$feed_driver getInst] getName]]} {
+      lassign [$gate getLocation] gate_x gate_y
+      set leaf [best_leaf $leaves $gate_x $gate_y [expr {$gate_arrival + $deficit}]]
+      if {$leaf ne [$feed_driver getInst]} {
+        $clock_pin disconnect
+        $clock_pin connect [[$leaf findITerm Y] getNet]
+        incr inserted
+        continue
+      }
+    }
     if {$deficit <= $balance_tolerance} {
       continue
     }
     set buffers [expr {max(1, int(floor(($deficit - $balance_tolerance) / $balance_step + 0.5)))}]
-    set gate [$block findInst $gate_name]
-    set clock_pin [$gate findITerm CLK]
     lassign [$gate getLocation] gate_x gate_y
     for {set index 0} {$index < $buffers} {incr index} {
       set feed [$clock_pin getNet]
@@ -234,7 +257,7 @@ for {set round 0} {$round < 4} {incr round} {
   detailed_placement
   estimate_parasitics -placement
 }
-lassign [report_branches "balanced with $balance_count buffers"] target means
+lassign [report_branches "balanced with $balance_count buffers and the moves of round 0"] target means
 foreach {gate_name value flops} $means {
   puts [format "cts_post: branch %-40s %4d flops, mean %6.1f ps, %+6.1f ps from the ungated mean" \
     $gate_name $flops $value [expr {$value - $target}]]

@@ -18,6 +18,7 @@
     "build/release_1_3/rtl/hdmc_packet.sv",
     "build/release_1_3/rtl/hdmc_prefix_adder.sv",
     "build/release_1_3/rtl/hdmc_reset_sync.sv",
+    "build/release_1_3/rtl/hdmc_step_adder.sv",
     "build/release_1_3/rtl/hdmc_sync.sv",
     "build/release_1_3/rtl/hdmc_table.sv",
     "build/release_1_3/rtl/hdmc_table_ram.sv"

@@ -37,7 +37,7 @@ INPUTS_r13_route     := $(R13_LATE) release_1_3/grt_pre.tcl release_1_2/grt_pre.
                         $(R13_RESULTS)/4_cts.odb
 INPUTS_r13_final     := $(R13_LATE) flow/final_pre.tcl flow/final_post.tcl flow/fixed_gds_date.py \
                         $(R13_RESULTS)/5_route.odb
-INPUTS_r13_eco       := $(R13_LATE) flow/eco.tcl release_1_3/eco_margin.tcl release_1_3/eco_timing.tcl flow/vt_share.tcl flow/final_pre.tcl flow/final_post.tcl flow/fixed_gds_date.py \
+INPUTS_r13_eco       := $(R13_LATE) flow/eco.tcl release_1_2/eco_timing.tcl flow/vt_share.tcl flow/final_pre.tcl flow/final_post.tcl flow/fixed_gds_date.py \
                         $(R13_RESULTS)/6_final.odb
 
 $(STAMPS)/r13_synth.sha:     $(STAMPS)/r13_source.done $(STAMPS)/tech.done
@@ -102,16 +102,15 @@ $(STAMPS)/r13_final.done: $(STAMPS)/r13_final.sha
 	$(WITHDRAWN) $(R13_LOGS) $(R13_RESULTS)/6_final.odb $(R13_RESULTS)/6_final.v
 	touch $@
 
-# The 1.0 ECO script, the east margin cleared, then setup, slew and hold repair by Vt swap,
-# on the routed 1.2 design
+# The 1.0 ECO script, then the 1.2 setup, slew and hold repair by Vt swap, on
+# the routed 1.3 design. No wire is rerouted, so the clock trunks keep their
+# rule, and the route stage kept the east margin clear.
 $(STAMPS)/r13_eco.done: $(STAMPS)/r13_eco.sha
 	$(R13_ORFS) FLOW_VARIANT=$(R13_VARIANT)_eco HDMC_ECO_FROM=$(R13_VARIANT) \
 	  run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-	$(R13_ORFS) FLOW_VARIANT=$(R13_VARIANT)_eco run RUN_SCRIPT=$(ROOT)/release_1_3/eco_margin.tcl \
-	  RUN_LOG_NAME_STEM=6_0_eco_margin
 	for step in setup hold check; do \
 	  $(R13_ORFS) FLOW_VARIANT=$(R13_VARIANT)_eco HDMC_ECO_FROM=$(R13_VARIANT) HDMC_ECO_STEP=$$step \
-	    run RUN_SCRIPT=$(ROOT)/release_1_3/eco_timing.tcl RUN_LOG_NAME_STEM=6_0_eco_$$step || exit 1; \
+	    run RUN_SCRIPT=$(ROOT)/release_1_2/eco_timing.tcl RUN_LOG_NAME_STEM=6_0_eco_$$step || exit 1; \
 	done
 	$(R13_ORFS) FLOW_VARIANT=$(R13_VARIANT)_eco do-6_report do-gds
 	$(GDS_DATE) $(R13_FINAL)/6_final.gds
@@ -137,3 +136,75 @@ count-1.3:
 	cd $(ROOT) && $(COUNT_ENV) HDMC_COUNT_DB=$(ORFS_WORK)/results/asap7/hdmc/$(COUNT_FROM)_eco/6_final.odb \
 	  HDMC_COUNT_SPEF=$(ORFS_WORK)/results/asap7/hdmc/$(COUNT_FROM)_eco/6_final.spef \
 	  HDMC_COUNT_REPORT=$(COUNT_OUT)/routed.txt $(OPENROAD) release_1_3/count.tcl
+
+# ---------------------------------------------------------------------------
+# Hand-off views of 1.3
+# ---------------------------------------------------------------------------
+# The recipe is that of 1.0, with the 1.3 sign-off SDCs, so that the Liberty
+# of each corner is written at 800 ps. Outline, pins and macro places are
+# those of 1.0, so the LEF must equal that of 1.0.
+R13_HANDOFF := $(BUILD)/handoff_1_3
+INPUTS_r13_views := $(filter-out $(ECO_RESULTS)/% constraints/hdmc_func.sdc,$(INPUTS_views)) \
+                    release_1_3/hdmc_func_1_3.sdc \
+                    $(R13_FINAL)/6_final.odb $(R13_FINAL)/6_final.gds $(R13_FINAL)/6_final.v
+
+$(STAMPS)/r13_views.sha: $(STAMPS)/r13_eco.done $(STAMPS)/views.done
+
+$(STAMPS)/r13_views.done: VIEWS_FROM := $(R13_FINAL)
+$(STAMPS)/r13_views.done: HANDOFF    := $(R13_HANDOFF)
+$(STAMPS)/r13_views.done: VIEWS_WORK := $(ORFS_WORK)/views_1_3
+$(STAMPS)/r13_views.done: VIEWS_FUNC_SDC := $(ROOT)/release_1_3/hdmc_func_1_3.sdc
+$(STAMPS)/r13_views.done: $(STAMPS)/r13_views.sha
+	$(VIEWS_RECIPE)
+	cp $(R13_FINAL)/scan_chains.txt $(R13_HANDOFF)/scan_chains.txt
+	cmp $(BUILD)/handoff/hdmc.lef $(R13_HANDOFF)/hdmc.lef
+	@echo "views: the release 1.3 LEF equals that of release 1.0"
+	touch $@
+
+views: $(STAMPS)/r13_views.done
+
+# ---------------------------------------------------------------------------
+# Own checks of 1.3
+# ---------------------------------------------------------------------------
+# As for 1.2: the scan shift against the chain list of the 1.3 clock-tree
+# stage, the hold buffers counted on the final database, and the DEF compared
+# with its record.
+DIGEST_DATABASE_1.3 := $(R13_FINAL)/6_final.def
+DIGEST_RECORD_1.3   := release_1_3/release_1_3.sha256
+
+.PHONY: checks-1.3
+checks-1.3:
+	cd $(ROOT) && status=0; \
+	  $(PYTHON) $(R13_SOURCE)/tests/fourstate/run.py --out $(BUILD)/checks/fourstate_1_3 || status=1; \
+	  $(PYTHON) tests/scan/run.py $(R13_FINAL)/6_final.v --chains $(R13_FINAL)/scan_chains.txt \
+	    --out $(BUILD)/checks/scan_1_3 || status=1; \
+	  $(MAKE) --no-print-directory vt-share VT_SHARE_DB=$(R13_FINAL)/6_final.odb || status=1; \
+	  $(WITHDRAWN) $(R13_FINAL)/6_final.gds || status=1; \
+	  $(MAKE) --no-print-directory hold-count HOLD_DB=$(R13_FINAL)/6_final.odb \
+	    HOLD_REPORT=$(BUILD)/checks/hold_count_1_3.txt || status=1; \
+	  exit $$status
+
+# ---------------------------------------------------------------------------
+# Function checks of the 1.3 copy
+# ---------------------------------------------------------------------------
+# The locked bench runs at 800 ps on the 1.3 configuration, and at 889 ps on
+# hdmc_1_3_889.toml, where its reference model holds on every run.
+.PHONY: function-1.3 function-1.3-889 model-1.3 fourstate-1.3
+function-1.3: release-1.3-source
+	cd $(ROOT) && signoff run signoff/hdmc_1_3.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/test/function_1_3
+
+function-1.3-889: release-1.3-source
+	cd $(ROOT) && signoff run signoff/hdmc_1_3_889.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/test/function_1_3_889
+
+model-1.3: release-1.3-source
+	cd $(ROOT) && $(PYTHON) $(R13_SOURCE)/model/test_model.py
+
+fourstate-1.3: release-1.3-source
+	cd $(ROOT) && $(PYTHON) $(R13_SOURCE)/tests/fourstate/run.py --out $(BUILD)/checks/fourstate_1_3
+
+# layout of release 1.3 (runs/img/r13_route.png)
+.PHONY: image-1.3
+image-1.3:
+	mkdir -p $(BUILD)/images/r13
+	cd $(ROOT) && HDMC_IMAGE_ODB=$(R13_FINAL)/6_final.odb HDMC_IMAGE_DIR=$(BUILD)/images/r13 HDMC_IMAGE_ROUTED=1 \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/layout_image.tcl

@@ -68,6 +68,10 @@ if {$spef ne ""} {
     set ::clock_tree_built 1
   }
   source [file join $platform setRC.tcl]
+  if {[info exists ::clock_tree_built]} {
+    # the clock-tree stage's own wire model (release_1_2/cts_pre.tcl)
+    set_wire_rc -clock -layer M5
+  }
   estimate_parasitics -placement
 }
 if {[catch {read_sdc $sdc} message]} {
@@ -99,11 +103,14 @@ proc count_group {start end start_clock end_clock} {
   }
   set from [count_register $start]
   set to   [count_register $end]
-  if {[regexp {^u_lms\.(update_word|field_saturated_q|update_column\.update_slice_q)$} $to]
-      && [regexp {^u_lms\.} $from]} {
-    return [list "LMS loop (U to U)" loop]
+  if {[regexp {^u_lms\.(update_word|field_saturated_q|update_column\.update_slice_q)$} $to]} {
+    if {[regexp {^u_lms\.} $from]} {
+      return [list "LMS loop (U to U)" loop]
+    }
+    return [list "LMS update, other inputs" feed-forward]
   }
-  if {[regexp {^u_config\.(offset_q|status_q)$} $to] && [regexp {^u_config\.} $from]} {
+  if {[regexp {^u_config\.(offset_q|status_q)$} $to]
+      && [regexp {^(u_config\.|g_slice\.u_cancel\.(cancel_e6|offset_sign_e6)$)} $from]} {
     return [list "offset loop, step (to offset_q)" loop]
   }
   if {[regexp {^u_config\.(offset_q|status_q)$} $to]} {
@@ -253,7 +260,7 @@ puts $handle "count: [file tail $database] at SS, core_clk [format %.0f $period]
 set worst_slack [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 0.0}]
 puts $handle "count: worst failing slack [format %.1f $worst_slack] ps, failing endpoints $total_failing"
 puts $handle [format "%-36s %5s %-12s %-12s %8s %6s %7s  %s" group fail kind bound "worst" "wire%" "len_um" "worst path"]
-set order {E0 E1 E2 E3 E4 E5 E6 E7 E8 E9 "LMS loop (U to U)" "offset loop, step (to offset_q)" "offset register write" "offset loop, cancel (offset_q to y)" "packet crossing" "packet domain"}
+set order {E0 E1 E2 E3 E4 E5 E6 E7 E8 E9 "LMS loop (U to U)" "LMS update, other inputs" "offset loop, step (to offset_q)" "offset register write" "offset loop, cancel (offset_q to y)" "packet crossing" "packet domain"}
 foreach group $order {
   if {![info exists count($group)]} {
     puts $handle [format "%-36s %5d" $group 0]

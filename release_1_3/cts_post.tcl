@@ -91,8 +91,9 @@ proc tree_leaves {{all 0}} {
   return $leaves
 }
 
-# leaf whose arrival plus a distance charge is nearest the wanted arrival
-proc best_leaf {leaves x y wanted} {
+# tree net whose arrival plus the wire to the point is nearest the wanted
+# arrival, the wire taken at 0.2 ps a um (M5, one gate pin)
+proc best_leaf {leaves x y wanted {reach 1e9}} {
   set units [[ord::get_db_block] getDefUnits]
   set best ""
   set best_cost 1e18
@@ -100,7 +101,10 @@ proc best_leaf {leaves x y wanted} {
     lassign $leaf inst leaf_arrival
     lassign [$inst getLocation] leaf_x leaf_y
     set distance [expr {double(abs($leaf_x - $x) + abs($leaf_y - $y)) / $units}]
-    set cost [expr {abs($leaf_arrival - $wanted) + $::leaf_distance_charge * $distance}]
+    if {$distance > $reach} {
+      continue
+    }
+    set cost [expr {abs($leaf_arrival + $::leaf_distance_charge * $distance - $wanted)}]
     if {$cost < $best_cost} {
       set best $inst
       set best_cost $cost
@@ -111,9 +115,9 @@ proc best_leaf {leaves x y wanted} {
 
 # In 1.2 each gate took the nearest leaf that clocked stage gates, and the
 # one nearest the column-3 pins was the end of a long branch, about 60 ps
-# (FF) after those of the other columns. Each gate now takes the earliest
-# leaf, charged 0.2 ps for each um from its pin, which keeps the read path
-# short and the macro input hold easy.
+# (FF) after those of the other columns. Each gate now takes the leaf that
+# reaches its pin first, which keeps the read path short and the macro input
+# hold easy.
 set ::leaf_distance_charge 0.2
 set leaves [tree_leaves]
 set gap [expr {[$block getDefUnits] / 2}]
@@ -149,10 +153,10 @@ estimate_parasitics -placement
 # ---------------------------------------------------------------------------
 # The tree builder leaves the stage gates' branches up to 40 ps before or
 # after the ungated registers (33.7 ps of spread between branch means at FF
-# in 1.2). A branch off by more than the tolerance first moves its gate to
-# the tree net, at any level, whose arrival brings its mean nearest the
-# ungated registers' mean, and a branch still early then gets delay buffers
-# ahead of its gate.
+# in 1.2). In the first two rounds a branch off by more than the tolerance
+# moves its gate to the tree net, at any level, whose arrival brings its mean
+# nearest the ungated registers' mean, and a branch still early then gets
+# delay buffers ahead of its gate.
 proc branch_means {} {
   set block [ord::get_db_block]
   set ungated {}
@@ -206,6 +210,10 @@ proc report_branches {title} {
 set balance_cell  [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set balance_tolerance 5.0
 set balance_step  15.0
+# A gate joins only a tree net that passes within this many um, since a long
+# new stub on a trunk delays every sink below it (run a5: the ungated mean
+# moved by 40 ps).
+set balance_reach 25.0
 set balance_count 0
 for {set round 0} {$round < 4} {incr round} {
   lassign [report_branches "balance round $round"] target means
@@ -220,10 +228,10 @@ for {set round 0} {$round < 4} {incr round} {
     set clock_pin [$gate findITerm CLK]
     set gate_arrival [late_arrival "$gate_name/CLK"]
     set feed_driver [net_driver [$clock_pin getNet]]
-    if {$round == 0 && [string match clkbuf* [[$feed_driver getInst] getName]]} {
+    if {$round < 2 && [string match clkbuf* [[$feed_driver getInst] getName]]} {
       lassign [$gate getLocation] gate_x gate_y
-      set leaf [best_leaf $leaves $gate_x $gate_y [expr {$gate_arrival + $deficit}]]
-      if {$leaf ne [$feed_driver getInst]} {
+      set leaf [best_leaf $leaves $gate_x $gate_y [expr {$gate_arrival + $deficit}] $balance_reach]
+      if {$leaf ne "" && $leaf ne [$feed_driver getInst]} {
         $clock_pin disconnect
         $clock_pin connect [[$leaf findITerm Y] getNet]
         incr inserted
@@ -257,7 +265,7 @@ for {set round 0} {$round < 4} {incr round} {
   detailed_placement
   estimate_parasitics -placement
 }
-lassign [report_branches "balanced with $balance_count buffers and the moves of round 0"] target means
+lassign [report_branches "balanced with $balance_count buffers and the moves of rounds 0 and 1"] target means
 foreach {gate_name value flops} $means {
   puts [format "cts_post: branch %-40s %4d flops, mean %6.1f ps, %+6.1f ps from the ungated mean" \
     $gate_name $flops $value [expr {$value - $target}]]

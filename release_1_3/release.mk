@@ -181,8 +181,15 @@ checks-1.3:
 	  $(MAKE) --no-print-directory vt-share VT_SHARE_DB=$(R13_FINAL)/6_final.odb || status=1; \
 	  $(WITHDRAWN) $(R13_FINAL)/6_final.gds || status=1; \
 	  $(MAKE) --no-print-directory hold-count HOLD_DB=$(R13_FINAL)/6_final.odb \
-	    HOLD_REPORT=$(BUILD)/checks/hold_count_1_3.txt || status=1; \
+	    HOLD_SDC=$(ROOT)/release_1_3/hdmc_flow_1_3.sdc HOLD_REPORT=$(BUILD)/checks/hold_count_1_3.txt || status=1; \
 	  exit $$status
+
+# clock arrivals per branch, macro pin and scan hop, with the 1.2 measure
+.PHONY: clock-branches-1.3
+clock-branches-1.3:
+	$(MAKE) --no-print-directory clock-branches HOLD_DB=$(R13_FINAL)/6_final.odb \
+	  HOLD_SDC=$(ROOT)/release_1_3/hdmc_flow_1_3.sdc HOLD_CHAINS=$(R13_FINAL)/scan_chains.txt \
+	  BRANCH_REPORT=$(BUILD)/checks/clock_branches_1_3
 
 # ---------------------------------------------------------------------------
 # Function checks of the 1.3 copy

@@ -4,7 +4,8 @@
 
 # The chains keep the flops that global placement gave them. Each chain is
 # ordered by clock gate, later-clocked gates first, then by leaf net of the
-# tree within a gate, later first, and by location within a leaf, as in 1.2.
+# tree within a gate, later first, and by location within a leaf, as in 1.2,
+# except that gates within the tolerance of each other follow by distance.
 # The jumps between groups left hops of up to 113 um in 1.2. A flop at the
 # end of a hop longer than the bound is then moved to the place in its chain
 # where it adds the least wire, with both new hops within the bound and
@@ -229,9 +230,32 @@ foreach flops $chains {
   }
   set gates [lsort -real -decreasing -index 1 $gates]
 
+  # The next gate is the nearest of those whose mean lies within the
+  # tolerance of the latest one left, since balanced branches leave most
+  # gates within a few ps of each other.
   set order {}
   lassign [[lindex $flops 0] getLocation] x y
-  foreach entry $gates {
+  while {[llength $gates]} {
+    set latest [lindex $gates 0 1]
+    set best 0
+    set best_distance 1e18
+    set index 0
+    foreach candidate $gates {
+      if {[lindex $candidate 1] < $latest - $hop_tolerance} {
+        break
+      }
+      foreach inst $gate_flops([lindex $candidate 0]) {
+        lassign [$inst getLocation] flop_x flop_y
+        set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+        if {$distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+      }
+      incr index
+    }
+    set entry [lindex $gates $best]
+    set gates [lreplace $gates $best $best]
     array unset leaf_flops
     foreach inst $gate_flops([lindex $entry 0]) {
       lappend leaf_flops([[[$inst findITerm CLK] getNet] getName]) $inst

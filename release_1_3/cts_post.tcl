@@ -153,8 +153,8 @@ estimate_parasitics -placement
 # ---------------------------------------------------------------------------
 # The tree builder leaves the stage gates' branches up to 40 ps before or
 # after the ungated registers (33.7 ps of spread between branch means at FF
-# in 1.2). In the first two rounds a branch off by more than the tolerance
-# moves its gate to the tree net, at any level, whose arrival brings its mean
+# in 1.2). In the first round a branch off by more than the tolerance moves
+# its gate to the tree net, at any level, whose arrival brings its mean
 # nearest the ungated registers' mean, and a branch still early then gets
 # delay buffers ahead of its gate.
 proc branch_means {} {
@@ -215,8 +215,34 @@ set balance_step  15.0
 # moved by 40 ps).
 set balance_reach 25.0
 set balance_count 0
+set moves {}
 for {set round 0} {$round < 4} {incr round} {
   lassign [report_branches "balance round $round"] target means
+
+  # A move that left its branch further from the mean is undone, since the
+  # wire model of the move does not see the net's other loads (run a7: one
+  # branch 114 ps late).
+  if {$round == 1 && [llength $moves]} {
+    set undone 0
+    foreach {gate_name old_net old_deficit} $moves {
+      set index [lsearch -exact $means $gate_name]
+      if {$index < 0} {
+        continue
+      }
+      set deficit [expr {$target - [lindex $means [expr {$index + 1}]]}]
+      if {abs($deficit) > abs($old_deficit)} {
+        set clock_pin [[$block findInst $gate_name] findITerm CLK]
+        $clock_pin disconnect
+        $clock_pin connect $old_net
+        incr undone
+      }
+    }
+    puts "cts_post: [expr {[llength $moves] / 3}] gates moved, $undone moves undone"
+    if {$undone} {
+      estimate_parasitics -placement
+      lassign [report_branches "balance round $round after undoing"] target means
+    }
+  }
   set inserted 0
   set leaves [tree_leaves 1]
   foreach {gate_name value flops} $means {
@@ -228,10 +254,11 @@ for {set round 0} {$round < 4} {incr round} {
     set clock_pin [$gate findITerm CLK]
     set gate_arrival [late_arrival "$gate_name/CLK"]
     set feed_driver [net_driver [$clock_pin getNet]]
-    if {$round < 2 && [string match clkbuf* [[$feed_driver getInst] getName]]} {
+    if {$round == 0 && [string match clkbuf* [[$feed_driver getInst] getName]]} {
       lassign [$gate getLocation] gate_x gate_y
       set leaf [best_leaf $leaves $gate_x $gate_y [expr {$gate_arrival + $deficit}] $balance_reach]
       if {$leaf ne "" && $leaf ne [$feed_driver getInst]} {
+        lappend moves $gate_name [$clock_pin getNet] $deficit
         $clock_pin disconnect
         $clock_pin connect [[$leaf findITerm Y] getNet]
         incr inserted
@@ -265,7 +292,7 @@ for {set round 0} {$round < 4} {incr round} {
   detailed_placement
   estimate_parasitics -placement
 }
-lassign [report_branches "balanced with $balance_count buffers and the moves of rounds 0 and 1"] target means
+lassign [report_branches "balanced with $balance_count buffers and the moves kept"] target means
 foreach {gate_name value flops} $means {
   puts [format "cts_post: branch %-40s %4d flops, mean %6.1f ps, %+6.1f ps from the ungated mean" \
     $gate_name $flops $value [expr {$value - $target}]]

@@ -992,3 +992,83 @@ placed cells            49,014           44,064
 The macro views now give 23.3 mW against 49.6 mW. The gates add 16
 ICGx8DC cells and remove the eight BUFx12 of 1.0, and the clock power stays
 just under that of 1.0 (7.1556 mW in run e3).
+
+12 Release 1.3
+==============
+
+Release 1.3 is the 1.25 GHz speed grade: the 1.2 function closed with
+core_clk at 800 ps at SS, 0.63 V, 100 C with OCV. Every other target of the
+specification stays, and so do the ports, pins and their order, the outline,
+the macro places, the power grid and bumps, the pipeline and the latency of 9
+cycles. The block is cycle-exact to 1.2 at every port. Hold does not depend on
+the period, so the same block serves the 9 GS/s converter. The 1.3 sign-off
+and flow SDCs (``release_1_3/hdmc_func_1_3.sdc``, ``hdmc_flow_1_3.sdc``)
+differ from those of 1.0 only in the period, and the crossing bounds follow
+it. The shift SDC is that of 1.0.
+
+12.1 Stages
+-----------
+
+Timed at 800 ps, the 1.2 layout missed on 948 endpoints (run r13_count). The
+work that moved, and the stages that changed their logic, are listed in the
+following table. No stage was added.
+
+=======  ==================================================================
+Edge     Change in 1.3
+=======  ==================================================================
+E6       The LMS base of the vector is chosen here from U, LW, H1 and W as
+         they will stand in its E7 cycle, and registered per component
+         (``history_base_q``), with a one-bit U select (``take_update_q``)
+         and the step magnitudes gp and gd, both per component. W is no
+         longer carried to E7.
+E6       The cancel sum adds its three rows in a Kogge-Stone tree.
+E6       Each slice keeps two copies of its error-sign register beside the
+         LMS and offset adders that read it.
+E7       U takes sat18(base + e * gain) from one Brent-Kung adder whose
+         operand and carry the error sign picks.
+E7       The offset registers take sat18(c + e * 2^ostep) from one
+         Brent-Kung adder. 2^ostep and the mask of the bits below it are
+         registers loaded at the OSTEP write, and the saturation is read
+         from the mask.
+E7, E8   Each inverse butterfly is one Brent-Kung adder, level 3 forming
+         bits 6 and up only.
+=======  ==================================================================
+
+The prefix adders (``hdmc_prefix_adder``, ``hdmc_step_adder``) keep the
+group generate of every level with the keep attribute. Without it ABC folded
+the loop adders and the cancel sum into ripple chains of up to 16 MAJx2
+cells, because its delay target of 800 ps does not see the clock-to-output,
+setup, uncertainty and skew around a path (run a1, ``runs/r13_closure.rst``).
+
+12.2 LMS loop as built
+----------------------
+
+H2 of section 4.4 is H1 one edge later, and the base register takes it from
+H1 at that edge, so 1.3 holds no H2 register. The bin compares of section 4.4
+are made at E5 as in 1.2. The U-to-U path of 1.3 is U, a 2:1 between U and
+the registered base, one 19-bit prefix adder and sat18. U and LW span the
+four macro columns, and each column has its own pair of gates with the same
+enables. The four-word history, the forwarding rule and the delayed-LMS
+timing are those of 1.2.
+
+12.3 Clock tree and balance
+---------------------------
+
+The tree is built as in 1.2. After it, ``release_1_3/cts_post.tcl`` feeds
+each macro gate from the tree leaf that reaches its pin first (0.2 ps a um of
+M5 wire), which removes the late column-3 feeds of 1.2, whose nearest leaf
+was the end of a long branch. It then balances the gated branches to the
+mean arrival of the ungated core_clk registers at SS. A branch off by more
+than 5 ps moves its gate to the tree net within 25 um whose arrival brings
+its mean nearest, a move that leaves it further off is undone, and a branch
+still early gets BUFx2 delay cells ahead of its gate.
+
+12.4 Scan order
+---------------
+
+The chains keep the flops of global placement and are ordered after the
+tree as in 1.2, except that gates whose mean arrivals lie within 10 ps of the
+latest one left follow by distance. A flop at the end of a hop longer than
+40 um then moves to the place in its chain where it adds the least wire,
+where both new hops are within 40 um and neither captures more than 10 ps
+after it launches.

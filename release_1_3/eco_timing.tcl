@@ -2,10 +2,13 @@
 # eco_timing.tcl : setup and hold repair by Vt swap, release 1.3
 # ============================================================================
 
-# The 1.2 script, run with a second setup step (setup_2) that takes a cell
-# swapped once to its next Vt again, and with the slew report checked against
-# its own violation lines. sta::max_slew_violation_count also counts pins that the
-# report of the slow corner leaves out (run a5: 17 against 15 listed).
+# The 1.2 script, run with more setup steps (setup_2 before the hold step,
+# setup_3 after it), each of which takes the cells of the paths still under
+# the margin to their next Vt, and with the slew report checked against its
+# own violation lines. In run a5 the hold step's RVT flops took 3 ps from a
+# path that setup_2 had left at -4.1 ps. sta::max_slew_violation_count also
+# counts pins that the report of the slow corner leaves out (run a5: 17
+# against 15 listed).
 
 # Runs after flow/eco.tcl in the same variant, once for each step (setup,
 # hold, check). Every swap keeps the cell's footprint and pins, so no wire

@@ -108,7 +108,7 @@ $(STAMPS)/r13_final.done: $(STAMPS)/r13_final.sha
 $(STAMPS)/r13_eco.done: $(STAMPS)/r13_eco.sha
 	$(R13_ORFS) FLOW_VARIANT=$(R13_VARIANT)_eco HDMC_ECO_FROM=$(R13_VARIANT) \
 	  run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-	for step in setup setup_2 hold check; do \
+	for step in setup setup_2 hold setup_3 check; do \
 	  $(R13_ORFS) FLOW_VARIANT=$(R13_VARIANT)_eco HDMC_ECO_FROM=$(R13_VARIANT) HDMC_ECO_STEP=$$step \
 	    run RUN_SCRIPT=$(ROOT)/release_1_3/eco_timing.tcl RUN_LOG_NAME_STEM=6_0_eco_$$step || exit 1; \
 	done

@@ -215,3 +215,4 @@ image-1.3:
 	mkdir -p $(BUILD)/images/r13
 	cd $(ROOT) && HDMC_IMAGE_ODB=$(R13_FINAL)/6_final.odb HDMC_IMAGE_DIR=$(BUILD)/images/r13 HDMC_IMAGE_ROUTED=1 \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/layout_image.tcl
+include $(ROOT)/release_1_3/proof.mk

@@ -31,8 +31,10 @@ COMPARE_FROM = 4
 FLOP = re.compile(r"^(DFFHQN|DFFHQ|SDFH)x\d+_ASAP7_75t_(R|L|SL|SRAM)$")
 CLOCK_GATE = re.compile(r"^ICGx\w+_ASAP7_75t_(R|L|SL|SRAM)$")
 BUFFER = re.compile(r"^(BUF|HB)\w+_ASAP7_75t_(R|L|SL|SRAM)$")
+INVERTER = re.compile(r"^INV\w+_ASAP7_75t_(R|L|SL|SRAM)$")
 OTHER_SEQUENTIAL = re.compile(r"^(DFFL|SDFL|DHL|DLL|DFFASR)\w*_ASAP7")
 MACRO_CLOCK_PINS = ("rclk", "wclk")
+STATE = "proof_state"
 
 
 class ProofError(Exception):
@@ -159,6 +161,24 @@ class Netlist:
                     pending.append(following)
         return domains, errors
 
+    # flop whose output reaches the net through buffers and inverters, and
+    # whether it arrives inverted against the value that the flop holds
+    def flop_source(self, net):
+        inverted = False
+        for _ in range(8):
+            if net not in self.driver:
+                return None
+            cell, pin = self.driver[net]
+            master, pins = self.cells[cell]
+            if FLOP.match(master):
+                return cell, inverted ^ (pin == "QN")
+            if BUFFER.match(master) or INVERTER.match(master):
+                inverted ^= bool(INVERTER.match(master))
+                net = plain(pins["A"])
+            else:
+                return None
+        return None
+
     def register(self, text):
         for name, (master, _) in sorted(self.cells.items()):
             if FLOP.match(master) and name.split("$")[0] == text:
@@ -205,21 +225,21 @@ def cell_models(masters):
     for master in sorted(masters):
         if master.startswith("DFFHQN"):
             text.append(f"module {master} (input CLK, input D, output QN);\n"
-                        "  reg state = 1'b0;\n"
-                        "  always @($global_clock) if (CLK) state <= D;\n"
-                        "  assign QN = ~state;\n"
+                        f"  reg {STATE} = 1'b0;\n"
+                        f"  always @($global_clock) if (CLK) {STATE} <= D;\n"
+                        f"  assign QN = ~{STATE};\n"
                         "endmodule\n")
         elif master.startswith("DFFHQ"):
             text.append(f"module {master} (input CLK, input D, output Q);\n"
-                        "  reg state = 1'b0;\n"
-                        "  always @($global_clock) if (CLK) state <= D;\n"
-                        "  assign Q = state;\n"
+                        f"  reg {STATE} = 1'b0;\n"
+                        f"  always @($global_clock) if (CLK) {STATE} <= D;\n"
+                        f"  assign Q = {STATE};\n"
                         "endmodule\n")
         elif master.startswith("SDFH"):
             text.append(f"module {master} (input CLK, input D, input SE, input SI, output QN);\n"
-                        "  reg state = 1'b0;\n"
-                        "  always @($global_clock) if (CLK) state <= SE ? SI : D;\n"
-                        "  assign QN = ~state;\n"
+                        f"  reg {STATE} = 1'b0;\n"
+                        f"  always @($global_clock) if (CLK) {STATE} <= SE ? SI : D;\n"
+                        f"  assign QN = ~{STATE};\n"
                         "endmodule\n")
         elif master.startswith("ICG"):
             text.append(f"module {master} (input CLK, input ENA, input SE, output GCLK);\n"
@@ -262,8 +282,11 @@ def stop(process):
         process.wait()
 
 
+# The old flops are seen as outputs, and each new flop is cut into the value
+# that it holds (an output) and the value that its readers get (an input).
 def design_script(netlist, name, models, work):
     libraries = " ".join(combinational_libraries())
+    expose = "expose" if name == "hdmc_old" else "expose -cut"
     return f"""read_verilog -formal {models}
 read_liberty -ignore_miss_func {libraries}
 read_liberty -lib {LIBRARY / (MACRO + '.lib')}
@@ -272,6 +295,7 @@ hierarchy -check -top hdmc
 proc
 flatten -noscopeinfo
 expose -evert t:{MACRO}
+{expose} w:*.{STATE}
 rename hdmc {name}
 opt_clean
 tee -q -o {work / (name + '_ports.txt')} portlist {name}
@@ -288,9 +312,46 @@ def read_ports(path):
     return ports
 
 
+def flop_ports(ports):
+    return {name: value for name, value in ports.items() if name.endswith(f".{STATE}") or name.endswith(f".{STATE}.i")}
+
+
+def block_ports(ports):
+    return {name: value for name, value in ports.items() if name not in flop_ports(ports)}
+
+
+# Flops of equal register name, each name once in each netlist. Renamed
+# flops stay apart: merging U with its renamed copy was tried, and it slowed
+# the bounded check, whose SAT then has to show the pre-selected base word
+# fresh at every weight write.
+def flop_pairs(old, new, excluded):
+    def by_register(netlist):
+        names = {}
+        for name, (master, _) in netlist.cells.items():
+            if FLOP.match(master):
+                names.setdefault(name.split("$")[0], []).append(name)
+        return {key: cells[0] for key, cells in names.items() if len(cells) == 1}
+
+    old_names, new_names = by_register(old), by_register(new)
+    return sorted((old_names[key], new_names[key]) for key in set(old_names) & set(new_names)
+                  if group(key) not in excluded)
+
+
+def group(register):
+    return re.sub(r"\[\d+\]", "", register.split("$")[0])
+
+
 # ============================================================================
 # Miter
 # ============================================================================
+
+# Each step of the miter is one set of clock edges, as in the cell models.
+# After the reset sequence, each new flop of a matched pair reads the old
+# flop's value, and the pair's own values are compared. While every pair
+# agrees, the new design sees exactly the values that it would hold itself,
+# so a port compare is taken only then: a disagreeing pair is reported as
+# such and dropped from the merge, and a port compare that fails with every
+# pair in agreement is a counterexample of the netlists themselves.
 
 def identifier(name):
     return "\\" + name + " "
@@ -300,7 +361,7 @@ def label(name):
     return re.sub(r"\W", "_", name)
 
 
-def miter_text(ports):
+def miter_text(ports, old_ports, new_ports, pairs):
     inputs = []
     wires = []
     logic = []
@@ -309,6 +370,7 @@ def miter_text(ports):
     compares = []
     macros = sorted({name.rsplit(".", 1)[0] for name in ports if "." in name})
 
+    # ports of the block
     for name, (direction, width) in sorted(ports.items()):
         if "." in name:
             continue
@@ -330,11 +392,13 @@ def miter_text(ports):
             new_connect.append(f"    .{name}(new_{name}),")
             compares.append((f"port {name}", width, f"old_{name} ^ new_{name}"))
 
+    # macros
     for index, macro in enumerate(macros):
         read = f"read_{index}"
+        base = label(macro)
         inputs.append(f"  input [63:0] {read},")
         logic.append(f"  reg [63:0] {read}_q = 64'd0;")
-        logic.append(f"  always @($global_clock) if (old_{label(macro)}_rclk) {read}_q <= prefix ? 64'd0 : {read};")
+        logic.append(f"  always @($global_clock) if (old_{base}_rclk) {read}_q <= prefix ? 64'd0 : {read};")
         for name, (direction, width) in sorted(ports.items()):
             if not name.startswith(macro + "."):
                 continue
@@ -344,12 +408,11 @@ def miter_text(ports):
                 new_connect.append(f"    .{identifier(name)}({read}_q),")
                 continue
             vector = f"[{width - 1}:0] " if width > 1 else ""
-            old, new = f"old_{label(macro)}_{pin.split('_')[0]}", f"new_{label(macro)}_{pin.split('_')[0]}"
-            wires.append(f"  wire {vector}{old};")
-            wires.append(f"  wire {vector}{new};")
-            old_connect.append(f"    .{identifier(name)}({old}),")
-            new_connect.append(f"    .{identifier(name)}({new}),")
-        base = f"{label(macro)}"
+            short = pin.split("_")[0]
+            wires.append(f"  wire {vector}old_{base}_{short};")
+            wires.append(f"  wire {vector}new_{base}_{short};")
+            old_connect.append(f"    .{identifier(name)}(old_{base}_{short}),")
+            new_connect.append(f"    .{identifier(name)}(new_{base}_{short}),")
         read_event = f"old_{base}_rclk & old_{base}_ren"
         write_event = f"old_{base}_wclk & old_{base}_wen"
         compares += [
@@ -363,14 +426,37 @@ def miter_text(ports):
             (f"{macro}.wmask_in at a write", 64, f"{{64{{{write_event}}}}} & (old_{base}_wmask ^ new_{base}_wmask)"),
         ]
 
-    outputs = []
-    names = []
+    # flops
+    merged = {new: index for index, (_, new) in enumerate(pairs)}
+    count = max(1, len(pairs))
+    wires.append(f"  wire [{count - 1}:0] old_pair;")
+    wires.append(f"  wire [{count - 1}:0] new_pair;")
+    for index, (old, _) in enumerate(pairs):
+        old_connect.append(f"    .{identifier(old + '.' + STATE)}(old_pair[{index}]),")
+    own = 0
+    for name, (direction, _) in sorted(flop_ports(new_ports).items()):
+        if direction != "output":
+            continue
+        cell = name[:-len(STATE) - 1]
+        if cell in merged:
+            index = merged[cell]
+            new_connect.append(f"    .{identifier(name)}(new_pair[{index}]),")
+            new_connect.append(f"    .{identifier(name + '.i')}(prefix ? new_pair[{index}] : old_pair[{index}]),")
+        else:
+            wires.append(f"  wire new_own_{own};")
+            new_connect.append(f"    .{identifier(name)}(new_own_{own}),")
+            new_connect.append(f"    .{identifier(name + '.i')}(new_own_{own}),")
+            own += 1
+
+    outputs = [f"  output [{count - 1}:0] pair_differs,"]
+    names = [("pair_differs", "pair")]
+    asserts = []
     for index, (name, width, expression) in enumerate(compares):
         vector = f"[{width - 1}:0] " if width > 1 else ""
         outputs.append(f"  output {vector}differs_{index},")
-        logic.append(f"  assign differs_{index} = {{{width}{{compare}}}} & ({expression});")
+        logic.append(f"  assign differs_{index} = {{{width}{{compare & pairs_agree}}}} & ({expression});")
+        asserts.append(f"  always @* check_{index}: assert (~|differs_{index});")
         names.append((f"differs_{index}", name))
-    every = " | ".join(f"(|differs_{index})" for index in range(len(compares)))
 
     text = f"""module proof_miter (
   input core_edge,
@@ -379,7 +465,7 @@ def miter_text(ports):
 {chr(10).join(outputs)[:-1]}
 );
 
-  // reset prefix
+  // reset sequence
   reg [6:0] prefix_step = 7'd0;
   reg [1:0] prefix_phase = 2'd0;
   wire prefix = prefix_step != 7'd{RESET_STEPS};
@@ -408,6 +494,14 @@ def miter_text(ports):
 
 {chr(10).join(wires)}
 
+  // matched flops
+  reg pairs_held = 1'b1;
+  wire pairs_agree = pairs_held & ~(|pair_differs);
+
+  assign pair_differs = prefix ? {count}'d0 : old_pair ^ new_pair;
+
+  always @($global_clock) pairs_held <= pairs_agree;
+
   hdmc_old old_design (
 {chr(10).join(old_connect)[:-1]}
   );
@@ -419,14 +513,14 @@ def miter_text(ports):
   // macro read data and compares
 {chr(10).join(logic)}
 
-  always @* assert (!({every}));
+{chr(10).join(asserts)}
 
 endmodule
 """
     return text, names
 
 
-def miter_script(work, names):
+def miter_script(work):
     return f"""read_rtlil {work / 'hdmc_old.il'}
 read_rtlil {work / 'hdmc_new.il'}
 read_verilog -formal {work / 'miter.v'}
@@ -435,9 +529,8 @@ proc
 flatten -noscopeinfo
 opt_clean
 chformal -lower
-sim -q -n {RESET_STEPS // 2} -w -assert proof_miter
+sim -n {RESET_STEPS // 2} -w -assert proof_miter
 chformal -remove
-write_rtlil {work / 'miter_reset.il'}
 opt -fast
 techmap
 opt -fast
@@ -473,20 +566,20 @@ def read_counterexample(path):
     return failing, values
 
 
-# The edges in each step of the trace, from the free edge inputs and the
-# spacing counter, as in the miter
+# The edges of each step, from the free edge inputs and the spacing counter
+# as the miter forms them
 def trace_edges(values, inputs, latches, frames):
     by_name = {(name, bit): index for index, (name, bit, _) in inputs.items()}
     since = 0
-    for index, (name, bit, inverted) in latches.items():
-        if name == "core_since_pkt":
-            since |= (values.get(("lo", index, 0), 0) ^ inverted) << bit
+    for name, bit, inverted in latches.values():
+        if name == "core_since_pkt" and inverted:
+            since |= 1 << bit
     edges = []
     for frame in range(frames):
-        core_edge = values.get(("pi", by_name[("core_edge", 0)], frame), 0)
-        pkt_edge = values.get(("pi", by_name[("pkt_edge", 0)], frame), 0)
-        pkt = pkt_edge and since == 2
-        core = core_edge or not pkt
+        core_edge = values.get(("pi", by_name.get(("core_edge", 0), -1), frame), 0)
+        pkt_edge = values.get(("pi", by_name.get(("pkt_edge", 0), -1), frame), 0)
+        pkt = bool(pkt_edge and since == 2)
+        core = bool(core_edge or not pkt)
         edges.append((core, pkt))
         if pkt:
             since = 0
@@ -495,6 +588,8 @@ def trace_edges(values, inputs, latches, frames):
     return edges
 
 
+# Steps that hold at least the given number of core_clk edges: at most
+# every third step is one of pkt_clk alone.
 def steps_for(cycles):
     steps = cycles
     while steps - (steps + 2) // 3 < cycles:
@@ -502,31 +597,46 @@ def steps_for(cycles):
     return steps
 
 
-def failure_report(work, names, counterexample, label_text):
+def failing_output(work, counterexample):
     inputs, outputs, latches = read_map(work / "miter.aim")
     failing, values = read_counterexample(counterexample)
     if failing is None or failing not in outputs:
-        return [f"proof-1.3: FAIL {label_text}, counterexample not readable ({counterexample})"]
-    port, bit, _ = outputs[failing]
-    frame = max(key[2] for key in values if key[0] == "pi")
+        raise ProofError(f"counterexample not readable ({counterexample})")
+    frame = max((key[2] for key in values if key[0] == "pi"), default=0)
+    return outputs[failing], frame, values, inputs, latches
+
+
+def failure_lines(work, names, counterexample, described=None):
+    (port, bit, _), frame, values, inputs, latches = failing_output(work, counterexample)
     edges = trace_edges(values, inputs, latches, frame + 1)
     core_cycles = sum(1 for core, _ in edges if core)
     pkt_cycles = sum(1 for _, pkt in edges if pkt)
-    described = dict(names)[port]
-    lines = [f"proof-1.3: FAIL {label_text}: {described} bit {bit} differs at step {frame} after reset, "
-             f"after {core_cycles} core_clk and {pkt_cycles} pkt_clk edges"]
+    described = described or f"{dict(names)[port]} bit {bit}"
+    lines = [f"proof-1.3: FAIL counterexample: {described} differs at step {frame} "
+             f"after the reset sequence, after {core_cycles} core_clk and {pkt_cycles} pkt_clk edges"]
     active = {}
     for (kind, index, step), value in values.items():
         if kind == "pi" and value and index in inputs:
             name = inputs[index][0]
             if name not in ("core_edge", "pkt_edge") and not name.startswith("read_"):
-                active.setdefault(step, set()).add(name)
+                active.setdefault(step, set()).add(f"{name}[{inputs[index][1]}]")
     for step in range(frame + 1):
         core, pkt = edges[step]
         clocks = "+".join(name for name, edge in (("core", core), ("pkt", pkt)) if edge)
-        lines.append(f"  step {step:3d} {clocks:8s} inputs at 1: {' '.join(sorted(active.get(step, []))) or '-'}")
-    lines.append(f"  trace: {counterexample}")
+        ones = " ".join(sorted(active.get(step, []))[:12]) or "-"
+        lines.append(f"  step {step:3d} {clocks:8s} inputs at 1: {ones}")
+    lines.append(f"  trace {counterexample}")
     return lines
+
+
+def prefix_failure(work, names):
+    log = (work / "miter.log").read_text()
+    match = re.search(r"Assertion proof_miter\.check_(\d+)", log)
+    if not match:
+        return None
+    cycles = re.findall(r"Simulating cycle (\d+)\.", log[:log.find("Failed assertion")])
+    step = cycles[-1] if cycles else "?"
+    return f"{dict(names)['differs_' + match.group(1)]} differs at step {step} of the reset sequence"
 
 
 # ============================================================================
@@ -537,18 +647,19 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--old", required=True, type=Path, help="synthesis of release 1.2")
     parser.add_argument("--new", required=True, type=Path, help="synthesis of release 1.3")
-    parser.add_argument("--depth", type=int, default=20, help="core_clk cycles after reset for the bounded check")
+    parser.add_argument("--depth", type=int, default=20, help="core_clk cycles after the reset for the bounded check")
     parser.add_argument("--timeout", type=int, default=2400, help="seconds for the whole run")
     parser.add_argument("--work", required=True, type=Path)
     parser.add_argument("--mutate", metavar="REGISTER", help="flop of the new netlist that gets an inverter on D")
-    parser.add_argument("--frames", type=int, default=2, help="time frames of the induction")
     parser.add_argument("--conflicts", type=int, default=1000, help="conflict limit of one induction query")
+    parser.add_argument("--unmerge", action="append", default=[], metavar="REGISTER",
+                        help="register, without bit index, whose flops are never merged")
     args = parser.parse_args()
     began = time.monotonic()
     work = args.work.resolve()
     work.mkdir(parents=True, exist_ok=True)
     result = work / "result.txt"
-    name = "proof-1.3"
+    details = []
 
     def remaining():
         return args.timeout - (time.monotonic() - began)
@@ -562,7 +673,7 @@ def main():
                 raise ProofError(f"missing {path}")
         if not combinational_libraries():
             raise ProofError(f"no Liberty files in {LIBRARY}")
-        details = [f"old netlist  {args.old}", f"new netlist  {args.new}"]
+        details += [f"old netlist  {args.old}", f"new netlist  {args.new}"]
 
         old = Netlist(args.old)
         new_path = args.new
@@ -585,7 +696,7 @@ def main():
                 raise ProofError(f"{title} netlist: {len(errors)} clock errors: " + "; ".join(errors[:5]))
             if counts["macros"] == 0 or counts["flops"] == 0:
                 raise ProofError(f"{title} netlist holds no flops or no macros")
-            details.append(f"{title:3s} cells {len(netlist.cells)}, flops {counts['flops']} "
+            details.append(f"{title} cells {len(netlist.cells)}, flops {counts['flops']} "
                            f"(scan flops {counts['scan flops']}), clock gates {counts['clock gates']}, "
                            f"macros {counts['macros']}, clock pins on core_clk {domains.get('core', 0)} "
                            f"and on pkt_clk {domains.get('pkt', 0)}")
@@ -614,84 +725,106 @@ def main():
                 raise ProofError(f"yosys failed on {title}, see {work / (title + '.log')}")
         old_ports = read_ports(work / "hdmc_old_ports.txt")
         new_ports = read_ports(work / "hdmc_new_ports.txt")
-        if old_ports != new_ports:
-            differ = sorted(set(old_ports.items()) ^ set(new_ports.items()))
-            raise ProofError("ports differ: " + " ".join(f"{n}" for n, _ in differ[:10]))
+        if block_ports(old_ports) != block_ports(new_ports):
+            differ = sorted(set(block_ports(old_ports).items()) ^ set(block_ports(new_ports).items()))
+            raise ProofError("ports differ: " + " ".join(name for name, _ in differ[:10]))
 
         # --------------------------------------------------------------------
-        # Miter and reset
+        # Miter, reset sequence and checks
         # --------------------------------------------------------------------
-        text, names = miter_text(old_ports)
-        (work / "miter.v").write_text(text)
-        (work / "miter.ys").write_text(miter_script(work, names))
-        status = run(["yosys", "-q", "-l", str(work / "miter.log"), str(work / "miter.ys")],
-                     work / "miter.out", max(1, remaining()), work)
-        if status is None:
-            raise ProofError(f"timeout building the miter after {args.timeout} s")
-        if status != 0:
-            log = (work / "miter.log").read_text()
-            if "Assertion" in log and "failed" in log:
-                step = log.count("Simulating cycle")
-                raise ProofError(f"outputs differ during the reset sequence (near half-step {step}), "
-                                 f"see {work / 'miter.log'}", )
-            raise ProofError(f"yosys failed on the miter, see {work / 'miter.log'}")
-        inputs, outputs, latches = read_map(work / "miter.aim")
-        expected = {"core_edge", "pkt_edge"} | {n for n, (d, _) in old_ports.items()
-                                                 if d == "input" and "." not in n
-                                                 and n not in CLOCKS and n not in FUNCTIONAL_ZERO}
-        expected |= {f"read_{i}" for i in range(sum(1 for n in old_ports if n.endswith(".rclk")))}
-        unexpected = sorted({n for n, _, _ in inputs.values()} - expected)
-        if unexpected:
-            raise ProofError(f"miter has inputs that are no ports: {' '.join(unexpected[:10])}")
-        details.append(f"miter: {len(inputs)} inputs, {len(outputs)} compared bits, {len(latches)} flops")
-
-        # --------------------------------------------------------------------
-        # Induction and bounded check, side by side
-        # --------------------------------------------------------------------
+        # A pair that disagrees is dropped and the miter made again
+        # A merged flop that drives an output port shows the old value there,
+        # so its disagreement is the port's.
+        driving = {}
+        for name, (direction, width) in block_ports(new_ports).items():
+            if direction == "output" and "." not in name:
+                for bit in range(width):
+                    source = new.flop_source(f"{name}[{bit}]" if width > 1 else name)
+                    if source:
+                        driving[source[0]] = f"{name}[{bit}]" if width > 1 else name
+        excluded = set(args.unmerge)
         steps = steps_for(args.depth)
-        induction_script = (f"&r {work / 'miter.aig'}; &ps; &scorr -F {args.frames} -C {args.conflicts} -v; &ps; &put; "
-                            f"scleanup; print_stats")
-        bounded_script = (f"read_aiger {work / 'miter.aig'}; print_stats; bmc3 -F {steps + 1} -T {int(max(1, remaining()))} -v; "
-                          f"write_cex -n {work / 'counterexample.txt'}")
-        induction = start(["yosys-abc", "-c", induction_script], work / "induction.log", work)
-        bounded = start(["yosys-abc", "-c", bounded_script], work / "bounded.log", work)
-        induction_verdict = None
-        bounded_verdict = None
-        while induction_verdict != "pass" and (induction_verdict is None or bounded_verdict is None):
-            if remaining() <= 0:
+        for attempt in range(6):
+            pairs = flop_pairs(old, new, excluded)
+            text, names = miter_text(block_ports(old_ports), old_ports, new_ports, pairs)
+            (work / "miter.v").write_text(text)
+            (work / "miter.ys").write_text(miter_script(work))
+            status = run(["yosys", "-l", str(work / "miter.log"), str(work / "miter.ys")],
+                         work / "miter.out", max(1, remaining()), work)
+            if status is None:
+                raise ProofError(f"timeout building the miter after {args.timeout} s")
+            if status != 0:
+                reset_failure = prefix_failure(work, names)
+                if reset_failure:
+                    raise ProofError(f"counterexample: {reset_failure} (from the all-zero state, "
+                                     f"resets low, other inputs 0)")
+                raise ProofError(f"yosys failed on the miter, see {work / 'miter.log'}")
+            inputs, outputs, latches = read_map(work / "miter.aim")
+
+            # Signal correspondence and the bounded check run side by side.
+            # The bounded check reads the miter itself and not the reduced
+            # one, so that its verdict rests on no reduction.
+            induction = start(["yosys-abc", "-c",
+                               f"&r {work / 'miter.aig'}; &ps; &scorr -C {args.conflicts} -v; &ps; &put; "
+                               f"scleanup; print_stats"], work / "induction.log", work)
+            bounded = start(["yosys-abc", "-c",
+                             f"read_aiger {work / 'miter.aig'}; print_stats; "
+                             f"bmc3 -F {steps + 1} -T {int(max(1, remaining() - 20))} -v; "
+                             f"write_cex -n {work / 'counterexample.txt'}"], work / "bounded.log", work)
+            induction_verdict = None
+            bounded_verdict = None
+            disagreeing = None
+            while remaining() > 0 and induction_verdict != "pass" and disagreeing is None \
+                    and (induction_verdict is None or bounded_verdict is None):
+                if bounded_verdict is None and bounded.poll() is not None:
+                    log = (work / "bounded.log").read_text()
+                    if "was asserted in frame" in log:
+                        (port, bit, _), frame, _, _, _ = failing_output(work, work / "counterexample.txt")
+                        described = None
+                        if port == "pair_differs":
+                            disagreeing = pairs[bit]
+                            if disagreeing[1] not in driving:
+                                break
+                            described = f"port {driving[disagreeing[1]]} (flop {disagreeing[1]})"
+                        stop(induction)
+                        lines = failure_lines(work, names, work / "counterexample.txt", described)
+                        finish(result, lines[0], lines[1:] + details)
+                    match = re.search(r"No output asserted in (\d+) frames", log)
+                    bounded_verdict = "pass" if match and int(match.group(1)) >= steps + 1 else "undecided"
+                if induction_verdict is None and induction.poll() is not None:
+                    log = (work / "induction.log").read_text()
+                    match = re.findall(r"lat =\s*(\d+)\s+and =\s*(\d+)", log)
+                    induction_verdict = "pass" if match and match[-1] == ("0", "0") else "undecided"
+                time.sleep(2)
+            stop(induction)
+            stop(bounded)
+            if disagreeing is None:
                 break
-            if bounded_verdict is None and bounded.poll() is not None:
-                log = (work / "bounded.log").read_text()
-                if "was asserted in frame" in log:
-                    bounded_verdict = "fail"
-                    stop(induction)
-                    finish(result, *split(failure_report(work, names, work / "counterexample.txt",
-                                                          "counterexample"), details))
-                match = re.search(r"No output asserted in (\d+) frames", log)
-                bounded_verdict = "pass" if match and int(match.group(1)) >= steps + 1 else "undecided"
-            if induction_verdict is None and induction.poll() is not None:
-                log = (work / "induction.log").read_text()
-                match = re.findall(r"lat =\s*(\d+)\s+and =\s*(\d+)", log)
-                induction_verdict = "pass" if match and match[-1] == ("0", "0") else "undecided"
-            time.sleep(2)
-        stop(induction)
-        stop(bounded)
+            excluded.add(group(disagreeing[1]))
+            details.append(f"flop pair {disagreeing[1]} disagrees, {group(disagreeing[1])} dropped from the merge")
+        else:
+            raise ProofError("flop pairs kept disagreeing after 6 attempts")
+
+        # --------------------------------------------------------------------
+        # Verdict
+        # --------------------------------------------------------------------
         elapsed = time.monotonic() - began
-        details.append(f"induction: {induction_verdict or 'timeout'}; bounded check of {steps + 1} steps: "
-                       f"{bounded_verdict or 'timeout'}; {elapsed:.0f} s")
+        details += [f"miter: {len(inputs)} inputs, {len(outputs)} compared bits, {len(latches)} flops, "
+                    f"{len(pairs)} flop pairs merged after the reset sequence",
+                    f"induction: {induction_verdict or 'timeout'}; bounded check of {steps + 1} steps: "
+                    f"{bounded_verdict or 'timeout'}; {elapsed:.0f} s"]
         if induction_verdict == "pass":
-            finish(result, f"{name}: PASS proved (induction, signal correspondence over {args.frames} frames, "
-                           f"from the state after the reset sequence)", details)
+            finish(result, "proof-1.3: PASS proved (induction: signal correspondence from the state after "
+                           "the reset sequence)", details)
         if bounded_verdict == "pass":
-            finish(result, f"{name}: PASS bounded to {args.depth} cycles of core_clk from the all-zero state "
-                           f"and the reset sequence ({steps + 1} steps)", details)
-        finish(result, f"{name}: FAIL undecided/timeout after {elapsed:.0f} s", details)
+            finish(result, f"proof-1.3: PASS bounded to {args.depth} cycles of core_clk after the reset "
+                           f"sequence ({steps + 1} steps) from the all-zero state", details)
+        log = (work / "bounded.log").read_text() if (work / "bounded.log").exists() else ""
+        reached = [int(frame) + 1 for frame in re.findall(r"^\s*(\d+) \+ :", log, re.M)]
+        frames = f", bounded check clean for {max(reached)} of {steps + 1} steps" if reached else ""
+        finish(result, f"proof-1.3: FAIL undecided/timeout after {elapsed:.0f} s{frames}", details)
     except ProofError as error:
-        finish(result, f"{name}: FAIL {error}", details if "details" in locals() else [])
-
-
-def split(lines, details):
-    return lines[0], lines[1:] + details
+        finish(result, f"proof-1.3: FAIL {error}", details)
 
 
 if __name__ == "__main__":

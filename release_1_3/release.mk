@@ -37,7 +37,7 @@ INPUTS_r13_route     := $(R13_LATE) release_1_3/grt_pre.tcl release_1_2/grt_pre.
                         $(R13_RESULTS)/4_cts.odb
 INPUTS_r13_final     := $(R13_LATE) flow/final_pre.tcl flow/final_post.tcl flow/fixed_gds_date.py \
                         $(R13_RESULTS)/5_route.odb
-INPUTS_r13_eco       := $(R13_LATE) flow/eco.tcl release_1_3/eco_timing.tcl flow/vt_share.tcl flow/final_pre.tcl flow/final_post.tcl flow/fixed_gds_date.py \
+INPUTS_r13_eco       := $(R13_LATE) release_1_3/eco.tcl release_1_3/eco_timing.tcl flow/vt_share.tcl flow/final_pre.tcl flow/final_post.tcl flow/fixed_gds_date.py \
                         $(R13_RESULTS)/6_final.odb
 
 $(STAMPS)/r13_synth.sha:     $(STAMPS)/r13_source.done $(STAMPS)/tech.done
@@ -102,12 +102,12 @@ $(STAMPS)/r13_final.done: $(STAMPS)/r13_final.sha
 	$(WITHDRAWN) $(R13_LOGS) $(R13_RESULTS)/6_final.odb $(R13_RESULTS)/6_final.v
 	touch $@
 
-# The 1.0 ECO script, then the 1.2 setup, slew and hold repair by Vt swap, on
+# The 1.0 ECO script, then the setup, slew and hold repair by Vt swap, on
 # the routed 1.3 design. No wire is rerouted, so the clock trunks keep their
 # rule, and the route stage kept the east margin clear.
 $(STAMPS)/r13_eco.done: $(STAMPS)/r13_eco.sha
 	$(R13_ORFS) FLOW_VARIANT=$(R13_VARIANT)_eco HDMC_ECO_FROM=$(R13_VARIANT) \
-	  run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	  run RUN_SCRIPT=$(ROOT)/release_1_3/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	for step in setup setup_2 hold setup_3 check; do \
 	  $(R13_ORFS) FLOW_VARIANT=$(R13_VARIANT)_eco HDMC_ECO_FROM=$(R13_VARIANT) HDMC_ECO_STEP=$$step \
 	    run RUN_SCRIPT=$(ROOT)/release_1_3/eco_timing.tcl RUN_LOG_NAME_STEM=6_0_eco_$$step || exit 1; \

@@ -202,6 +202,12 @@ the block is cycle-exact to 1.1 at every port. REVISION therefore still reads
 0x0000_0101, so software cannot tell release 1.2 from release 1.1 by reading
 it. The changes of 1.2 are inside the block (HDMC Specification, section 11).
 
+Release 1.3 changes nothing in this document either. It is cycle-exact to
+1.2 at every port, at a core_clk of 800 ps (1.25 GHz), and its port budgets
+are the same absolute times. REVISION still reads 0x0000_0101, so software
+cannot tell release 1.3 from 1.1 or 1.2 by reading it (HDMC Specification,
+section 12).
+
 4.2 Access
 ----------
 

@@ -44,3 +44,39 @@ on the E6 cancel sum (``g_slice[6].u_cancel.cancel_e6[2]``).
 Run a7 added a Kogge-Stone tree for the E6 cancel sum, which has the
 tightest stage, and two copies of each error-sign register beside the LMS
 and offset adders, loaded at the same edge as cancel_e6.
+Its branch balance first left one branch 114 ps late, where a move joined a
+gate to a net whose other loads the wire model did not see. The hook now
+undoes any move that leaves a branch further from the mean (12 moves, 2
+undone), and the clock tree of run a7 was built again with it: branch means
+345.5 to 389.0 ps at SS against an ungated mean of 349.6 ps. After the tree
+the flow reported -13.4 ps (one endpoint), and after global routing its
+repair ended at -11.5 ps with 7 endpoints under the 5 ps margin. Detailed
+routing ended with no violation after 43.6 min at 8 threads in run a5, with
+17.5 GB of peak memory, and run a7 took about as long beside it.
+
+2 ECO stage
+===========
+
+The 1.2 ECO scripts stopped on both runs at their own report checks. In run
+a5 the slew report of the slow corner listed 15 pins where STA counted 17,
+and in run a7 the 1.0 slew script found its slow-corner report empty after
+one swap while STA counted one pin over the limit at FF. Release 1.3 has its
+own copies of both scripts (``release_1_3/eco.tcl``,
+``release_1_3/eco_timing.tcl``) that read the report of both corners and
+count its own violation lines, and a third setup step after the hold swaps.
+Run a5 also showed its hold step cannot mend a port path: the first flop of
+chain 7 took scan_in[7] without the input buffer, at -10.0 ps of hold in the
+flow's view. In run a7 the port keeps its buffer.
+
+In run a7 the stage swapped the drivers over 90% of the slew limit, and the
+flow's view ended at +11.34 ps of setup and +8.04 ps of hold, with one pin at
+FF still over 90% of the slew limit at a driver already SLVT::
+
+    eco: round 2, 1 slew violators
+    eco: place11445 is BUFx5_ASAP7_75t_SL already, left as it is
+    worst slack max 11.34
+    worst slack min 8.04
+
+Run a7's ECO stage and sign-off were run by hand with the committed scripts
+(``make release-1.3`` would have synthesized again, since an edit of
+``tests/test.mk`` changed the inputs of the 1.3 source copy).

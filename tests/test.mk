@@ -134,8 +134,9 @@ test-fourstate-1.1: release-1.1-source
 test-flow: release-1.3-place
 	$(TEST_MAKE) -j4 -k -Otarget test-placed-floorplan test-placed-supply test-placed-early test-placed-withdrawn
 
-# The proof needs the synthesis of the 1.1 copy, which only this lane makes.
-test-proof-1.2: release-1.1-synth
+# The proof needs the syntheses of the 1.1 and 1.2 copies, which only this
+# lane makes.
+test-proof-1.2: release-1.1-synth release-1.2-synth
 	$(TEST_MAKE) proof-1.2
 
 # The capped proof needs the synthesis of the 1.2 copy, and that of 1.3 from

@@ -57,13 +57,13 @@ if {[string match setup* $step]} {
       }
     }
   }
-  # Drivers of pins over 90% of the Liberty slew limit at SS take their
+  # Drivers of pins over 90% of the Liberty slew limit at SS or FF take their
   # faster twin too, as the flow repaired slew to that margin before the
   # route. The scan order leaves some long hops (113 um in run g3), whose
   # flop drives 0.3199 ns at SS against 0.32 ns. Hold buffers keep their Vt.
   set slew_limit [expr {0.9 * 320}]
   set_max_transition $slew_limit [current_design]
-  with_output_to_variable text {report_check_types -max_slew -violators -corner slow}
+  with_output_to_variable text {report_check_types -max_slew -violators}
   set slew_pins 0
   set slew_lines [regexp -all {\(VIOLATED\)} $text]
   foreach line [split $text "\n"] {
@@ -77,8 +77,21 @@ if {[string match setup* $step]} {
     }
     foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
       set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-      if {![string match HB* [[$inst getMaster] getName]]} {
-        lappend cells $inst
+      if {[string match HB* [[$inst getMaster] getName]]} {
+        continue
+      }
+      lappend cells $inst
+      # A driver that is SLVT already gets a sharper input edge from the
+      # cells that drive it (run a7: 320.04 ps at FF behind a BUFx5 SLVT).
+      if {[faster_twin [[$inst getMaster] getName]] eq ""} {
+        foreach input [get_pins -quiet -of_objects [get_cells -of_objects $driver] -filter "direction == input"] {
+          foreach source [get_pins -quiet -of_objects [get_nets -quiet -of_objects $input] -filter "direction == output"] {
+            set source_inst [sta::sta_to_db_inst [get_cells -of_objects $source]]
+            if {![string match HB* [[$source_inst getMaster] getName]]} {
+              lappend cells $source_inst
+            }
+          }
+        }
       }
     }
   }
@@ -86,7 +99,7 @@ if {[string match setup* $step]} {
     puts "eco_timing: FAIL read $slew_pins of $slew_lines violations over $slew_limit ps in the report, STA counts [sta::max_slew_violation_count]"
     exit 1
   }
-  puts "eco_timing: $slew_pins pins over $slew_limit ps of slew at SS"
+  puts "eco_timing: $slew_pins pins over $slew_limit ps of slew at SS or FF"
 
   set swapped 0
   foreach inst [lsort -unique $cells] {

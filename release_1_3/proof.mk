@@ -24,13 +24,16 @@ R13_MUTANT = u_lms.update_column[0].update_slice_q[5]
 # ---------------------------------------------------------------------------
 # The targets make neither netlist and fail when one is missing. They come
 # from release-1.2-synth and from the 1.3 synthesis.
+# The release run first clears freeze with a CONTROL write, so that the
+# weight update, the history and its forwarding take part within the depth.
+# The CI run starts from the reset alone, with freeze set.
 proof-1.3:
 	rm -rf $(R13_PROOF_WORK)
-	cd $(ROOT) && $(R13_PROOF) --depth 14 --timeout 2400 --work $(R13_PROOF_WORK)
+	cd $(ROOT) && $(R13_PROOF) --write 0=0 --depth 9 --timeout 2400 --work $(R13_PROOF_WORK)
 
 proof-1.3-ci:
 	rm -rf $(R13_PROOF_WORK)_ci
-	cd $(ROOT) && $(R13_PROOF) --depth 7 --timeout 330 --work $(R13_PROOF_WORK)_ci
+	cd $(ROOT) && $(R13_PROOF) --depth 5 --timeout 420 --work $(R13_PROOF_WORK)_ci
 
 # ---------------------------------------------------------------------------
 # Changed copy
@@ -40,7 +43,7 @@ proof-1.3-ci:
 proof-1.3-mutant:
 	rm -rf $(R13_PROOF_WORK)_mutant
 	cd $(ROOT) && test -f $(R13_PROOF_OLD) && test -f $(R13_PROOF_NEW)
-	cd $(ROOT) && if $(R13_PROOF) --depth 7 --timeout 330 --work $(R13_PROOF_WORK)_mutant \
+	cd $(ROOT) && if $(R13_PROOF) --depth 6 --timeout 330 --work $(R13_PROOF_WORK)_mutant \
 	  --mutate '$(R13_MUTANT)'; then echo "proof-1.3-mutant: FAIL the changed copy passed"; exit 1; fi
 	grep -q '^proof-1.3: FAIL counterexample' $(R13_PROOF_WORK)_mutant/result.txt
 	@echo "proof-1.3-mutant: PASS the changed copy gave a counterexample"

@@ -17,7 +17,6 @@ LIBRARY = ROOT / "build" / "platform" / "asap7" / "lib" / "NLDM"
 MACRO = "fakeregfile_64x64"
 
 CLOCKS = {"core_clk": "core", "pkt_clk": "pkt"}
-RESETS = ("core_rst_n", "pkt_rst_n")
 FUNCTIONAL_ZERO = ("scan_en", "test_mode")
 
 # Both resets are held low for 80 steps, each with a core_clk edge and every
@@ -27,6 +26,18 @@ FUNCTIONAL_ZERO = ("scan_en", "test_mode")
 RESET_STEPS = 80
 PKT_EVERY = 3
 COMPARE_FROM = 4
+
+# Each register write after the reset gets 60 more steps: ready rises by the
+# sixth pkt_clk edge, and the three words, the crossing and the status word
+# take about 15 pkt_clk edges.
+WRITE_STEPS = 60
+SEQUENCE = {
+    "core_rst_n": "!resetting",
+    "pkt_rst_n": "!resetting",
+    "cmd_in_valid": "sending",
+    "cmd_in_data": "word",
+    "cmd_out_ready": "1'b1",
+}
 
 FLOP = re.compile(r"^(DFFHQN|DFFHQ|SDFH)x\d+_ASAP7_75t_(R|L|SL|SRAM)$")
 CLOCK_GATE = re.compile(r"^ICGx\w+_ASAP7_75t_(R|L|SL|SRAM)$")
@@ -313,7 +324,8 @@ def read_ports(path):
 
 
 def flop_ports(ports):
-    return {name: value for name, value in ports.items() if name.endswith(f".{STATE}") or name.endswith(f".{STATE}.i")}
+    return {name: value for name, value in ports.items()
+            if name.endswith(f".{STATE}") or name.endswith(f".{STATE}.i")}
 
 
 def block_ports(ports):
@@ -321,9 +333,8 @@ def block_ports(ports):
 
 
 # Flops of equal register name, each name once in each netlist. Renamed
-# flops stay apart: merging U with its renamed copy was tried, and it slowed
-# the bounded check, whose SAT then has to show the pre-selected base word
-# fresh at every weight write.
+# flops stay apart, because a merged U would make the bounded check show the
+# pre-selected base word fresh at every weight write, which slows it down.
 def flop_pairs(old, new, excluded):
     def by_register(netlist):
         names = {}
@@ -361,7 +372,7 @@ def label(name):
     return re.sub(r"\W", "_", name)
 
 
-def miter_text(ports, old_ports, new_ports, pairs):
+def miter_text(ports, new_ports, pairs, writes):
     inputs = []
     wires = []
     logic = []
@@ -382,7 +393,8 @@ def miter_text(ports, old_ports, new_ports, pairs):
                 value = f"{width}'d0"
             else:
                 inputs.append(f"  input {vector}{name},")
-                value = f"prefix ? {width}'d0 : {name}"
+                zero = f"{width}'d0"
+                value = f"prefix ? {SEQUENCE.get(name, zero)} : {name}"
             old_connect.append(f"    .{name}({value}),")
             new_connect.append(f"    .{name}({value}),")
         else:
@@ -458,6 +470,11 @@ def miter_text(ports, old_ports, new_ports, pairs):
         asserts.append(f"  always @* check_{index}: assert (~|differs_{index});")
         names.append((f"differs_{index}", name))
 
+    words = [word for address, value in writes
+             for word in (0x1A00 | address, value >> 16, value & 0xFFFF)]
+    cases = "\n".join(f"      4'd{index}: word = 16'h{word:04x};" for index, word in enumerate(words))
+    total = RESET_STEPS + WRITE_STEPS * len(writes)
+
     text = f"""module proof_miter (
   input core_edge,
   input pkt_edge,
@@ -465,18 +482,43 @@ def miter_text(ports, old_ports, new_ports, pairs):
 {chr(10).join(outputs)[:-1]}
 );
 
-  // reset sequence
-  reg [6:0] prefix_step = 7'd0;
+  // reset sequence and register writes
+  reg [8:0] prefix_step = 9'd0;
   reg [1:0] prefix_phase = 2'd0;
-  wire prefix = prefix_step != 7'd{RESET_STEPS};
-  wire compare = prefix_step >= 7'd{COMPARE_FROM};
+  wire prefix = prefix_step != 9'd{total};
+  wire resetting = prefix_step < 9'd{RESET_STEPS};
+  wire compare = prefix_step >= 9'd{COMPARE_FROM};
 
   always @($global_clock) begin
     if (prefix) begin
-      prefix_step <= prefix_step + 7'd1;
+      prefix_step <= prefix_step + 9'd1;
       prefix_phase <= prefix_phase == 2'd{PKT_EVERY - 1} ? 2'd0 : prefix_phase + 2'd1;
     end
   end
+
+  reg [3:0] words_sent = 4'd0;
+  reg [3:0] answers = 4'd0;
+  reg answer_bad = 1'b0;
+  wire sending = prefix & ~resetting & words_sent != 4'd{len(words)};
+  reg [15:0] word;
+
+  always @* begin
+    case (words_sent)
+{cases}
+      default: word = 16'h0000;
+    endcase
+  end
+
+  always @($global_clock) begin
+    if (prefix && pkt_tick && sending && old_cmd_in_ready)
+      words_sent <= words_sent + 4'd1;
+    if (prefix && pkt_tick && old_cmd_out_valid) begin
+      answers <= answers + 4'd1;
+      answer_bad <= answer_bad | old_cmd_out_data[15:8] != 8'h15 | old_cmd_out_data[7:0] != 8'h00;
+    end
+  end
+
+  always @* if (prefix_step == 9'd{total - 1}) check_write: assert (answers == 4'd{len(writes)} && !answer_bad);
 
   // clock edges
   // A pkt_clk edge needs two core_clk edges since the one before, because
@@ -520,7 +562,7 @@ endmodule
     return text, names
 
 
-def miter_script(work):
+def miter_script(work, steps):
     return f"""read_rtlil {work / 'hdmc_old.il'}
 read_rtlil {work / 'hdmc_new.il'}
 read_verilog -formal {work / 'miter.v'}
@@ -529,7 +571,7 @@ proc
 flatten -noscopeinfo
 opt_clean
 chformal -lower
-sim -n {RESET_STEPS // 2} -w -assert proof_miter
+sim -n {steps // 2} -w -assert proof_miter
 chformal -remove
 opt -fast
 techmap
@@ -631,6 +673,8 @@ def failure_lines(work, names, counterexample, described=None):
 
 def prefix_failure(work, names):
     log = (work / "miter.log").read_text()
+    if "Assertion proof_miter.check_write" in log:
+        return "the register writes after the reset were not all answered with status OK"
     match = re.search(r"Assertion proof_miter\.check_(\d+)", log)
     if not match:
         return None
@@ -643,6 +687,11 @@ def prefix_failure(work, names):
 # Main
 # ============================================================================
 
+def register_write(text):
+    address, value = text.split("=")
+    return int(address, 16), int(value, 16)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--old", required=True, type=Path, help="synthesis of release 1.2")
@@ -652,6 +701,8 @@ def main():
     parser.add_argument("--work", required=True, type=Path)
     parser.add_argument("--mutate", metavar="REGISTER", help="flop of the new netlist that gets an inverter on D")
     parser.add_argument("--conflicts", type=int, default=1000, help="conflict limit of one induction query")
+    parser.add_argument("--write", action="append", default=[], type=register_write, metavar="ADDRESS=VALUE",
+                        help="register write sent on the packet channel after the reset, in hexadecimal")
     parser.add_argument("--unmerge", action="append", default=[], metavar="REGISTER",
                         help="register, without bit index, whose flops are never merged")
     args = parser.parse_args()
@@ -742,19 +793,22 @@ def main():
                     source = new.flop_source(f"{name}[{bit}]" if width > 1 else name)
                     if source:
                         driving[source[0]] = f"{name}[{bit}]" if width > 1 else name
+        written = "".join(f" and a write of 0x{value:x} to register 0x{address:02x}" for address, value in args.write)
         excluded = set(args.unmerge)
         steps = steps_for(args.depth)
         for attempt in range(6):
             pairs = flop_pairs(old, new, excluded)
-            text, names = miter_text(block_ports(old_ports), old_ports, new_ports, pairs)
+            text, names = miter_text(block_ports(old_ports), new_ports, pairs, args.write)
             (work / "miter.v").write_text(text)
-            (work / "miter.ys").write_text(miter_script(work))
+            (work / "miter.ys").write_text(miter_script(work, RESET_STEPS + WRITE_STEPS * len(args.write)))
             status = run(["yosys", "-l", str(work / "miter.log"), str(work / "miter.ys")],
                          work / "miter.out", max(1, remaining()), work)
             if status is None:
                 raise ProofError(f"timeout building the miter after {args.timeout} s")
             if status != 0:
                 reset_failure = prefix_failure(work, names)
+                if reset_failure and reset_failure.startswith("the register writes"):
+                    raise ProofError(reset_failure)
                 if reset_failure:
                     raise ProofError(f"counterexample: {reset_failure} (from the all-zero state, "
                                      f"resets low, other inputs 0)")
@@ -811,20 +865,22 @@ def main():
         elapsed = time.monotonic() - began
         details += [f"miter: {len(inputs)} inputs, {len(outputs)} compared bits, {len(latches)} flops, "
                     f"{len(pairs)} flop pairs merged after the reset sequence",
-                    f"induction: {induction_verdict or 'timeout'}; bounded check of {steps + 1} steps: "
+                    f"induction: {induction_verdict or 'timeout'}; bounded check of {steps} steps: "
                     f"{bounded_verdict or 'timeout'}; {elapsed:.0f} s"]
         if induction_verdict == "pass":
             finish(result, "proof-1.3: PASS proved (induction: signal correspondence from the state after "
                            "the reset sequence)", details)
         if bounded_verdict == "pass":
             finish(result, f"proof-1.3: PASS bounded to {args.depth} cycles of core_clk after the reset "
-                           f"sequence ({steps + 1} steps) from the all-zero state", details)
+                           f"sequence{written} ({steps} steps of either clock) from the all-zero state", details)
         log = (work / "bounded.log").read_text() if (work / "bounded.log").exists() else ""
         reached = [int(frame) + 1 for frame in re.findall(r"^\s*(\d+) \+ :", log, re.M)]
-        frames = f", bounded check clean for {max(reached)} of {steps + 1} steps" if reached else ""
+        frames = f", bounded check clean for {max(reached) - 1} of {steps} steps" if reached else ""
         finish(result, f"proof-1.3: FAIL undecided/timeout after {elapsed:.0f} s{frames}", details)
     except ProofError as error:
         finish(result, f"proof-1.3: FAIL {error}", details)
+    except Exception as error:
+        finish(result, f"proof-1.3: FAIL internal error {error!r}", details)
 
 
 if __name__ == "__main__":

@@ -158,6 +158,56 @@ figure. The database holds 6,114: the message counts only the buffers made
 after the last rolled-back insertion (run r12_count). 77% of them served scan
 hops, so the plan's assumption held and the targets stand.
 
+## Release 1.3
+
+Release 1.3 is the 1.25 GHz speed grade: the 1.2 function with core_clk at
+800 ps, for the 10 GS/s converter (HDMC Specification, section 12). Ports,
+pins, outline, macro places, grid, bumps, registers and latency are those of
+1.2, and the block is cycle-exact to 1.2 at every port, so it also serves the
+9 GS/s converter. The RTL patch (`release_1_3/rtl.patch`, after those of 1.1
+and 1.2) registers the LMS base a cycle early, keeps the step magnitudes, U
+select and error sign beside the LMS adders, registers 2^ostep and its mask
+at the OSTEP write, builds the loop adders, the cancel sum and the inverse
+butterflies as prefix trees that synthesis keeps, and gates U and LW per
+macro column. Variant release_1_3 is a full flow at 800 ps
+(`release_1_3/config.mk`: both 800 ps SDCs and ABC_CLOCK_PERIOD_IN_PS = 800)
+whose clock-tree hook balances the gated branches, feeds each macro gate
+from its earliest leaf and bounds scan hops, whose route keeps the east
+margin clear, and whose ECO swaps Vt only, so the clock trunks keep their
+double-spacing rule. `signoff/hdmc_1_3.toml` (name hdmc-release_1_3) has the
+goals of the grade.
+
+The 1.3 figures are from run a7, the fourth full 1.3 flow, built in the
+development checkout from the inputs of commit 7076f2d with the ECO scripts
+of this commit run by hand (`runs/r13_closure.rst`). Its sign-off ended
+
+    SIGNOFF FAIL hdmc-release_1_3 (not signed off): 24 passed; failed: gatesim, electrical, record; open: bench, coverage, mutants
+
+with goals 9 of 9 (period 0.8 ns). The electrical miss is one pin at FF at
+320.04 ps against 320 ps, and the second ECO pass below addresses it. The
+bench, coverage, mutants and gatesim items fail on one run only: the locked
+bench's reference model gives up on run random, seed 1, at 800 ps (9,504
+candidate states against its limit of 3,000), and does so on the 1.2 RTL at
+800 ps as well. These items stand in `signoff/pending`, so release 1.3 is
+**not signed off**: its verdict can at best be SIGNOFF OPEN. The function
+checks of the same 1.3 copy pass at 889 ps (`signoff/hdmc_1_3_889.toml`:
+bench 16 of 16, coverage, mutants 90% and 95%).
+
+| Figure | 1.2 (run g4, 889 ps) | 1.3 (run a7, 800 ps) | 1.3 target |
+|---|---|---|---|
+| period of core_clk | 0.889 ns | 0.8 ns | at most 0.8 ns |
+| setup at SS, func and shift | +8.4 ps, +188.2 ps | +11.3 ps, +195.0 ps | >= 0 |
+| hold at SS, TT, FF | +24.9, +14.2, +5.3 ps | +17.3, +14.1, +8.1 ps | >= 0 |
+| port skew at SS, core_clk | 35.1 ps | 28.2 ps | 40 ps |
+| power on the workload (TT) | 64.43 mW | 70.78 mW | at most 75 mW |
+| macro power | 32.89 mW | 35.27 mW | at most 36 mW |
+| clock power | 7.11 mW | 7.42 mW | at most 8.3 mW |
+| cell area | 6,106.3 um2 | 6,421.3 um2 | at most 6,437.6 um2 |
+| IR drop | 1.11%, 1.14% | 1.46% | 3% |
+| gated branch means, SS | 59.5 ps spread | 39.9 ps spread | balanced |
+| starting utilization | 47.0% | 48.5% (1.0 outline) | 47% |
+| placed cells | 44,064 | 47,094 | |
+
 ## Targets and results
 
 The targets are the specification's (`signoff/hdmc.limits.toml` and the
@@ -231,6 +281,29 @@ the documents (runs g1 to g4 and e5, `runs/r12_release.rst`). No target of
 the locked bench cannot catch (survivors 5, 12, 13 and 107), each with its
 reason. Survivor 13 is new in 1.2 (one macro gate's SE stuck at 1), and the
 proof of `make proof-1.2` fails on it. No item of 1.0 or 1.1 is pending.
+
+Release 1.3 is open. Done: the count of the 1.2 misses at 800 ps (run
+r13_count), the RTL patch, the 800 ps SDCs and variant, the clock-tree,
+route and ECO hooks, the sign-off configuration with its goals, the
+sequential proof against the 1.2 synthesis (`make proof-1.3`; it fails on a
+changed copy, `make proof-1.3-mutant`), the function checks at 800 and
+889 ps, the 1.3 views and own checks in make, the two-lane `make signoff`,
+the CI lane and the documents. Open:
+
+- the release run: no uninterrupted `make signoff` from a clean checkout has
+  built 1.0 to 1.3 at one commit (findings F1 and R26), and run a7 was built
+  across commits with its ECO run by hand, so no 1.3 digest is recorded and
+  `make signoff` stops at `digest-1.3` until one is;
+- the verdict: the locked bench's reference model fails run random, seed 1,
+  at 800 ps, so bench, coverage, mutants and gatesim of hdmc-release_1_3 stand
+  in `signoff/pending`, and 1.3 can reach SIGNOFF OPEN, not PASS;
+- the record row of hdmc-release_1_3 in `runs/signoff.csv`;
+- the starting utilization: the 1.3 synthesis fills the 1.0 outline to 48.5%
+  against the 47% target (the outline is frozen);
+- the scan hop bound: 2 to 18 hops a chain remain over 40 um, up to 153 um;
+- branch balance: the gated branch means still spread 39.9 ps at SS, and the
+  macro clock pins rise from 207 ps (column 0) to 280 ps (column 3);
+- the proof is bounded, not an induction (see `build/checks/proof_1_3`).
 
 The known weaknesses below are listed in `doc/design_review.rst`, section 2.
 

@@ -11,7 +11,9 @@ was shown with a failing case worked through the design. Findings R11 and R12
 came from a second review of the revised table load and packet rules. Findings
 R13 to R17 came from the review of the release 1.1 plan, an ECO on the
 released 1.0 layout, and R18 to R22 from the review of the release 1.2 plan,
-gated macro clocks and hold-buffer recovery in a new implementation. The
+gated macro clocks and hold-buffer recovery in a new implementation. F1 to
+F5 came from reading release 1.2, and R23 to R27 from the review of the
+release 1.3 plan, the 1.25 GHz speed grade. The
 architecture was then fixed as listed. The findings are listed in the following
 table with the testbench run (``+test=NAME``) or the sign-off or flow item that
 covers each.
@@ -190,6 +192,69 @@ covers each.
 |         | 1.2 flow to placement beside that of 1.0 |          | stages the digest check fixes, and adds  | empty HOME: 12 parts passed in |
 |         | takes CI well past its 20-minute aim.    |          | the proof and the function checks of the | 20 min 25 s on 7 CPUs (run     |
 |         |                                          |          | 1.2 copy.                                | ci_clean_clone_10).            |
++---------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| F1      | Run e5 was fast-forwarded across four    | high     | make signoff builds all four releases in | Not yet run: the release run   |
+|         | commits while it ran, so no single run   |          | two lanes from one checkout, so one      | of 1.3 is open (README,        |
+|         | built the release commit of 1.2 from a   |          | uninterrupted run at the release commit  | status).                       |
+|         | clean checkout.                          |          | covers 1.0 to 1.3.                       |                                |
++---------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| F2      | The gated branches spread 59.5 ps at SS  | high     | U and LW have one gate pair per macro    | Run a7, make                   |
+|         | in 1.2, and the LMS gates 45.6 and 49.9  |          | column. After the tree each branch off   | clock-branches-1.3: branch     |
+|         | ps within themselves, against 800 ps.    |          | the ungated registers' mean is moved     | means spread 39.9 ps at SS and |
+|         |                                          |          | along the tree or delayed, and a move    | 22.3 ps at FF, registers 51.0  |
+|         |                                          |          | that makes it worse is undone (HDMC      | ps at SS (1.2: 69.3). Open:    |
+|         |                                          |          | Specification, section 12.3).            | not yet balanced.              |
++---------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| F3      | The column-3 macro clock pins arrived    | medium   | Cause: each macro gate took the nearest  | Run a7, make                   |
+|         | about 110 ps after those of columns 0 to |          | leaf of the gate tree, and near column 3 | clock-branches-1.3: pins at    |
+|         | 2 (SS), unexplained.                     |          | that leaf ended a long branch. Each gate | 207 to 280 ps at SS, column 3  |
+|         |                                          |          | now takes the leaf that reaches its pin  | last; read path +354.9 ps,     |
+|         |                                          |          | first.                                   | macro input hold +14.8 ps at   |
+|         |                                          |          |                                          | FF.                            |
++---------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| F4      | The 1.1 and 1.2 ECOs took the clock      | medium   | Cause: OpenROAD's detailed router drops  | Router pass on the unchanged   |
+|         | trunks' double-spacing rule off after    |          | the TAPER mark of ruled nets that it     | 1.2 database: 437 violations,  |
+|         | 483 router violations, cause unknown.    |          | reads back, so pin-end pieces that the   | all at TAPER pieces            |
+|         |                                          |          | first route spaced by default (18 to 35  | (runs/excerpts/r13_trunk_rule.txt); |
+|         |                                          |          | nm from the rails) break the 36 nm rule. | route_post.tcl.                |
+|         |                                          |          | The 1.3 route blocks the east margin,    |                                |
+|         |                                          |          | and its ECO swaps Vt only, so nothing is |                                |
+|         |                                          |          | rerouted and the rule stays.             |                                |
++---------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| F5      | The 1.2 order by arrival left scan hops  | medium   | Gates within 10 ps of the latest are     | Clock-tree log of run a7: 1 to |
+|         | up to 113 um long, 0.3199 ns of slew     |          | taken by distance, and a flop at the end | 19 hops a chain over 40 um     |
+|         | before the ECO and 5.3 ps of hold at FF. |          | of a hop over 40 um moves to the         | remain, up to 153 um. Open.    |
+|         |                                          |          | cheapest place within the bound and the  |                                |
+|         |                                          |          | arrival tolerance.                       |                                |
++---------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R23     | With 830 ps after three attempts, the    | high     | The SDCs stay at 800 ps and a miss would | The period figure of           |
+|         | plan signed off a slower part as 1.3.    |          | stand in signoff/pending as SIGNOFF      | report.json (0.8) and the      |
+|         |                                          |          | OPEN. No slower period is signed off.    | verdict of                     |
+|         |                                          |          |                                          | signoff/hdmc_1_3.toml.         |
++---------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R24     | Only the sign-off SDC moved to 800 ps,   | high     | SDC_FILE, HDMC_FLOW_SDC and              | Synthesis log ('Setting clock  |
+|         | so synthesis, repair and the ECO aimed   |          | ABC_CLOCK_PERIOD_IN_PS = 800 in          | period to 800'), tree, route   |
+|         | at 889 ps.                               |          | release_1_3/config.mk.                   | and ECO logs of runs a5 and    |
+|         |                                          |          |                                          | a7; count-1.3.                 |
++---------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R25     | The offset loop has no history select to | medium   | 2^ostep and its mask are registers       | Count of runs a5 and a7 at     |
+|         | move, and both its halves miss at 800    |          | loaded at the OSTEP write, the           | placement and tree; bench at   |
+|         | ps.                                      |          | saturation comes from the mask, one      | 889 ps and the proof against   |
+|         |                                          |          | prefix adder forms the step, and the     | 1.2.                           |
+|         |                                          |          | error sign has a copy beside it. The     |                                |
+|         |                                          |          | offset row stays in the E6 carry-save    |                                |
+|         |                                          |          | level, so no write moves.                |                                |
++---------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R26     | Three releases side by side were not     | medium   | make signoff builds in two lanes on CPUs | Not yet run as a whole         |
+|         | budgeted in CPUs or memory.              |          | 0 to 6 and 7 to 14, at most two detailed | (README, status).              |
+|         |                                          |          | routes at once. One 1.3 route at 8       |                                |
+|         |                                          |          | threads took 43.6 min with 17.5 GB of    |                                |
+|         |                                          |          | peak memory (run a5).                    |                                |
++---------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R27     | CI would pass its time aim without       | low      | The 1.3 checks run in a lane of their    | CI from a fresh clone with an  |
+|         | saying so.                               |          | own and the proof in CI is capped at 420 | empty HOME (run                |
+|         |                                          |          | s at 5 cycles; with 7 CPUs the lanes     | ci_clean_clone_13).            |
+|         |                                          |          | share them, and CI takes about 35 min.   |                                |
 +---------+------------------------------------------+----------+------------------------------------------+--------------------------------+
 
 

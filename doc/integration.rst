@@ -508,3 +508,42 @@ cell area                       6,442.3 um2               6,106.3 um2
 ==============================  ========================  ========================
 
 Release 1.2 is signed off (hdmc-release_1_2, runs g4 and e5).
+
+12 Release 1.3
+==============
+
+Release 1.3 changes nothing at the boundary either. Ports, pins and their
+order, outline, macro places, supplies, bumps, modes, registers and the
+latency of 9 cycles are those of release 1.2, and the block is cycle-exact to
+1.2 at every port (HDMC Interface, section 4.1). It is a new layout for
+core_clk at 800 ps (HDMC Specification, section 12). The port budgets are the
+same absolute times (355 ps in, 400 ps out, 1.25 ns on the packet side), so a
+top that met them at 889 ps has 89 ps less of its own cycle at 800 ps.
+
+The 1.3 views are written by ``make views`` into ``build/handoff_1_3`` with
+the recipe of section 9 and the 1.3 functional SDC, so each Liberty model is
+characterized at 800 ps, and make requires their LEF to equal that of 1.0.
+The netlist, GDS, SPEF, Liberty models, timing reports and scan chain list
+are new, and a test program must take the flop order from the 1.3
+``scan_chains.txt``.
+
+The figures that moved are listed in the following table, from sign-off of
+run a7 on the 1.3 database and of run g4 on the 1.2 database. Release 1.3 is
+not signed off (README, status), so these figures are those of a development
+build.
+
+==============================  ========================  ========================
+Figure                          Release 1.2               Release 1.3
+==============================  ========================  ========================
+core_clk period                 889 ps                    800 ps
+setup at SS, func               +8.4 ps                   +11.3 ps
+setup at SS, shift              +188.2 ps                 +195.0 ps
+hold at SS, TT, FF              +24.9, +14.2, +5.3 ps     +17.3, +14.1, +8.1 ps
+port skew at SS, core_clk       35.1 ps (limit 44.5)      28.2 ps (limit 40)
+clock latency at SS             not recorded              317.4 ps
+power on the workload (TT)      64.43 mW                  70.78 mW
+of it in the macros             32.89 mW                  35.27 mW
+of it in the clock tree         7.11 mW                   7.42 mW
+IR drop                         1.11%, 1.14%              1.46%
+cell area                       6,106.3 um2               6,421.3 um2
+==============================  ========================  ========================

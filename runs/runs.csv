@@ -43,3 +43,9 @@ ci_clean_clone_10,184ab21,place (make test),,,,,,,,,,"make test from a fresh clo
 g5_margin,be2198d,1.2 ECO stage with the east-margin reroute (make release-1.2),,,,,0,6106,44064,,11.48,"net6252 rerouted with the core's east margin blocked and the clock NDR taken off (483 violations after the first pass with it kept; 0 after the last pass without); block extent 102.708 um as in 1.0; DEF byte-equal to run e5 (b1cdfd81...); sign-off not run on this build"
 e5_release_1_2,5f56ab7 then 972b2ef to be2198d (clean clone),make views then make release-1.2 then make signoff,+8.4,0,+5.3,0,0,6106,44064,,11.48,"1.0 rebuilt in 74.7 min with digest 3d4109f8...; 1.1 ECO 38 min (digest 63912e99... recorded); 1.2 full flow 63.3 min at 8 threads; first make signoff stopped on the 1.2 LEF (0.059 um wider obstructions); final make signoff 56 min exit 0: SIGNOFF PASS hdmc 29, hdmc-release_1_1 30, hdmc-release_1_2 30 (record 16 of 16, goals 8 of 8); own checks and digests of 1.1 and 1.2 passed; 1.2 LEF equal to 1.0"
 r13_count,32d9b4a (1.2 databases of run e5),count only (make count-1.3),-80.6,-46529,,,,6106,44064,,11.48,"1.2 placed and routed databases timed at SS with the 1.3 functional SDC (800 ps); 948 failing endpoints routed, 893 placed; LMS loop -80.6 ps, offset-to-cancel -78.3 ps, E5 products -76.9 ps, offset step -73.8 ps (wire-bound), E7 -70.8 ps, E8 -62.1 ps"
+a1,6897477,clock tree (build/orfs),-35.95,,+10.16,,,,45333,,14.6,"first 1.3 RTL at 800 ps: placed -77.2 ps (offset to cancel, ideal clocks), flow wns -35.95 ps after the tree; ripple MAJx2 chains of 16 cells in the LMS adders found on the worst path"
+a2,2fa1fd1 (earlier patch),place,-126.1,,,,,,,,,"per-column U and LW gates and the offset saturation from a mask; offset registers placed further from their slices (-126.1 ps placed); not taken further"
+a3,(Kogge-Stone patch),synth,,,,,,,,,,"every loop and cancel adder as a kept Kogge-Stone tree: +313 um2 at synthesis against a1; stopped"
+a5,2fa1fd1,ECO stage (stopped at its check),-10.1,,-10.0,0,0,,45151,,15.1,"Brent-Kung trees kept; 0 ps after the tree, -35.1 ps after global route, -17.3 ps after detailed route, -7.1 ps after the Vt swaps; scan_in[7] had lost its input buffer (hold -10.0 ps); route 43.6 min at 8 threads, 17.5 GB peak"
+a7,7076f2d (ECO scripts of 4ca258f by hand),ECO stage and sign-off,+11.3,0,+8.1,0,0,6421.3,47094,54.3,,"Kogge-Stone cancel sum, error-sign copies, balance with undo; branch means 345.5 to 389.0 ps at SS after the tree; signoff run: goals 9 of 9, electrical 1 pin at 320.04 ps at FF, bench/coverage/mutants/gatesim on run random seed 1 (locked bench reference limit)"
+ci_clean_clone_13,4ca258f,place (make test),,,,,,,,,,"make test from a fresh clone with an empty HOME passed (test: 17 passed 0 failed in 31 min 38 s) on 7 CPUs (0 to 6) beside the a7 ECO stage and sign-off on the others; the three lanes shared the 7 CPUs; proof_1_3 (capped, 5 cycles) 3 min 36 s; runs ci_clean_clone_11 (floorplan utilization check, 1.2 synthesis missing for proof_1_2) and ci_clean_clone_12 (proof of 7 cycles timed out at 11 of 12 steps) had failed"

@@ -9,7 +9,7 @@ corrected vector 9 cycles later. A sign-error LMS adapts 128 amplitude bins
 of weights held in eight fakeregfile_64x64 macros. The block is one flat
 level, `hdmc`, in ASAP7, built with OpenROAD-flow-scripts.
 
-<img src="runs/img/s8_route.png" width="200" alt="routed layout"> <img src="runs/img/e3_eco_cells.png" width="200" alt="release 1.1 ECO cells marked"> <img src="runs/img/g4_route.png" width="200" alt="release 1.2 routed layout"> <img src="runs/img/g4_macro_gates.png" width="200" alt="release 1.2 macro clock gates marked">
+<img src="runs/img/s8_route.png" width="200" alt="routed layout"> <img src="runs/img/e3_eco_cells.png" width="200" alt="release 1.1 ECO cells marked"> <img src="runs/img/g4_route.png" width="200" alt="release 1.2 routed layout"> <img src="runs/img/g4_macro_gates.png" width="200" alt="release 1.2 macro clock gates marked"> <img src="runs/img/a7_route.png" width="200" alt="release 1.3 routed layout, run a7">
 
 ## Release 1.0
 
@@ -178,20 +178,26 @@ double-spacing rule. `signoff/hdmc_1_3.toml` (name hdmc-release_1_3) has the
 goals of the grade.
 
 The 1.3 figures are from run a7, the fourth full 1.3 flow, built in the
-development checkout from the inputs of commit 7076f2d with the ECO scripts
-of this commit run by hand (`runs/r13_closure.rst`). Its sign-off ended
+development checkout from the inputs of commit 7076f2d, with its ECO stage
+run by hand with the scripts of commit 4ca258f (`runs/r13_closure.rst`).
+Its last `signoff run signoff/hdmc_1_3.toml --record` ended
 
-    SIGNOFF FAIL hdmc-release_1_3 (not signed off): 24 passed; failed: gatesim, electrical, record; open: bench, coverage, mutants
+    SIGNOFF FAIL hdmc-release_1_3 (not signed off): 24 passed; failed: electrical; open: bench, coverage, mutants, gatesim; not applicable: antenna, rebuilt, levels, faults, record
 
-with goals 9 of 9 (period 0.8 ns). The electrical miss is one pin at FF at
-320.04 ps against 320 ps, and the second ECO pass below addresses it. The
-bench, coverage, mutants and gatesim items fail on one run only: the locked
-bench's reference model gives up on run random, seed 1, at 800 ps (9,504
-candidate states against its limit of 3,000), and does so on the 1.2 RTL at
-800 ps as well. These items stand in `signoff/pending`, so release 1.3 is
-**not signed off**: its verdict can at best be SIGNOFF OPEN. The function
-checks of the same 1.3 copy pass at 889 ps (`signoff/hdmc_1_3_889.toml`:
-bench 16 of 16, coverage, mutants 90% and 95%).
+with goals 9 of 9 (period 0.8 ns) and its figures recorded in
+`runs/signoff.csv`. The electrical miss is one pin at FF at 0.3201 ns
+against 0.32 ns, behind a driver that is SLVT already, which a Vt swap cannot
+mend; it now stands in `signoff/pending` (`--only electrical` then reads
+OPEN). The bench, coverage, mutants and gatesim items fail on one run only:
+the locked bench's reference model gives up on run random, seed 1, at 800 ps
+(9,504 candidate states against its limit of 3,000), and does so on the 1.2
+RTL at 800 ps as well. With these rows the verdict can at best be SIGNOFF
+OPEN, so release 1.3 is **not signed off**. The function checks of the same
+1.3 copy pass at 889 ps (`signoff/hdmc_1_3_889.toml`: bench 16 of 16,
+coverage, mutants 90% and 95%). The sequential proof against the 1.2
+synthesis is bounded: the CI run (5 cycles after the reset) passes, and the
+deeper run of `make proof-1.3` was clean for 14 of 21 steps on the a7
+netlist before it timed out, which counts as a failure.
 
 | Figure | 1.2 (run g4, 889 ps) | 1.3 (run a7, 800 ps) | 1.3 target |
 |---|---|---|---|
@@ -300,10 +306,16 @@ the CI lane and the documents. Open:
 - the record row of hdmc-release_1_3 in `runs/signoff.csv`;
 - the starting utilization: the 1.3 synthesis fills the 1.0 outline to 48.5%
   against the 47% target (the outline is frozen);
-- the scan hop bound: 2 to 18 hops a chain remain over 40 um, up to 153 um;
+- the scan hop bound: 1 to 19 hops a chain remain over 40 um, up to 153 um;
 - branch balance: the gated branch means still spread 39.9 ps at SS, and the
   macro clock pins rise from 207 ps (column 0) to 280 ps (column 3);
-- the proof is bounded, not an induction (see `build/checks/proof_1_3`).
+- the proof is bounded, not an induction, and its deeper run did not end
+  within its 40 minutes on the a7 netlist.
+
+CI at commit 4ca258f passed 17 parts in 31 min 38 s from a fresh clone with
+an empty HOME on 7 CPUs (run ci_clean_clone_13), against the aim of about 20
+minutes; the later commits change only documents, run records and the
+pending list.
 
 The known weaknesses below are listed in `doc/design_review.rst`, section 2.
 

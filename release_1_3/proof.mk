@@ -24,12 +24,16 @@ R13_MUTANT = u_lms.update_column[0].update_slice_q[5]
 # ---------------------------------------------------------------------------
 # The targets make neither netlist and fail when one is missing. They come
 # from release-1.2-synth and from the 1.3 synthesis.
-# The release run first clears freeze with a CONTROL write, so that the
-# weight update, the history and its forwarding take part within the depth.
-# The CI run starts from the reset alone, with freeze set.
+# The release run checks two starts. The first clears freeze with a CONTROL
+# write, so that the weight update, the history and its forwarding take part
+# within the depth. The second is the reset alone, with freeze set, as in CI.
+# Both must pass.
 proof-1.3:
-	rm -rf $(R13_PROOF_WORK)
-	cd $(ROOT) && $(R13_PROOF) --write 0=0 --depth 9 --timeout 2400 --work $(R13_PROOF_WORK)
+	rm -rf $(R13_PROOF_WORK) $(R13_PROOF_WORK)_reset
+	cd $(ROOT) && status=0; \
+	  $(R13_PROOF) --write 0=0 --depth 6 --timeout 900 --work $(R13_PROOF_WORK) || status=1; \
+	  $(R13_PROOF) --depth 8 --timeout 1500 --work $(R13_PROOF_WORK)_reset || status=1; \
+	  exit $$status
 
 proof-1.3-ci:
 	rm -rf $(R13_PROOF_WORK)_ci

@@ -66,6 +66,7 @@ def finish(result_file, line, details=()):
 
 INSTANCE = re.compile(r"^  ([A-Za-z_]\w*) (\\\S+ |[A-Za-z_][\w$.\[\]]*) ?\($")
 PIN = re.compile(r"^    \.(\w+)\((.*)\),?$")
+DECLARATION = re.compile(r"^\s*$|^module |^endmodule|^\s*\(\*.*\*\)$|^/\*.*\*/$|^  (input|output|inout|wire) .*;$|^  \);$")
 
 
 def plain(net):
@@ -86,7 +87,9 @@ class Netlist:
         self.loads = {}
         self.driver = {}
         current = None
-        for line in path.read_text().splitlines():
+        for number, line in enumerate(path.read_text().splitlines(), 1):
+            if not (INSTANCE.match(line) or PIN.match(line) or DECLARATION.match(line)):
+                raise ProofError(f"{path} line {number} not read: {line.strip()[:60]}")
             match = INSTANCE.match(line)
             if match:
                 current = plain(match.group(2))
@@ -216,7 +219,10 @@ def mutate(source, target, register):
         raise ProofError(f"no D pin found on {register}")
     end = max(i for i, line in enumerate(lines) if line.strip() == "endmodule")
     lines[end:end] = ["  wire proof_mutant;",
-                      f"  INVx1_ASAP7_75t_R proof_mutant_inverter (.A({net}), .Y(proof_mutant));"]
+                      "  INVx1_ASAP7_75t_R proof_mutant_inverter (",
+                      f"    .A({net}),",
+                      "    .Y(proof_mutant)",
+                      "  );"]
     target.write_text("\n".join(lines) + "\n")
 
 

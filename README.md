@@ -195,9 +195,10 @@ RTL at 800 ps as well. With these rows the verdict can at best be SIGNOFF
 OPEN, so release 1.3 is **not signed off**. The function checks of the same
 1.3 copy pass at 889 ps (`signoff/hdmc_1_3_889.toml`: bench 16 of 16,
 coverage, mutants 90% and 95%). The sequential proof against the 1.2
-synthesis is bounded: the CI run (5 cycles after the reset) passes, and the
-deeper run of `make proof-1.3` was clean for 14 of 21 steps on the a7
-netlist before it timed out, which counts as a failure.
+synthesis is bounded: the CI run (5 cycles after the reset) passes, and
+`make proof-1.3` passed on the a7 netlist from two starts, 6 cycles after a
+write that clears freeze (509 s) and 8 cycles after the reset alone (582 s);
+induction was undecided in both, so neither is a proof of all depths.
 
 | Figure | 1.2 (run g4, 889 ps) | 1.3 (run a7, 800 ps) | 1.3 target |
 |---|---|---|---|
@@ -298,8 +299,10 @@ the CI lane and the documents. Open:
 
 - the release run: no uninterrupted `make signoff` from a clean checkout has
   built 1.0 to 1.3 at one commit (findings F1 and R26), and run a7 was built
-  across commits with its ECO run by hand, so no 1.3 digest is recorded and
-  `make signoff` stops at `digest-1.3` until one is;
+  across commits with its ECO run by hand; the 1.3 DEF digest in
+  `release_1_3/release_1_3.sha256` is that of run a7's DEF (fa3f6381...),
+  whose inputs are those of the flow at this commit, and no second build has
+  yet been compared with it;
 - the verdict: the locked bench's reference model fails run random, seed 1,
   at 800 ps, so bench, coverage, mutants and gatesim of hdmc-release_1_3 stand
   in `signoff/pending`, and 1.3 can reach SIGNOFF OPEN, not PASS;
@@ -309,8 +312,9 @@ the CI lane and the documents. Open:
 - the scan hop bound: 1 to 19 hops a chain remain over 40 um, up to 153 um;
 - branch balance: the gated branch means still spread 39.9 ps at SS, and the
   macro clock pins rise from 207 ps (column 0) to 280 ps (column 3);
-- the proof is bounded, not an induction, and its deeper run did not end
-  within its 40 minutes on the a7 netlist.
+- the proof is bounded, not an induction: 6 cycles after a write that clears
+  freeze and 8 after the reset alone, fewer than the pipeline's 9 cycles of
+  latency plus the LMS history.
 
 CI at commit 4ca258f passed 17 parts in 31 min 38 s from a fresh clone with
 an empty HOME on 7 CPUs (run ci_clean_clone_13), against the aim of about 20

@@ -1,7 +1,10 @@
 # ============================================================================
-# hdmc_func_1_3.sdc : release 1.3 copy of hdmc_func.sdc, core_clk at 800 ps (1.25 GHz);
-# only the period differs, and the crossing bounds that follow it
+# hdmc_func_1_3.sdc : functional mode sign-off constraints, release 1.3
 # ============================================================================
+
+# The release 1.3 copy of hdmc_func.sdc, core_clk at 800 ps (1.25 GHz). Only
+# the period differs, and the crossing bounds that follow it. The hand-off
+# views replace the three lines of the banner above.
 
 source /opt/signoff/sdc.tcl
 

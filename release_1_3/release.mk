@@ -119,6 +119,33 @@ $(STAMPS)/r13_eco.done: $(STAMPS)/r13_eco.sha
 	touch $@
 
 # ---------------------------------------------------------------------------
+# Slew repair by a buffer and a local reroute (trial)
+# ---------------------------------------------------------------------------
+# Not part of release-1.3: the 1.3 ECO stage above swaps Vt only, and its DEF
+# is the recorded one. This target copies the final ECO database into its own
+# variant and runs release_1_3/eco_slew.tcl on it, which splits each net with
+# a pin within 2% of the Liberty slew limit, routes the change and fails
+# unless slew, setup and hold are met on its own extraction. It is kept apart
+# until a release run has built it (README, release 1.3).
+R13_SLEW_VARIANT := $(R13_VARIANT)_slew
+R13_SLEW         := $(ORFS_WORK)/results/asap7/hdmc/$(R13_SLEW_VARIANT)
+
+.PHONY: eco-slew-trial-1.3
+eco-slew-trial-1.3: $(STAMPS)/r13_eco.done
+	rm -rf $(R13_SLEW) $(ORFS_WORK)/logs/asap7/hdmc/$(R13_SLEW_VARIANT) $(ORFS_WORK)/reports/asap7/hdmc/$(R13_SLEW_VARIANT)
+	mkdir -p $(R13_SLEW)
+	cp $(R13_FINAL)/6_1_fill.odb $(R13_FINAL)/6_1_fill.sdc $(R13_SLEW)/
+	$(R13_ORFS) FLOW_VARIANT=$(R13_SLEW_VARIANT) HDMC_ECO_FROM=$(R13_VARIANT) HDMC_SLEW_STEP=split \
+	  HDMC_SLEW_SPLIT_MARGIN=0.98 HDMC_SLEW_SPLIT_NETS=4 \
+	  run RUN_SCRIPT=$(ROOT)/release_1_3/eco_slew.tcl RUN_LOG_NAME_STEM=6_0_eco_slew_split
+	for attempt in 1 2 3 4 5 6; do \
+	  $(R13_ORFS) FLOW_VARIANT=$(R13_SLEW_VARIANT) HDMC_ECO_FROM=$(R13_VARIANT) HDMC_SLEW_STEP=route \
+	    run RUN_SCRIPT=$(ROOT)/release_1_3/eco_slew.tcl RUN_LOG_NAME_STEM=6_0_eco_slew_route_$$attempt \
+	    && exit 0; \
+	  grep -q '^eco_slew: RETRY' $(ORFS_WORK)/logs/asap7/hdmc/$(R13_SLEW_VARIANT)/6_0_eco_slew_route_$$attempt.log || exit 1; \
+	done; echo "eco_slew: FAIL six route attempts"; exit 1
+
+# ---------------------------------------------------------------------------
 # Failing endpoints at 800 ps
 # ---------------------------------------------------------------------------
 # Count of the setup misses by stage and kind at the slow corner with the

@@ -193,10 +193,16 @@ covers each.
 |         | takes CI well past its 20-minute aim.    |          | the proof and the function checks of the | 20 min 25 s on 7 CPUs (run     |
 |         |                                          |          | 1.2 copy.                                | ci_clean_clone_10).            |
 +---------+------------------------------------------+----------+------------------------------------------+--------------------------------+
-| F1      | Run e5 was fast-forwarded across four    | high     | make signoff builds all four releases in | Not yet run: the release run   |
-|         | commits while it ran, so no single run   |          | two lanes from one checkout, so one      | of 1.3 is open (README,        |
-|         | built the release commit of 1.2 from a   |          | uninterrupted run at the release commit  | status).                       |
-|         | clean checkout.                          |          | covers 1.0 to 1.3.                       |                                |
+| F1      | Run e5 was fast-forwarded across four    | high     | make signoff builds all four releases in | Run e6 (runs/r13_release.rst): |
+|         | commits while it ran, so no single run   |          | two lanes from one checkout, so one      | one uninterrupted make signoff |
+|         | built the release commit of 1.2 from a   |          | uninterrupted run at the release commit  | from a clean clone of c9e1fff. |
+|         | clean checkout.                          |          | covers 1.0 to 1.3.                       | SIGNOFF PASS for 1.0, 1.1 and  |
+|         |                                          |          |                                          | 1.2 with their digests and own |
+|         |                                          |          |                                          | checks; 1.3 SIGNOFF OPEN on    |
+|         |                                          |          |                                          | its pending rows, and          |
+|         |                                          |          |                                          | digest-1.3 failed: the 1.3     |
+|         |                                          |          |                                          | synthesis is not repeatable    |
+|         |                                          |          |                                          | (runs y1, y2). Open for 1.3.   |
 +---------+------------------------------------------+----------+------------------------------------------+--------------------------------+
 | F2      | The gated branches spread 59.5 ps at SS  | high     | U and LW have one gate pair per macro    | Run a7, make                   |
 |         | in 1.2, and the LMS gates 45.6 and 49.9  |          | column. After the tree each branch off   | clock-branches-1.3: branch     |
@@ -214,12 +220,17 @@ covers each.
 +---------+------------------------------------------+----------+------------------------------------------+--------------------------------+
 | F4      | The 1.1 and 1.2 ECOs took the clock      | medium   | Cause: OpenROAD's detailed router drops  | Router pass on the unchanged   |
 |         | trunks' double-spacing rule off after    |          | the TAPER mark of ruled nets that it     | 1.2 database: 437 violations,  |
-|         | 483 router violations, cause unknown.    |          | reads back, so pin-end pieces that the   | all at TAPER pieces            |
-|         |                                          |          | first route spaced by default (18 to 35  | (runs/excerpts/r13_trunk_rule.txt); |
-|         |                                          |          | nm from the rails) break the 36 nm rule. | route_post.tcl.                |
-|         |                                          |          | The 1.3 route blocks the east margin,    |                                |
-|         |                                          |          | and its ECO swaps Vt only, so nothing is |                                |
-|         |                                          |          | rerouted and the rule stays.             |                                |
+|         | 483 router violations, cause unknown.    |          | reads back, so pin-end pieces that the   | all at TAPER pieces (excerpt   |
+|         |                                          |          | first route spaced by default (18 to 35  | r13_trunk_rule.txt in          |
+|         |                                          |          | nm from the rails) break the 36 nm rule. | runs/excerpts);                |
+|         |                                          |          | The 1.3 route blocks the east margin,    | route_post.tcl. Run t1 (make   |
+|         |                                          |          | and its ECO swaps Vt only, so nothing is | eco-slew-trial-1.3, a trial,   |
+|         |                                          |          | rerouted and the rule stays.             | runs/r13_release.rst): the     |
+|         |                                          |          |                                          | rule off for an ECO route and  |
+|         |                                          |          |                                          | put back, no trunk rerouted,   |
+|         |                                          |          |                                          | but the new wire runs 24 nm    |
+|         |                                          |          |                                          | from a trunk on M4, the kit's  |
+|         |                                          |          |                                          | spacing, not the rule's.       |
 +---------+------------------------------------------+----------+------------------------------------------+--------------------------------+
 | F5      | The 1.2 order by arrival left scan hops  | medium   | Gates within 10 ps of the latest are     | Clock-tree log of run a7: 1 to |
 |         | up to 113 um long, 0.3199 ns of slew     |          | taken by distance, and a flop at the end | 19 hops a chain over 40 um     |
@@ -245,11 +256,14 @@ covers each.
 |         |                                          |          | offset row stays in the E6 carry-save    |                                |
 |         |                                          |          | level, so no write moves.                |                                |
 +---------+------------------------------------------+----------+------------------------------------------+--------------------------------+
-| R26     | Three releases side by side were not     | medium   | make signoff builds in two lanes on CPUs | Not yet run as a whole         |
-|         | budgeted in CPUs or memory.              |          | 0 to 6 and 7 to 14, at most two detailed | (README, status).              |
-|         |                                          |          | routes at once. One 1.3 route at 8       |                                |
-|         |                                          |          | threads took 43.6 min with 17.5 GB of    |                                |
-|         |                                          |          | peak memory (run a5).                    |                                |
+| R26     | Three releases side by side were not     | medium   | make signoff builds in two lanes on CPUs | Run e6: 3 h 47 min in the two  |
+|         | budgeted in CPUs or memory.              |          | 0 to 6 and 7 to 14, at most two detailed | lanes; detailed routes 52.6    |
+|         |                                          |          | routes at once. One 1.3 route at 8       | min and 19.4 GB (1.0, 12       |
+|         |                                          |          | threads took 43.6 min with 17.5 GB of    | threads), 37.8 min and 17.3 GB |
+|         |                                          |          | peak memory (run a5).                    | (1.2), 35.6 min and 17.7 GB    |
+|         |                                          |          |                                          | (1.3, 8 threads); at most two  |
+|         |                                          |          |                                          | large processes at once, about |
+|         |                                          |          |                                          | 37 GB. Closed.                 |
 +---------+------------------------------------------+----------+------------------------------------------+--------------------------------+
 | R27     | CI would pass its time aim without       | low      | The 1.3 checks run in a lane of their    | CI from a fresh clone with an  |
 |         | saying so.                               |          | own and the proof in CI is capped at 420 | empty HOME (run                |
@@ -358,6 +372,13 @@ They are listed in the following table with the run that showed them.
 | The 1.2 ECO stage takes the clock trunks'   | The 1.2 database carries no such rule    | release_1_2/eco_margin.tcl,      |
 | double-spacing rule off before it routes    | for a later ECO, as in 1.1.              | runs g5 and e5                   |
 | the nets that crossed the core's east edge. |                                          |                                  |
++---------------------------------------------+------------------------------------------+----------------------------------+
+| The 1.3 synthesis is not repeatable. A      | Four syntheses of the same inputs gave   | runs a7, e6, y1 and y2           |
+| level of hdmc_prefix_adder.sv that passes a | four netlists, so no 1.3 DEF digest      | (runs/r13_release.rst, section   |
+| group through unchanged assigns one kept    | holds: digest-1.3 failed in the release  | 2)                               |
+| generate wire to another, and synthesis     | run, although sign-off's figures of the  |                                  |
+| keeps both names with buffers whose         | rebuild equal run a7's within 0.01%.     |                                  |
+| direction and order change from run to run. |                                          |                                  |
 +---------------------------------------------+------------------------------------------+----------------------------------+
 
 

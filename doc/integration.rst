@@ -530,7 +530,10 @@ are new, and a test program must take the flop order from the 1.3
 The figures that moved are listed in the following table, from sign-off of
 run a7 on the 1.3 database and of run g4 on the 1.2 database. Release 1.3 is
 not signed off (README, status), so these figures are those of a development
-build.
+build. The release run e6 rebuilt 1.3 from a clean checkout and its
+sign-off read the same figures to within 0.01%, with the 1.3 LEF equal to
+that of 1.0, but its netlist and DEF differ from those of run a7, since the
+1.3 synthesis does not repeat (``runs/r13_release.rst``, section 2).
 
 ==============================  ========================  ========================
 Figure                          Release 1.2               Release 1.3

@@ -1095,6 +1095,9 @@ cell_area_um2           6,106.3 um2      6,421.3 um2      at most 6,437.6
 placed cells            44,064           47,094
 ======================  ===============  ===============  ================
 
-The energy of a cycle falls from 57.3 pJ to 56.6 pJ, and that of the clock
-tree from 6.32 pJ to 5.94 pJ. Synthesis at 800 ps fills the 1.0 outline to
+The release run e6 rebuilt 1.3 from a clean checkout of c9e1fff, and its
+sign-off read the same figures to within 0.01% (``runs/r13_release.rst``),
+although its netlist differs from that of run a7. The energy of a cycle
+falls from 57.3 pJ to 56.6 pJ, and that of the clock tree from 6.32 pJ to
+5.94 pJ. Synthesis at 800 ps fills the 1.0 outline to
 48.5%, against the 47% that sized it at freeze.

@@ -1,7 +1,7 @@
 run,commit or RTL stamp,stage reached,wns_ps,tns_ps,hold_wns_ps,overflow,drc_count,cell_area_um2,placed_cells,utilization_pct,slvt_pct,notes
 r1_place,319e76b,place,-148.2,-20149,-10.3,,,6284,45311,51.0,8.5,first placement; LMS and cancel stages too long; edge band at 70% left nearly empty; buffers without supply
 r2_trial,319e76b (old RTL on r1 placement),detailed route pass 1 (stopped),-59.4,-3850,met,0,11365 (pass 1),7070,54576,55.4,12.0,hook trial; area and utilization after the tree; macro clock hook rewritten after 7393 hold buffers; final hooks tried on the global-route database
-r3_main,0a77b2a,final (GDS),+5.75,0,+3.24,0,0,6183,46097,53,10.4,shortened LMS and cancel stages; edge band at 88%; placed WNS -0.53 ps TNS -0.9 ps; cell area after the tree; own macro clock buffers; 3015 hold buffers at the tree and 295 at global route; detailed route clean after 6 passes (43 min, 14 threads); figures of the flow's final report with per-corner SPEF
+r3_main,0a77b2a,final (GDS),+5.75,0,+3.24,0,0,6183,46097,53,10.4,"shortened LMS and cancel stages; edge band at 88%; placed WNS -0.53 ps TNS -0.9 ps; cell area after the tree; own macro clock buffers; 3015 hold buffers at the tree and 295 at global route; detailed route clean after 6 passes (43 min,  14 threads); figures of the flow's final report with per-corner SPEF"
 r4_no_band,0a77b2a,global place (stopped),-64.3,-889.6,,,,,,,,r3 floorplan without the edge band limit; ends of the band as empty as in r3; timing worse; band kept at 88%
 ci_clean_clone,7ed16b2,place (make test),,,,,,,41402,50.0,,make test from a fresh clone passed in about 28 minutes at low priority beside a routing run; placement equal to r3_main (41402 cells); signoff --early passed lock placement constrained exceptions sdc
 s1_signoff,0a77b2a (r3_main database),sign-off,+5.8,0,+3.2,0,0,6227,46097,53.1,10.4,SIGNOFF FAIL with 24 passed; parasitics power ir failed on bracketed scan buffer names (ECO stage added); 16 pins over slew by 6.9 ps; record had no earlier row
@@ -13,7 +13,7 @@ s3_release,5e66ab6 (RTL 0a77b2a),make signoff from a clean checkout,+9.8,0,+3.3,
 s4_record,ce8f6a2 (s3 build),sign-off with --record,+9.8,0,+3.3,0,0,6236,46194,53,10.41,SIGNOFF PASS with 28 passed (record n/a as it wrote the figures); bench with the core reset sweep: line coverage 100% and branch coverage 98.9%; mutants 28 of 30 and 19 of 20
 s5_signoff,277a53a (s3 build),make signoff again on the release build,+9.8,0,+3.3,0,0,6236,46194,53,10.41,SIGNOFF PASS with 29 passed (record 18 of 18); own checks passed (fourstate scan-shift vt-share withdrawn); make exited 0
 s6_release_bars,277a53a (s3 build),signoff run --release,+9.8,0,+3.3,0,0,6236,46194,53,10.41,SIGNOFF PASS with 29 passed under the release bars
-ci_clean_clone_3,918a972,place (make test),,,,,,,,,,make test from a fresh clone with an empty HOME passed (test: 4 passed, 0 failed)
+ci_clean_clone_3,918a972,place (make test),,,,,,,,,,"make test from a fresh clone with an empty HOME passed (test: 4 passed,  0 failed)"
 b1_bench,working tree on 3610860 (RTL 0a77b2a),signoff --only lock design bench coverage mutants,,,,,,,,,,bench with the capture-mode run and the ISSUE wait: SIGNOFF PARTIAL 5 passed; lines 464 of 464 and branches 184 of 184; mutants 28 of 30 and 19 of 20 (survivors 5 12 108); 13 bench runs were refused (at most 12) so the seed-2 random run was folded into seed 1
 v1_views,working tree on 3610860 (s3 database),make views recipe on the s3 ECO database,+9.8,0,+3.3,,,,,,,stand-alone SDCs of func and shift at SS TT FF agree with the sign-off SDCs within 0.001 ps in setup and hold; a tampered SDC and a truncated Liberty model failed the checks
 ci_parallel,working tree on 3610860,place (make test in two lanes),,,,,,,,,,fresh clone with an empty HOME: test 4 passed 0 failed in 19 min 19 s while a 12-thread routing run shared the machine; two broken checks gave 2 passed 2 failed and exit 2
@@ -40,12 +40,20 @@ g2_route,076f4ec then 972b2ef,make release-1.2 and signoff run hdmc_1_2.toml,-2.
 g3_eco,972b2ef,1.2 ECO stage with Vt swaps and signoff run hdmc_1_2.toml (--record),+8.4,0,+5.3,0,0,6106,44064,,11.5,"resizer Vt swap crashed (signal 11) and path ends read after a swap crashed a session, so three sessions; 16 cells swapped for setup, 3 flops to RVT for hold; 29 passed, record missing, then --record SIGNOFF PASS; worst slew 0.3199 ns at SS on a 113 um scan hop"
 g4_record,83a9080,1.2 ECO stage with the slew swap and signoff run hdmc_1_2.toml --record,+8.4,0,+5.3,0,0,6106,44064,,11.48,"one flop swapped to SLVT for slew (0.3054 ns worst after); SIGNOFF PASS hdmc-release_1_2 29 passed; own checks passed (1,012 hold buffers, SLVT 11.48%); scan shift failed with the 1.0 chain list as it must; branch-mean spread 33.7 ps FF; 108 hops join two gates; digest cb2486a3... recorded"
 ci_clean_clone_10,184ab21,place (make test),,,,,,,,,,"make test from a fresh clone with an empty HOME passed (test: 12 passed 0 failed in 20 min 25 s; .ci/run 20 min 25 s) on 7 CPUs (8 to 14) while run e5 built 1.2 on the others; function checks of 1.0 5 min 35 s, of the 1.1 copy 7 min 32 s and of the 1.2 copy 6 min 30 s; 1.2 flow to placement with its checks 11 min 12 s; proof of the 1.2 synthesis 2 min 42 s"
-g5_margin,be2198d,1.2 ECO stage with the east-margin reroute (make release-1.2),,,,,0,6106,44064,,11.48,"net6252 rerouted with the core's east margin blocked and the clock NDR taken off (483 violations after the first pass with it kept; 0 after the last pass without); block extent 102.708 um as in 1.0; DEF byte-equal to run e5 (b1cdfd81...); sign-off not run on this build"
+g5_margin,be2198d,1.2 ECO stage with the east-margin reroute (make release-1.2),,,,,0,6106,44064,,11.48,net6252 rerouted with the core's east margin blocked and the clock NDR taken off (483 violations after the first pass with it kept; 0 after the last pass without); block extent 102.708 um as in 1.0; DEF byte-equal to run e5 (b1cdfd81...); sign-off not run on this build
 e5_release_1_2,5f56ab7 then 972b2ef to be2198d (clean clone),make views then make release-1.2 then make signoff,+8.4,0,+5.3,0,0,6106,44064,,11.48,"1.0 rebuilt in 74.7 min with digest 3d4109f8...; 1.1 ECO 38 min (digest 63912e99... recorded); 1.2 full flow 63.3 min at 8 threads; first make signoff stopped on the 1.2 LEF (0.059 um wider obstructions); final make signoff 56 min exit 0: SIGNOFF PASS hdmc 29, hdmc-release_1_1 30, hdmc-release_1_2 30 (record 16 of 16, goals 8 of 8); own checks and digests of 1.1 and 1.2 passed; 1.2 LEF equal to 1.0"
 r13_count,32d9b4a (1.2 databases of run e5),count only (make count-1.3),-80.6,-46529,,,,6106,44064,,11.48,"1.2 placed and routed databases timed at SS with the 1.3 functional SDC (800 ps); 948 failing endpoints routed, 893 placed; LMS loop -80.6 ps, offset-to-cancel -78.3 ps, E5 products -76.9 ps, offset step -73.8 ps (wire-bound), E7 -70.8 ps, E8 -62.1 ps"
 a1,6897477,clock tree (build/orfs),-35.95,,+10.16,,,,45333,,14.6,"first 1.3 RTL at 800 ps: placed -77.2 ps (offset to cancel, ideal clocks), flow wns -35.95 ps after the tree; ripple MAJx2 chains of 16 cells in the LMS adders found on the worst path"
-a2,2fa1fd1 (earlier patch),place,-126.1,,,,,,,,,"per-column U and LW gates and the offset saturation from a mask; offset registers placed further from their slices (-126.1 ps placed); not taken further"
-a3,(Kogge-Stone patch),synth,,,,,,,,,,"every loop and cancel adder as a kept Kogge-Stone tree: +313 um2 at synthesis against a1; stopped"
+a2,2fa1fd1 (earlier patch),place,-126.1,,,,,,,,,per-column U and LW gates and the offset saturation from a mask; offset registers placed further from their slices (-126.1 ps placed); not taken further
+a3,(Kogge-Stone patch),synth,,,,,,,,,,every loop and cancel adder as a kept Kogge-Stone tree: +313 um2 at synthesis against a1; stopped
 a5,2fa1fd1,ECO stage (stopped at its check),-10.1,,-10.0,0,0,,45151,,15.1,"Brent-Kung trees kept; 0 ps after the tree, -35.1 ps after global route, -17.3 ps after detailed route, -7.1 ps after the Vt swaps; scan_in[7] had lost its input buffer (hold -10.0 ps); route 43.6 min at 8 threads, 17.5 GB peak"
 a7,7076f2d (ECO scripts of 4ca258f by hand),ECO stage and sign-off,+11.3,0,+8.1,0,0,6421.3,47094,54.3,,"Kogge-Stone cancel sum, error-sign copies, balance with undo; branch means 345.5 to 389.0 ps at SS after the tree; signoff run: goals 9 of 9, electrical 1 pin at 320.04 ps at FF, bench/coverage/mutants/gatesim on run random seed 1 (locked bench reference limit)"
 ci_clean_clone_13,4ca258f,place (make test),,,,,,,,,,"make test from a fresh clone with an empty HOME passed (test: 17 passed 0 failed in 31 min 38 s) on 7 CPUs (0 to 6) beside the a7 ECO stage and sign-off on the others; the three lanes shared the 7 CPUs; proof_1_3 (capped, 5 cycles) 3 min 36 s; runs ci_clean_clone_11 (floorplan utilization check, 1.2 synthesis missing for proof_1_2) and ci_clean_clone_12 (proof of 7 cycles timed out at 11 of 12 steps) had failed"
+e6,c9e1fff,make signoff from a clean clone (releases 1.0 to 1.3),+11.3,0,+8.1,0,0,6421.3,47094,54.3,15.26,"3 h 47 min in two lanes; SIGNOFF PASS hdmc (29), hdmc-release_1_1 (30), hdmc-release_1_2 (30) with the 1.0, 1.1 and 1.2 digests equal and own checks passed; hdmc-release_1_3 SIGNOFF OPEN (25 passed; open bench coverage mutants gatesim electrical, all pending rows); 1.3 own checks passed (hold buffers 1210); digest-1.3 FAIL (1.3 synthesis not repeatable), make exit 2; figures of the 1.3 row; routes 52.6 min 19.4 GB (1.0), 37.8 min 17.3 GB (1.2), 35.6 min 17.7 GB (1.3)"
+e6b,c9e1fff (build of e6),function-1.3-889 and proof-1.3,,,,,,,,,,"the two targets that e6 did not reach, run by hand after it in its build: bench 16 of 16, coverage and mutants passed; proof passed 6 cycles after a freeze-clearing write (491 s) and 8 cycles after the reset (513 s), induction undecided"
+y1,c9e1fff,1.3 synthesis (clone at another path),,,,,,,,,,netlist differs from those of a7 and e6 with src attributes removed
+y2,c9e1fff (development checkout),1.3 synthesis (path of a7),,,,,,,,,,"netlist differs from those of a7, e6 and y1; 1.2 synthesis repeats exactly; differences on buffers between aliased kept generate wires of hdmc_prefix_adder.sv"
+y3,c9e1fff with hdmc_prefix_adder.sv edited by hand,1.3 synthesis,,,,,,,,,,"keep on joining nodes only: netlist equal to y4 without src attributes, 45648 cells against 53721; not committed"
+y4,c9e1fff with hdmc_prefix_adder.sv edited by hand,1.3 synthesis (another path),,,,,,,,,,"as y3, equal netlist"
+t1,32cc2f2 (a7 ECO database),eco-slew-trial-1.3 (by the flow's run target at 4 threads),+11.36,,+8.01,,0,,,,,one BUFx5 SLVT at the far loads of net11444; no pin over the Liberty slew limit on the flow's extraction; DRT-1231 on an untouched net retried in a new session; trunk rule off during the route and put back; new wire 24 nm from a trunk on M4; not signed off
+ci_clean_clone_14,32cc2f2,place (make test),,,,,,,,,,make test from a fresh clone with an empty HOME passed (test: 17 passed 0 failed in 22 min 28 s) on 10 CPUs (0 to 9) beside run e6b on the others

@@ -200,6 +200,30 @@ synthesis is bounded: the CI run (5 cycles after the reset) passes, and
 write that clears freeze (509 s) and 8 cycles after the reset alone (582 s);
 induction was undecided in both, so neither is a proof of all depths.
 
+Run e6 is the release run of findings F1 and R26: one uninterrupted
+`make signoff` from a clean clone of commit c9e1fff with `build/` linked to
+an empty cache folder, in the two lanes of the Makefile, 3 h 47 min in all
+(`runs/r13_release.rst`, excerpt `runs/excerpts/e6_release.txt`). It gave
+SIGNOFF PASS for hdmc (1.0), hdmc-release_1_1 and hdmc-release_1_2 with
+every own check, the 1.0 and 1.1 databases and the 1.2 DEF equal to their
+records, and the 1.1, 1.2 and 1.3 LEFs equal to 1.0's. For 1.3 it gave
+SIGNOFF OPEN (25 passed; open: bench, coverage, mutants, gatesim,
+electrical, each a row of `signoff/pending`), its own checks passed, and its
+sign-off figures equal run a7's to within 0.01%; but its DEF differs from
+the one recorded from run a7, so `digest-1.3` failed and make ended with
+status 2. The cause is in the 1.3 synthesis, which is not repeatable: four
+1.3 syntheses of the same inputs (runs a7, e6, y1, y2) gave four netlists,
+which differ in the buffers between kept generate wires that pass a group
+through unchanged in `hdmc_prefix_adder.sv`, while the 1.2 synthesis repeats
+exactly. Since the digest stopped that lane, `function-1.3-889` and
+`proof-1.3` were run afterwards in the same build (run e6b). Run e6b found both
+passing: bench 16 of 16, coverage and mutants at 889 ps, and the proof from
+both starts. The table below is of run a7, which run e6 repeats. A fix of
+the synthesis was tried by hand on two clones (runs y3 and y4: each joining
+node kept as a wire of its own, no kept wire an alias of another): their
+netlists were equal, with 45,648 cells against 53,721, but the fix is not
+committed, since it needs a new 1.3 flow and sign-off.
+
 | Figure | 1.2 (run g4, 889 ps) | 1.3 (run a7, 800 ps) | 1.3 target |
 |---|---|---|---|
 | period of core_clk | 0.889 ns | 0.8 ns | at most 0.8 ns |
@@ -294,19 +318,27 @@ r13_count), the RTL patch, the 800 ps SDCs and variant, the clock-tree,
 route and ECO hooks, the sign-off configuration with its goals, the
 sequential proof against the 1.2 synthesis (`make proof-1.3`; it fails on a
 changed copy, `make proof-1.3-mutant`), the function checks at 800 and
-889 ps, the 1.3 views and own checks in make, the two-lane `make signoff`,
-the CI lane and the documents. Open:
+889 ps, the 1.3 views and own checks in make, the two-lane `make signoff`
+and its release run e6 (1.0, 1.1 and 1.2 signed off at one commit from a
+clean checkout, 1.3 OPEN), the CI lane and the documents. Open:
 
-- the release run: no uninterrupted `make signoff` from a clean checkout has
-  built 1.0 to 1.3 at one commit (findings F1 and R26), and run a7 was built
-  across commits with its ECO run by hand; the 1.3 DEF digest in
-  `release_1_3/release_1_3.sha256` is that of run a7's DEF (fa3f6381...),
-  whose inputs are those of the flow at this commit, and no second build has
-  yet been compared with it;
+- the 1.3 digest: the release run e6 at c9e1fff signed off 1.0, 1.1 and 1.2
+  with their digests, but its 1.3 DEF differs from the one recorded from run
+  a7, since the 1.3 synthesis is not repeatable (kept generate wires that
+  alias one another in `hdmc_prefix_adder.sv`; runs y1 and y2). The RTL fix
+  (keep only the groups a level computes) and a new record from two builds
+  are not made, so `make signoff` ends with status 2 at `digest-1.3`;
+- the FF slew pin: `_43849_/C2` at 0.3201 ns against 0.32 ns stands in
+  `signoff/pending`. Its slew comes from 128 um of wire, not from the driver,
+  so the fix is a buffer at the far loads and a local reroute. That repair
+  is a trial target, `make eco-slew-trial-1.3` (run t1 on the a7 database:
+  no pin over the limit on the flow's extraction, setup +11.36 ps, hold
+  +8.01 ps), not part of `release-1.3`: it was not signed off, and its new
+  wire runs 24 nm from a clock trunk on M4, the kit's spacing but not the
+  trunk rule's;
 - the verdict: the locked bench's reference model fails run random, seed 1,
   at 800 ps, so bench, coverage, mutants and gatesim of hdmc-release_1_3 stand
   in `signoff/pending`, and 1.3 can reach SIGNOFF OPEN, not PASS;
-- the record row of hdmc-release_1_3 in `runs/signoff.csv`;
 - the starting utilization: the 1.3 synthesis fills the 1.0 outline to 48.5%
   against the 47% target (the outline is frozen);
 - the scan hop bound: 1 to 19 hops a chain remain over 40 um, up to 153 um;
@@ -316,10 +348,10 @@ the CI lane and the documents. Open:
   freeze and 8 after the reset alone, fewer than the pipeline's 9 cycles of
   latency plus the LMS history.
 
-CI at commit 4ca258f passed 17 parts in 31 min 38 s from a fresh clone with
-an empty HOME on 7 CPUs (run ci_clean_clone_13), against the aim of about 20
-minutes; the later commits change only documents, run records and the
-pending list.
+CI at commit 32cc2f2 passed 17 parts in 22 min 28 s from a fresh clone with
+an empty HOME on 10 CPUs (run ci_clean_clone_14), against the aim of about
+20 minutes (31 min 38 s on 7 CPUs at 4ca258f, run ci_clean_clone_13); the
+later commits change only documents and run records.
 
 The known weaknesses below are listed in `doc/design_review.rst`, section 2.
 
@@ -353,6 +385,9 @@ The known weaknesses below are listed in `doc/design_review.rst`, section 2.
   the 1.1 ECO does;
 - the resizer's hold-buffer message undercounts after a rolled-back insertion,
   so the flow logs' hold figures are not the count (`make hold-count` is).
+- the 1.3 synthesis is not repeatable: kept generate wires that alias one
+  another in `hdmc_prefix_adder.sv` get buffers whose direction and order
+  change from run to run (runs a7, e6, y1, y2), so no 1.3 digest holds.
 
 ## Use
 
@@ -365,6 +400,8 @@ The known weaknesses below are listed in `doc/design_review.rst`, section 2.
 | `make release-1.1` | release 1.1: the patched copy in `build/release_1_1`, its synthesis, the digest check of the 1.0 database, the netlist change and the ECO (variant release_1_1) |
 | `make release-1.2` | release 1.2: the patched copy in `build/release_1_2`, the full flow in variant release_1_2 (`release-1.2-synth` to `release-1.2-final` stop at a stage) and the ECO stage in variant release_1_2_eco |
 | `make proof-1.2`, `function-1.2`, `model-1.2`, `fourstate-1.2` | the proof of the 1.2 synthesis against that of 1.1 (`release_1_2/equivalence.py`), and the function checks of the 1.2 copy |
+| `make release-1.3`, `proof-1.3`, `function-1.3`, `function-1.3-889`, `checks-1.3`, `digest-1.3`, `count-1.3`, `clock-branches-1.3`, `image-1.3` | release 1.3: the patched copy in `build/release_1_3`, the full flow at 800 ps in variant release_1_3 and its ECO stage, the bounded proof against the 1.2 synthesis, the function checks at 800 and 889 ps, the own checks, the DEF compare with `release_1_3/release_1_3.sha256` (fails while the 1.3 synthesis does not repeat), the count of misses at 800 ps and the branch measure |
+| `make eco-slew-trial-1.3` | a trial, not part of `release-1.3`: the slew repair of `release_1_3/eco_slew.tcl` (a buffer at the far loads and a local reroute) on a copy of the final 1.3 ECO database, in variant release_1_3_slew |
 | `make hold-count`, `clock-branches`, `power-split` | own measures on a database (`HOLD_DB`): the hold buffers by kind, failing above `HOLD_MAX` (1,500); the clock arrival of each gated branch, scan hop and macro clock pin; the power split from sign-off's instance table |
 | `make gate-drive` | delay and slew of the macro clock gate candidates at each corner |
 | `make digest-1.0`, `digest-1.1`, `digest-1.2` | compares the rebuilt database of a release with its recorded SHA-256 (`eco/release_1_0.sha256`, `eco/release_1_1.sha256`, `release_1_2/release_1_2.sha256`); `make record-digest-1.1` and `record-digest-1.2` write a record from a rebuild |
@@ -375,8 +412,9 @@ The known weaknesses below are listed in `doc/design_review.rst`, section 2.
 
 The block is one level, so the sign-off command's timing is already flat
 timing, and no flat run across a hierarchy is needed. Thread counts are pinned
-by `NUM_CORES` (12) for 1.0 and 1.1 and by `R12_CORES` (8) for 1.2, since
-routing repeats exactly only at a fixed count.
+by `NUM_CORES` (12) for 1.0 and 1.1 and by `R12_CORES` and `R13_CORES` (8)
+for 1.2 and 1.3, since routing repeats exactly only at a fixed count; the
+1.3 synthesis does not repeat (Status).
 
 The project needs these tools on the machine: the `signoff` command (the
 project's sign-off), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`) with its

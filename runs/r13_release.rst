@@ -1,6 +1,6 @@
-=======================================================================
-Run e6: the release run at c9e1fff, and runs e6b, y1 to y4 and t1
-=======================================================================
+========================================================================
+Run e6: the release run at c9e1fff, and runs e6b, y1 to y4, t1 and t2
+========================================================================
 
 This record follows runs a1 to a7 (``runs/r13_closure.rst``). Run e6 is the
 release run that findings F1 and R26 ask for: one uninterrupted
@@ -8,8 +8,8 @@ release run that findings F1 and R26 ask for: one uninterrupted
 empty cache folder, that builds and signs off releases 1.0 to 1.3. Run e6b
 ran the two 1.3 checks that run e6 did not reach. Runs y1 and y2 are two
 more 1.3 syntheses, made to find why the 1.3 DEF of run e6 differs from the
-recorded one, and runs y3 and y4 two syntheses with a fix. Run t1 is a trial
-of the slew repair that the FF slew pin of 1.3 needs.
+recorded one, and runs y3 and y4 two syntheses with a fix. Runs t1 and t2
+are trials of the slew repair that the FF slew pin of 1.3 needs.
 
 1 Run e6
 ========
@@ -168,9 +168,21 @@ step is meant for").
 
 Weaknesses found: the router did not see the trunk rule while it routed, and
 net11444 now runs 24 nm from a trunk on M4, the kit's spacing, against the
-rule's double spacing. Run t1 was not signed off: its database has no GDS or
-final report, and the make target itself has not been run (the trial used
-the same script and settings through the flow's run target, with the
-default cells barred and 4 threads in place of 8). The repair is therefore
-not part of ``release-1.3``, and the FF slew pin stays in
-``signoff/pending``.
+rule's double spacing. Run t1 used the script and settings of the make
+target through the flow's run target, with the default cells barred and 4
+threads in place of 8.
+
+Run t2 then ran ``make eco-slew-trial-1.3`` itself at dfb7f60, in the build
+of run e6 (the release clone fast-forwarded after run e6 had ended, so that
+it had the target; no stage of run e6 ran again). On that database, whose
+netlist differs from run a7's, it split the same net with the same buffer
+at the same place, stopped once at the same pin with DRT-1231, routed
+cleanly in its second attempt, and ended as run t1: no pin over the slew
+limit, setup +11.36 ps and hold +8.01 ps in the flow's view, and the new
+wire 24 nm from a trunk on M4. It took 21 min at 8 threads.
+
+Neither trial was signed off: its database has no GDS or final report. The
+repair is therefore not part of ``release-1.3``, and the FF slew pin stays
+in ``signoff/pending``. The reason given there, a larger driver, is the one
+written before run t1; run t1 shows that the wire, not the driver, makes the
+slew.

@@ -57,3 +57,4 @@ y3,c9e1fff with hdmc_prefix_adder.sv edited by hand,1.3 synthesis,,,,,,,,,,"keep
 y4,c9e1fff with hdmc_prefix_adder.sv edited by hand,1.3 synthesis (another path),,,,,,,,,,"as y3, equal netlist"
 t1,32cc2f2 (a7 ECO database),eco-slew-trial-1.3 (by the flow's run target at 4 threads),+11.36,,+8.01,,0,,,,,one BUFx5 SLVT at the far loads of net11444; no pin over the Liberty slew limit on the flow's extraction; DRT-1231 on an untouched net retried in a new session; trunk rule off during the route and put back; new wire 24 nm from a trunk on M4; not signed off
 ci_clean_clone_14,32cc2f2,place (make test),,,,,,,,,,make test from a fresh clone with an empty HOME passed (test: 17 passed 0 failed in 22 min 28 s) on 10 CPUs (0 to 9) beside run e6b on the others
+t2,dfb7f60 (build of e6),make eco-slew-trial-1.3,+11.36,,+8.01,,0,,,,,"the make target on the e6 ECO database: same split of net11444, DRT-1231 at the same pin retried, clean in the second attempt; new wire 24 nm from a trunk on M4; 21 min at 8 threads; not signed off"

@@ -331,9 +331,10 @@ clean checkout, 1.3 OPEN), the CI lane and the documents. Open:
 - the FF slew pin: `_43849_/C2` at 0.3201 ns against 0.32 ns stands in
   `signoff/pending`. Its slew comes from 128 um of wire, not from the driver,
   so the fix is a buffer at the far loads and a local reroute. That repair
-  is a trial target, `make eco-slew-trial-1.3` (run t1 on the a7 database:
-  no pin over the limit on the flow's extraction, setup +11.36 ps, hold
-  +8.01 ps), not part of `release-1.3`: it was not signed off, and its new
+  is a trial target, `make eco-slew-trial-1.3` (runs t1 and t2 on the a7
+  and e6 databases: no pin over the limit on the flow's extraction, setup
+  +11.36 ps, hold +8.01 ps), not part of `release-1.3`: it was not signed
+  off, the reason in `signoff/pending` still names a larger driver, and its new
   wire runs 24 nm from a clock trunk on M4, the kit's spacing but not the
   trunk rule's;
 - the verdict: the locked bench's reference model fails run random, seed 1,

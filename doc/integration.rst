@@ -123,12 +123,15 @@ any signal that the common component and its first difference predict, the LMS
 drives the residual to zero and removes the signal itself. Freeze must
 therefore be clear only while the calibration signal is on.
 
-The reference model measures the result with ``python3 model/adaptation.py``
-at its default settings. It models 4% gain, 4% skew and 4 LSB offset spread,
-trains on 1,048,576 vectors of white noise at 200 LSB rms per lane (0.93 ms at
-1.125 GHz) with WSTEP 7 and OSTEP 0, and then judges a frozen test tone. The
+The reference model measures the result with ``python3 model/adaptation.py``.
+It models 4% gain, 4% skew and 4 LSB offset spread, trains on 1,048,576
+vectors of white noise at 200 LSB rms per lane (0.93 ms at 1.125 GHz) with
+WSTEP 7 and OSTEP 0, and judges a frozen test tone before and after. The
 weight error is the distance of the table weights from their least-squares
-optimum. The figures are listed in the following table.
+optimum. For a test tone of 180 LSB at 301 cycles in 32,768 samples (82.7 MHz
+at 9 GS/s) and a mismatch drawn with the default seed 20261222, uniformly
+within each spread for each lane and then made zero-mean, the figures are
+listed in the following table.
 
 ======================================  ===========  ==========  =========
 Figure                                  Before       After       Change
@@ -139,11 +142,26 @@ weight error of bins 60 to 67           0.0 dB       -3.6 dB     -3.6 dB
 error power against an ideal converter  14.6 dB      13.9 dB     -0.7 dB
 ======================================  ===========  ==========  =========
 
-The offset correction is strong and the gain and skew correction is weak, for
-the reasons given in HDMC Specification, section 5.4. With freeze clear on a
-clean tone instead, the same run shows the power outside the common component
-falling from 34.8 dB to 8.9 dB within 65,536 vectors, which is the cancellation
-of the signal described above.
+The same training on the draws of seeds 1 to 8 (run m1_adaptation) was judged
+with the test tone above and with two tones of 100 LSB, at 301 and at 601
+cycles (165.1 MHz). The changes over the eight draws are listed in the
+following table.
+
+=========================  =================  =================  =================
+Change after training      180 LSB, 82.7 MHz  100 LSB, 82.7 MHz  100 LSB, 165.1 MHz
+=========================  =================  =================  =================
+offset spurs               -19.4 to -12.7 dB  -19.1 to -13.3 dB  -17.1 to -12.9 dB
+gain and skew image spurs  -6.8 to +2.0 dB    -2.2 to +7.0 dB    0.0 to +8.3 dB
+draws with lower images    7 of 8             2 of 8             0 of 8
+=========================  =================  =================  =================
+
+The weight error fell by 3.4 to 5.7 dB on every draw. The offsets are
+therefore corrected, while the gain and skew images fall for some tones and
+rise for others, so the broadband calibration does not correct the gain and
+skew mismatch in general. HDMC Specification, section 5.4, gives the reasons.
+With freeze clear on a clean tone instead, the same model shows the power
+outside the common component falling from 34.8 dB to 8.9 dB within 65,536
+vectors, which is the cancellation of the signal described above.
 
 4.3 Table load and readback
 ---------------------------

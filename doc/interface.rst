@@ -72,6 +72,10 @@ one command at a time.
 * from the acceptance of the last word of a command until the last word of its
   response has been accepted.
 
+``cmd_in_ready`` is high at all other times. The data words of a response
+follow its status word, each offered from the edge that accepts the word
+before it.
+
 3.2 Header and status words
 ---------------------------
 
@@ -161,6 +165,11 @@ table readback  served at the first serving edge (HDMC Specification, section
 The status word of opcodes 1 to 3 is offered within 16 pkt_clk cycles after the
 last word of the command is accepted. For opcode 4, 1,024 core cycles are added.
 The testbench uses these bounds as its time limit.
+
+Status 0x01 and 0x02 are offered from the pkt_clk edge that accepts the
+header. Status 0x03 is offered from the same edge for opcodes 2 and 4, and
+from the edge that accepts the last payload word for opcodes 1 and 3. These
+commands never reach the core, so a core reset does not change their status.
 
 4 Registers
 ===========
@@ -318,9 +327,10 @@ smp_out_valid   0 during the core reset. Vectors taken before the reset took
 smp_out_data    0 from the core reset until the first vector after it leaves
 cmd_in_ready    low during the pkt reset and while the core reset is seen. After
                 a pkt reset alone the first word can be accepted at the edge at
-                which the pkt reset ends. After a core reset
-                ready rises by the sixth rising pkt_clk edge after core_rst_n
-                rises, provided the pkt reset has ended
+                which the pkt reset ends. After a core reset cmd_in_ready is
+                high at the sixth rising pkt_clk edge after core_rst_n rises,
+                so that edge can accept a word, provided the pkt reset has
+                ended and no response is waiting to be taken (section 3.1)
 cmd_out_valid   0 during the pkt reset
 ==============  ===================================================================
 

@@ -117,11 +117,11 @@ E3    macros capture the read rows. D0 register, X pipeline
 E4    weight register W (252 bits) from the bank select and forwarding mux,
       X and D0 pipeline
 E5    one carry-save pair (36 bits) for each component k, reduced in one Dadda
-      tree from both products, X[k] * 2^17 and the constants. Step
-      magnitudes gp and gd for the LMS
+      tree from both products, X[k] * 2^17 and the constants
 E6    y[0..7] (19 bits) after one 3:2 level with the offset row, the final
       adder and the saturation.
-      The error signs e[k] are taken from these registers
+      The error signs e[k] are taken from these registers. Step magnitudes
+      gp and gd for the LMS
 E7    inverse levels 1 and 2. LMS update register U (252-bit word, 7-bit bin,
       write valid). Offsets updated
 E8    inverse level 3, scaling, rounding and saturation. Macros capture the
@@ -284,16 +284,24 @@ broadband calibration signal, and freeze is set during traffic. Reset sets
 freeze, so the block starts transparent and stays so until the sequencer clears
 freeze. The reference model shows both cases (``model/adaptation.py``).
 
-On a broadband input with a modelled mismatch of 4% gain, 4% skew and 4 LSB
-offset spread, 1,048,576 training vectors (WSTEP 7, OSTEP 0) brought the table
-weights of bins 60 to 67 3.6 dB closer to the least-squares optimum, the offset
-spurs of a frozen test tone from -54.2 to -65.8 dBFS and its image spurs from
--33.4 to -37.2 dBc. The gain and skew correction is weak. The weights that
-minimise the residual are biased, because X0 itself carries the mismatch, and a
-band-limited calibration signal is partly predictable from X0 and D0, so the LMS
-also removes some of it. A clean tone with freeze 0 lost 25.9 dB of its power
-outside the common component within 65,536 vectors, which is the cancellation
-of signal described above.
+The model draws the gain, skew and offset of each lane uniformly within
++-4%, +-4% of a sample period and +-4 LSB, and then makes each of the three
+sets zero-mean. It trains on 1,048,576 vectors of white noise (WSTEP 7, OSTEP
+0) and judges a frozen test tone before and after. Over the draws of seeds 1
+to 8 (run m1_adaptation) the training brought the table weights of bins 60 to
+67 3.4 to 5.7 dB closer to the least-squares optimum and lowered the offset
+spurs of the test tone by 12.7 to 19.4 dB. The gain and skew image spurs
+changed by -6.8 to +2.0 dB for a tone of 180 LSB at 82.7 MHz (301 cycles in
+32,768 samples), by -2.2 to +7.0 dB for a tone of 100 LSB at the same
+frequency and by 0.0 to +8.3 dB for a tone of 100 LSB at 165.1 MHz. The
+offsets are therefore corrected, while the gain and skew images fall for some
+tones and rise for others, so the broadband calibration does not correct the
+gain and skew mismatch in general. The weights that minimise the residual are
+biased, because X0 itself carries the mismatch, and a band-limited calibration
+signal is partly predictable from X0 and D0, so the LMS also removes some of
+it. A clean tone with freeze 0 lost 25.9 dB of its power outside the common
+component within 65,536 vectors, which is the cancellation of signal described
+above.
 
 5.5 Offset tracking
 -------------------
@@ -327,14 +335,16 @@ tracking cancels it like an offset. otrack must therefore stay clear whenever
 the input can carry such a tone. This is a condition of use.
 
 The reference model of release 1.1 shows both cases (``model/tracking.py``,
-seed 20261223, ``make model-1.1``, run t2_tracking). In the first case a test tone of 1,000 LSB at 82.7 MHz runs for
-131,072 vectors while the lane offsets, which start within 4 LSB of zero, drift
-linearly by up to 4 LSB. The offset registers start at the exact values, as a
-complete calibration would leave them, and the table is zero. In the second
-case a tone of 64 LSB at 1.125 GHz runs for 16,384 vectors. Freeze is set and
-OSTEP is 6 in both. The results for the first and the last window of 4,096
-vectors are listed in the following table. The offset spurs are the seven lines
-at the multiples of 1.125 GHz taken together.
+``make model-1.1``). In the first case a test tone of 1,000 LSB at 82.7 MHz
+runs for 131,072 vectors while the lane offsets drift linearly. The start value
+and the drift of each lane are drawn uniformly within +-4 LSB, and each of the
+two sets is then made zero-mean. The offset registers start at the exact
+values, as a complete calibration would leave them, and the table is zero. In
+the second case a tone of 64 LSB at 1.125 GHz runs for 16,384 vectors. Freeze
+is set and OSTEP is 6 in both. The results of seed 20261223 (run t2_tracking)
+for the first and the last window of 4,096 vectors are listed in the following
+table. The offset spurs are the seven lines at the multiples of 1.125 GHz taken
+together.
 
 ==========================  ======  ============  ============
 Figure                      otrack  First window  Last window
@@ -347,13 +357,18 @@ offset spurs, output        1       -78.3 dBFS    -81.1 dBFS
 1.125 GHz tone, output      1       -51.8 dBFS    no line
 ==========================  ======  ============  ============
 
-With otrack clear the offset spurs grow by 20 dB as the offsets drift. With
-otrack set they stay below their level at the start, and the test tone line is
-the same as with otrack clear. The tone at 1.125 GHz is removed with otrack
-set. By the last window the eight lanes of every output vector are equal, so
-no line is left at 1.125 GHz. No offset clipped in any of the runs. The drift
-of the model is far faster than a drift with temperature, to keep the run
-short.
+With otrack clear the offset spurs grow by 20 dB as the offsets drift, and with
+otrack set they end 2.9 dB below their level at the start. Over the draws of
+seeds 1 to 11 (run m2_tracking) the spurs grew by 11.7 to 25.9 dB with otrack
+clear. With otrack set they stayed at least 19.4 dB under those of the input in
+the first and the last window, and the last window was within 4.6 dB of the
+first, higher for seeds 1, 4, 5, 6 and 9 and lower for the others. In every run
+the test tone line is the same with otrack set as with it clear, and no offset
+clipped. The tone at 1.125 GHz is removed with otrack set. By the last window
+of seed 20261223 the eight lanes of every output vector are equal, so no line
+is left at 1.125 GHz. Of seeds 1 to 11 only seed 3 left a line in the last
+window, at -92.1 dBFS. The drift of the model is far faster than a drift with
+temperature, to keep the run short.
 
 6 Table load and readback
 =========================
@@ -364,9 +379,10 @@ short.
 A load (opcode 3) arrives at the core side as a one-cycle pulse with the bin
 and the 252-bit word held stable. At the next core edge the load word and bin
 are put into U in place of the LMS update due there. The table update of that
-vector is dropped, and its offset update is not. The load is written at the
-following edge and enters LW, H1 and H2 like an update, so it is the newest word
-of its bin for all later vectors, and later updates of the bin build on
+vector is dropped, and its offset update is not. The replaced weight update
+sets no STATUS bit, also when it would have clipped. The load is written at the
+following edge and enters LW, H1 and H2 like an update, so it is the newest
+word of its bin for all later vectors, and later updates of the bin build on
 it. Loads apply with freeze set or clear. The command is answered OK after the
 write edge.
 
@@ -388,9 +404,11 @@ the read edge. Updates still held in U, H1 or H2 are not included. The stream
 is not delayed by a readback.
 
 A readback that is not served within 1,024 core cycles of its request pulse is
-answered with status 0x04 and no data, and STATUS bit 2 is set. This can only
-happen when all vectors in that time read bank b at bins other than B. The
-outcome for a serving edge that falls on the 1,024th cycle itself is free.
+answered with status 0x04 and no data, and STATUS bit 2 is set. The request
+pulse comes at the third or fourth core_clk edge after the pkt_clk edge that
+follows the acceptance of the header. A timeout can only happen when all
+vectors in that time read bank b at bins other than B. The outcome for a
+serving edge that falls on the 1,024th cycle itself is free.
 
 7 Clocks, resets and modes
 ==========================
@@ -419,12 +437,12 @@ reset follows the pin directly. All registers use a synchronous reset. Each
 domain sees the reset of the other through ``hdmc_sync``.
 
 With test_mode = 0, a reset takes effect at the third rising edge of its clock
-after the pin falls and ends at the third rising edge after the pin rises. The third edge after the
-rise is the first that accepts a vector or a word. A pin change within the
-setup window of an edge can add one cycle. Both clocks must run during either
-reset. The resets may be applied alone or together, at any time, and released
-in either order. The state that each reset clears is listed in the following
-table.
+after the pin falls and ends at the third rising edge after the pin rises. The
+third edge after the fall accepts no vector or word, and the third edge after
+the rise is the first that accepts one. A pin change within the setup window of
+an edge can add one cycle. Both clocks must run during either reset. The resets
+may be applied alone or together, at any time, and released in either order.
+The state that each reset clears is listed in the following table.
 
 ================  ==============================================================
 Reset             Cleared state
@@ -459,7 +477,8 @@ Pin          Low for at least     Reason
 core_rst_n   80 core_clk cycles   2 synchronizer cycles, 64 clear rows and 14
                                   cycles of margin. The margin also covers the
                                   10 pipeline stages and the pkt side seeing the
-                                  reset (3 pkt_clk cycles, under 9 core cycles)
+                                  reset (3 pkt_clk cycles, under 10 core cycles
+                                  at 800 ps)
 pkt_rst_n    8 pkt_clk cycles     2 synchronizer cycles, the parser and the
                                   crossing, and the core side seeing the reset
                                   (3 core cycles, under 2 pkt cycles)
@@ -485,7 +504,9 @@ reset pin bypasses its synchronizer and drives the synchronous reset of its
 domain directly, so a reset takes effect at the first clock edge after the pin
 falls and ends at the first edge after it rises. The minimum lengths of section
 7.3 do not apply to this setting, because the tester holds each reset for whole
-cycles of its clock.
+cycles of its clock. Apart from the reset timing, test_mode changes nothing, so
+with scan_en at 0 the block works as in mode func, also at the 10 ns clocks of
+mode shift.
 
 The flow's SDC leaves scan_en and test_mode free. With scan_en held at 1 the
 timer passes no edge through a clock gate, and with it held at 0 the scan-in

@@ -2,6 +2,7 @@
 # adaptation.py : LMS behaviour on broadband and single-tone inputs
 # ============================================================================
 
+import argparse
 import os
 import sys
 import time
@@ -154,9 +155,9 @@ def weight_error_db(model, bins, target_wp, target_wd):
 # Broadband calibration, then a frozen test tone
 # ============================================================================
 
-def broadband_case(rng, mismatch):
+def broadband_case(rng, mismatch, tone_cycles, tone_amplitude):
     model = HdmcModel()
-    tone_ideal, tone_converted = tone_block(TONE_VECTORS, TONE_CYCLES, TONE_AMPLITUDE, mismatch)
+    tone_ideal, tone_converted = tone_block(TONE_VECTORS, tone_cycles, tone_amplitude, mismatch)
     configure(model, freeze=True)
     before = stream(model, tone_converted)
 
@@ -214,13 +215,18 @@ def clean_tone_case():
 
 
 def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--seed", type=int, default=SEED)
+    parser.add_argument("--tone-amplitude", type=float, default=TONE_AMPLITUDE)
+    parser.add_argument("--tone-cycles", type=int, default=TONE_CYCLES)
+    args = parser.parse_args()
     start = time.time()
-    rng = np.random.default_rng(SEED)
+    rng = np.random.default_rng(args.seed)
     mismatch = Mismatch(rng)
 
-    broadband = broadband_case(rng, mismatch)
-    tone_before, images_before, offsets_before = spur_powers(broadband["before"], TONE_CYCLES)
-    tone_after, images_after, offsets_after = spur_powers(broadband["after"], TONE_CYCLES)
+    broadband = broadband_case(rng, mismatch, args.tone_cycles, args.tone_amplitude)
+    tone_before, images_before, offsets_before = spur_powers(broadband["before"], args.tone_cycles)
+    tone_after, images_after, offsets_after = spur_powers(broadband["after"], args.tone_cycles)
     figure("broadband_error_before_db", broadband["error_before"])
     figure("broadband_error_after_db", broadband["error_after"])
     figure("weight_distance_before_db", broadband["weights_before"])

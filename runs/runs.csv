@@ -58,3 +58,5 @@ y4,c9e1fff with hdmc_prefix_adder.sv edited by hand,1.3 synthesis (another path)
 t1,32cc2f2 (a7 ECO database),eco-slew-trial-1.3 (by the flow's run target at 4 threads),+11.36,,+8.01,,0,,,,,one BUFx5 SLVT at the far loads of net11444; no pin over the Liberty slew limit on the flow's extraction; DRT-1231 on an untouched net retried in a new session; trunk rule off during the route and put back; new wire 24 nm from a trunk on M4; not signed off
 ci_clean_clone_14,32cc2f2,place (make test),,,,,,,,,,make test from a fresh clone with an empty HOME passed (test: 17 passed 0 failed in 22 min 28 s) on 10 CPUs (0 to 9) beside run e6b on the others
 t2,dfb7f60 (build of e6),make eco-slew-trial-1.3,+11.36,,+8.01,,0,,,,,"the make target on the e6 ECO database: same split of net11444, DRT-1231 at the same pin retried, clean in the second attempt; new wire 24 nm from a trunk on M4; 21 min at 8 threads; not signed off"
+m1_adaptation,a762f27 (model),model/adaptation.py seeds 1 to 8 at three test tones (24 runs),,,,,,,,,,"1,048,576 training vectors per draw; offset spurs of the frozen test tone 12.7 to 19.4 dB lower on every draw; gain and skew image spurs -6.8 to +2.0 dB at 180 LSB 301 cycles (7 of 8 lower), -2.2 to +7.0 dB at 100 LSB 301 cycles (2 of 8), 0.0 to +8.3 dB at 100 LSB 601 cycles (0 of 8); weight error of bins 60 to 67 3.4 to 5.7 dB lower; output without the new options equal to the script before them except the run time; 41 to 66 s a run"
+m2_tracking,"a762f27 (model, 1.1 patch)",make release-1.1-source then model/tracking.py seeds 1 to 11,,,,,,,,,,drift case with otrack 1: last window 4.05 dB below to 4.55 dB above the first (higher for seeds 1 4 5 6 9) and at least 19.44 dB under the input; otrack 0 grew 11.65 to 25.86 dB; 1.125 GHz tone left no line in the last window except seed 3 (-92.07 dBFS); no clip; seed 20261223 repeated the t2_tracking figures; 8.5 to 10.2 s a seed

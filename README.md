@@ -352,12 +352,16 @@ clean checkout, 1.3 OPEN), the CI lane and the documents. Open:
 CI at commit 32cc2f2 passed 17 parts in 22 min 28 s from a fresh clone with
 an empty HOME on 10 CPUs (run ci_clean_clone_14), against the aim of about
 20 minutes (31 min 38 s on 7 CPUs at 4ca258f, run ci_clean_clone_13); the
-later commits change only documents and run records.
+later commits change only documents, run records and the command-line options
+of `model/adaptation.py`, which no CI part runs.
 
 The known weaknesses below are listed in `doc/design_review.rst`, section 2.
 
-- the LMS converges only weakly on a broadband input (about 4 dB on the gain
-  and skew spurs and 12 dB on the offset spurs after 1,048,576 vectors);
+- the broadband calibration corrects the offsets but not the gain and skew
+  mismatch in general. Over seeds 1 to 8 of the reference model, 1,048,576
+  training vectors lowered the offset spurs of a frozen test tone by 12.7 to
+  19.4 dB, while its image spurs changed by -6.8 to +8.3 dB, falling for some
+  tones and rising for others (run m1_adaptation);
 - three mutants survive, each shown by reading the RTL to change no port;
 - the packet ISSUE wait is reached only by a pkt_rst_n pulse shorter than the
   specified minimum, and no test would miss it;

@@ -24,7 +24,7 @@ INPUTS_r11_eco    := $(FLOW_COMMON) eco/eco_1_1_route.tcl flow/final_pre.tcl flo
                      flow/fixed_gds_date.py $(R11_RESULTS)/6_0_eco.odb
 
 $(STAMPS)/r11_synth.sha: $(STAMPS)/r11_source.done $(STAMPS)/tech.done
-$(STAMPS)/r11_netlist.sha: $(STAMPS)/r11_synth.done
+$(STAMPS)/r11_netlist.sha: $(STAMPS)/r11_synth.done $(STAMPS)/synth.done
 $(STAMPS)/r11_place.sha: $(STAMPS)/r11_netlist.done $(STAMPS)/r11_start.done
 $(STAMPS)/r11_eco.sha:   $(STAMPS)/r11_place.done
 

@@ -523,7 +523,7 @@
      for (int m = 0; m < 8; m++) begin
        lane = data[12*m +: 12];
        if (lane == 2047) clamp_high_lanes++;
-@@ -1528,6 +1531,7 @@
+@@ -1536,6 +1539,7 @@
    task automatic run_core_reset();
      longint      rise;
      int          transfers;
@@ -531,7 +531,7 @@
      wait_ready();
      load_table(50, random_word(40000));
      write_register(8'h12, 5000);
-@@ -1563,6 +1567,39 @@
+@@ -1571,6 +1575,39 @@
      expect_readback(50, '0);
      core_cycles(100);
  
@@ -571,7 +571,7 @@
      // Reset with the stream idle, then D0 of the first vector must be zero
      stream_drain();
      core_reset();
-@@ -1713,7 +1750,7 @@
+@@ -1721,7 +1758,7 @@
          address = 8'h11 + int'(random_range(0, 6));
          read_register(address, value);
        end
@@ -580,7 +580,7 @@
        6: begin
          address = 8'h11 + int'(random_range(0, 6));
          if (offset_writes) write_register(address, 32'(random_range(-130000, 130000)));
-@@ -1787,15 +1824,28 @@
+@@ -1795,15 +1832,28 @@
      raw_command('{header(4, 128)}, STATUS_ADDRESS, "readback of bin 128");
      raw_command('{header(4, 255)}, STATUS_ADDRESS, "readback of bin 255");
  
@@ -611,7 +611,7 @@
      for (int k = 1; k <= 7; k++) expect_register(8'h10 + k, 32'h0);
  
      // Bad header code: everything after it is swallowed until the packet reset
-@@ -1824,6 +1874,157 @@
+@@ -1832,6 +1882,157 @@
    endtask
  
    // ==========================================================================
@@ -769,7 +769,7 @@
    // Run: registers
    // ==========================================================================
  
-@@ -1835,7 +2036,136 @@
+@@ -1843,7 +2044,136 @@
      int          bin;
      eight_t      component;
      longint      limit;
@@ -906,7 +906,7 @@
      stream_gap = 0;
      stream_amplitude = 1800;
      stream_spread = 400;
-@@ -1877,8 +2207,12 @@
+@@ -1885,8 +2215,12 @@
      expect_register(8'h17, 32'hfffe_0000);
      write_register(8'h17, 32'h0);
      write_register(ADDRESS_CONTROL, 32'hffff_fffe);
@@ -919,7 +919,7 @@
      expect_register(ADDRESS_CONTROL, 32'h1);
      write_register(ADDRESS_WSTEP, 32'hffff_fff7);
      expect_register(ADDRESS_WSTEP, 32'd7);
-@@ -1971,6 +2305,12 @@
+@@ -1979,6 +2313,12 @@
      logic [31:0] value;
      eight_t      lanes;
      logic [95:0] vector;
@@ -932,7 +932,7 @@
      wait_ready();
  
      // Extreme weights in every bin that a full-scale input reaches
-@@ -2016,6 +2356,48 @@
+@@ -2024,6 +2364,48 @@
      stream_mode = STREAM_IDLE;
      for (int k = 1; k <= 7; k++) read_register(8'h10 + k, value);
      read_register(ADDRESS_STATUS, value);
@@ -981,7 +981,7 @@
      finish_test();
    endtask
  
-@@ -2036,9 +2418,15 @@
+@@ -2044,9 +2426,15 @@
        // Settings change with the stream paused, so no vector sits in the window
        stream_mode = STREAM_IDLE;
        core_cycles(16);

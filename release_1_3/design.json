@@ -64,9 +64,9 @@
     "plusargs": [
       "+test=workload",
       "+test=identity",
-      "+test=readback",
+      "+test=pkt_reset_readback",
       "+test=forwarding",
-      "+test=core_reset",
+      "+test=core_reset_readback",
       "+test=pkt_reset",
       "+test=both_resets +seed=7",
       "+test=packet_errors",

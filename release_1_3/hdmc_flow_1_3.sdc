@@ -108,8 +108,8 @@ set_max_delay $core_period -ignore_clock_latency -from $test_inputs
 # A static test control has no hold relation to any clock edge.
 set_false_path -hold -from $test_inputs
 # The test bypass also passes the reset pins and test_mode straight to
-# cmd_in_ready. That path carries a value only in test, where the shift mode
-# times it against the 10 ns clock, so it is cut here.
+# cmd_in_ready. That path serves only scan capture, which is not a required
+# mode, so it is cut here.
 set_false_path -from [get_ports {core_rst_n pkt_rst_n scan_en test_mode}] -to [all_outputs]
 
 # ---------------------------------------------------------------------------

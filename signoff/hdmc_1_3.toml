@@ -74,7 +74,7 @@ reason = "request words held stable by the packet side from the request toggle u
 [[crossing]]
 scheme = "qualified"
 from   = ["u_cross_core.answer_data", "u_cross_core.answer_timeout", "u_table.readback_word"]
-reason = "answer words held stable by the core side from the acknowledge toggle until the next request; the packet side samples them only after the synchronized acknowledge"
+reason = "answer words held stable by the core side from the acknowledge toggle until the next request, whatever the core reset does (readback_word is loaded only when a readback is captured); the packet side samples them only after the synchronized acknowledge"
 
 # ---------------------------------------------------------------------------
 # Frozen 1.0 boundary

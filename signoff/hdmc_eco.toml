@@ -74,7 +74,7 @@ reason = "request words held stable by the packet side from the request toggle u
 [[crossing]]
 scheme = "qualified"
 from   = ["u_cross_core.answer_data", "u_cross_core.answer_timeout", "u_table.readback_word"]
-reason = "answer words held stable by the core side from the acknowledge toggle until the next request; the packet side samples them only after the synchronized acknowledge"
+reason = "answer_data and answer_timeout held stable by the core side from the acknowledge toggle until the next request; readback_word is loaded at every core edge of a core reset, so a reset that acts after the acknowledge toggle and before the packet side samples it can replace the word that the packet side takes; the packet side samples them only after the synchronized acknowledge"
 
 # ---------------------------------------------------------------------------
 # Frozen 1.0 layout

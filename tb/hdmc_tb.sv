@@ -1344,6 +1344,9 @@ module hdmc_tb;
   // Run: loads and readbacks inside a continuous stream
   // ==========================================================================
 
+  // Set where a pkt reset drops a readback that waits for its serving edge
+  bit pkt_reset_drops = 1'b0;
+
   task automatic run_readback();
     int         load_bins [6] = '{3, 40, 63, 64, 90, 126};
     word_t      loaded [6];
@@ -1351,6 +1354,7 @@ module hdmc_tb;
     logic [7:0] status;
     logic [31:0] value;
     status_event timeout_event;
+    string       outcome;
     wait_ready();
     stream_gap = 0;
     stream_amplitude = 1800;
@@ -1381,18 +1385,22 @@ module hdmc_tb;
     expect_register(ADDRESS_STATUS, 32'h0);
 
     // A readback that the core has started runs on through a pkt reset and times out,
-    // although the next command names a bin that could be served
+    // although the next command names a bin that could be served. Where the pkt
+    // reset drops the waiting readback, nothing of it remains and bit 2 stays clear.
     send_only('{header(4, 126)});
     timeout_event = new();
     timeout_event.mask = 4;
     timeout_event.low = core_cycle + 1;
     timeout_event.high = core_cycle + TIMEOUT_CYCLES + 40;
-    status_events.push_back(timeout_event);
+    if (!pkt_reset_drops) status_events.push_back(timeout_event);
     pkt_cycles(20);
     pkt_reset();
     expect_readback(3, loaded[0]);
     read_register(ADDRESS_STATUS, value);
-    if (value[2] !== 1'b1) fail($sformatf("STATUS reads 0x%08h after a readback overtaken by a pkt reset timed out", value));
+    if (value[2] !== !pkt_reset_drops) begin
+      outcome = pkt_reset_drops ? "was dropped" : "timed out";
+      fail($sformatf("STATUS reads 0x%08h after a readback overtaken by a pkt reset %s", value, outcome));
+    end
     write_register(ADDRESS_STATUS, 32'h4);
     expect_register(ADDRESS_STATUS, 32'h0);
 
@@ -2178,6 +2186,126 @@ module hdmc_tb;
   endtask
 
   // ==========================================================================
+  // Runs: resets against a readback in the crossing
+  // ==========================================================================
+
+  localparam int CROSSING_BIN = 99;
+  localparam int WAITING_BIN  = 100;
+
+  // Word with no zero weight, so that a cleared word or that of another row shows
+  function automatic word_t full_word(int magnitude);
+    word_t word;
+    bit    zero;
+    do begin
+      word = random_word(magnitude);
+      zero = 1'b0;
+      for (int k = 1; k <= 7; k++) zero |= weight_p(word, k) == 0 || weight_d(word, k) == 0;
+    end while (zero);
+    return word;
+  endfunction
+
+  // Core reset from the header of a readback until after its answer, at every
+  // core edge up to 5 pkt_clk cycles after the edge that takes the header. The
+  // answer is 0x05 with no data, or OK with the word loaded before the reset.
+  // The second pass reads the bin's bank with the stream.
+  task automatic core_reset_readback();
+    word_t        loaded;
+    logic [255:0] full;
+    command_item  item;
+    int           transfers;
+    real          header_time;
+    real          fall_offset;
+    real          first_offset;
+    int           answered_ok;
+    int           answered_reset;
+    int           steps;
+    wait_ready();
+    answered_ok = 0;
+    answered_reset = 0;
+    steps = 0;
+    for (int pass = 0; pass < 2; pass++) begin
+      fall_offset = 0.0;
+      for (int delay = 0; fall_offset <= 5.0; delay++) begin
+        loaded = full_word(60000);
+        load_table(CROSSING_BIN, loaded);
+        if (pass == 1) begin
+          stream_bin_list = '{CROSSING_BIN, 70, 120};
+          stream_spread = 200;
+          stream_gap = 30;
+          stream_mode = STREAM_BINS;
+          core_cycles(20);
+        end
+        item = new_command(ACTION_READBACK, CROSSING_BIN);
+        transfers = in_transfers;
+        fork
+          submit(item);
+          begin
+            wait (in_transfers != transfers);
+            header_time = $realtime;
+            core_cycles(delay);
+            core_reset();
+          end
+        join
+        fall_offset = (core_fall_time - header_time) / PKT_PERIOD;
+        if (steps == 0) first_offset = fall_offset;
+        steps++;
+        if (verbose) $display("core_rst_n fell %0.2f pkt cycles after the header: status 0x%02h", fall_offset, item.status);
+        if (item.status == STATUS_OK) begin
+          for (int i = 0; i < 16; i++) full[16*i +: 16] = response_data[1 + i];
+          if (full !== {4'h0, loaded}) begin
+            fail($sformatf("readback of bin %0d answered OK with %h, loaded %h, core_rst_n fell %0.2f pkt cycles after the header",
+                           CROSSING_BIN, full, loaded, fall_offset));
+          end
+          answered_ok++;
+        end
+        else if (item.status == STATUS_RESET) begin
+          answered_reset++;
+        end
+        else begin
+          fail($sformatf("readback of bin %0d answered 0x%02h, core_rst_n fell %0.2f pkt cycles after the header",
+                         CROSSING_BIN, item.status, fall_offset));
+        end
+        stream_mode = STREAM_IDLE;
+        wait_ready();
+      end
+    end
+    $display("core reset against a readback: %0d falls from %0.2f to %0.2f pkt cycles after the header, %0d answered OK, %0d answered 0x05",
+             steps, first_offset, fall_offset, answered_ok, answered_reset);
+    if (answered_ok == 0 || answered_reset == 0) fail("the core resets did not reach both answers");
+  endtask
+
+  // Pkt reset 10 to 110 pkt_clk cycles after the header of a readback that no
+  // edge can serve. The next command is answered within 16 pkt_clk cycles, and
+  // the dropped readback never times out. The stream runs on through the final
+  // wait, so that a readback left pending would time out rather than be served.
+  task automatic pkt_reset_readback();
+    logic [31:0] value;
+    longint      answer;
+    wait_ready();
+    stream_bin_list = '{64, 90, WAITING_BIN - 1, WAITING_BIN + 1, 127};
+    stream_spread = 200;
+    stream_gap = 0;
+    stream_mode = STREAM_BINS;
+    core_cycles(20);
+    for (int delay = 10; delay <= 110; delay += 4) begin
+      send_only('{header(4, WAITING_BIN)});
+      pkt_cycles(delay);
+      pkt_reset();
+      read_register(ADDRESS_CONTROL, value);
+      answer = response_pkt[0] - accepted_pkt[accepted_pkt.size() - 1];
+      if (verbose) $display("pkt reset %0d pkt cycles after the readback: CONTROL read answered after %0d pkt cycles", delay, answer);
+      if (value !== 32'h1) fail($sformatf("CONTROL reads 0x%08h after a pkt reset dropped a readback", value));
+      if (answer > 16) begin
+        fail($sformatf("read of CONTROL answered %0d pkt cycles after its header, after a pkt reset %0d pkt cycles into a waiting readback",
+                       answer, delay));
+      end
+    end
+    pkt_cycles(700);
+    expect_register(ADDRESS_STATUS, 32'h0);
+    stream_mode = STREAM_IDLE;
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -2215,6 +2343,18 @@ module hdmc_tb;
       "saturation":    run_saturation();
       "random":        run_random();
       "capture":       run_capture();
+
+      // Each sweep goes ahead of the run that it extends, so that a release
+      // that adds them keeps its twelve runs
+      "core_reset_readback": begin
+        core_reset_readback();
+        run_core_reset();
+      end
+      "pkt_reset_readback": begin
+        pkt_reset_drops = 1'b1;
+        pkt_reset_readback();
+        run_readback();
+      end
       default:         fail($sformatf("unknown run %s", test_name));
     endcase
   end

@@ -14,7 +14,8 @@ package hdmc_reference;
   localparam int     HISTORY_MASK = HISTORY - 1;
   localparam longint NEVER       = -1;
   localparam longint FAR         = 64'h3fff_ffff_ffff_ffff;
-  localparam int     MAX_CANDIDATES = 3000;
+  // Run random, seed 1, holds over 9,000 candidate states at once at 800 ps
+  localparam int     MAX_CANDIDATES = 30000;
 
   localparam int REQUEST_REGISTER = 0;
   localparam int REQUEST_LOAD     = 1;

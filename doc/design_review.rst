@@ -377,6 +377,25 @@ They are listed in the following table with the run that showed them.
 | double-spacing rule off before it routes    | for a later ECO, as in 1.1.              | runs g5 and e5                   |
 | the nets that crossed the core's east edge. |                                          |                                  |
 +---------------------------------------------+------------------------------------------+----------------------------------+
+| In releases 1.0 to 1.2 the readback word is | A readback is answered OK with a word of | testbench run                    |
+| reloaded at every core edge of a core       | zeros, or of another row of the bank,    | core_reset_readback (runs c1 and |
+| reset. A reset that acts after the          | when the reset pin falls 3.4 to 5.0      | c2, ``runs/r14_crossing.rst``)   |
+| acknowledge toggle and before the pkt side  | pkt_clk cycles after the header. Release |                                  |
+| samples the word replaces it.               | 1.3 loads the word only at a capture.    |                                  |
++---------------------------------------------+------------------------------------------+----------------------------------+
+| In releases 1.0 to 1.2 a pkt reset does not | The next command waits until the         | testbench run pkt_reset_readback |
+| drop a readback that waits for its serving  | readback is served or times out, up to   | (runs c1 and c2)                 |
+| edge, and the crossing stays busy with it.  | 1,024 core cycles, and a timeout sets    |                                  |
+|                                             | STATUS bit 2. Release 1.3 drops it and   |                                  |
+|                                             | ends the command at the reset.           |                                  |
++---------------------------------------------+------------------------------------------+----------------------------------+
+| On a core reset the pkt side must see the   | The sign-off crossings check does not    | reading hdmc_packet.sv and       |
+| reset through its synchronizer no later     | judge this reconvergence of two          | hdmc_cross_core.sv               |
+| than the acknowledge toggle falls, one core | synchronized signals. It holds while the |                                  |
+| edge after the reset. Otherwise a waiting   | two paths into the pkt_clk synchronizers |                                  |
+| command with its request toggle at 0 is     | differ by less than one core cycle.      |                                  |
+| taken as answered.                          |                                          |                                  |
++---------------------------------------------+------------------------------------------+----------------------------------+
 | The 1.3 synthesis is not repeatable. A      | Four syntheses of the same inputs gave   | runs a7, e6, y1 and y2           |
 | level of hdmc_prefix_adder.sv that passes a | four netlists, so no 1.3 DEF digest      | (runs/r13_release.rst, section   |
 | group through unchanged assigns one kept    | holds: digest-1.3 failed in the release  | 2)                               |

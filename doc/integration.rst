@@ -533,7 +533,8 @@ Release 1.2 is signed off (hdmc-release_1_2, runs g4 and e5).
 Release 1.3 changes nothing at the boundary either. Ports, pins and their
 order, outline, macro places, supplies, bumps, modes, registers and the
 latency of 9 cycles are those of release 1.2, and the block is cycle-exact to
-1.2 at every port (HDMC Interface, section 4.1). It is a new layout for
+1.2 at every port, except under a reset of one domain while a readback
+crosses (HDMC Interface, section 4.1). It is a new layout for
 core_clk at 800 ps (HDMC Specification, section 12). The port budgets are the
 same absolute times (355 ps in, 400 ps out, 1.25 ns on the packet side), so a
 top that met them at 889 ps has 89 ps less of its own cycle at 800 ps.

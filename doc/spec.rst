@@ -518,7 +518,8 @@ sign-off modes hold the two pins.
 
 The clock gates are ICGx1_ASAP7_75t_R cells behind ``hdmc_clock_gate`` (clk,
 enable, test_enable, gated_clk), with test_enable tied to scan_en. Each enable
-includes the synchronized reset (section 3.3).
+includes the synchronized reset (section 3.3), except that of the readback
+word in release 1.3 (section 12.6).
 
 Every flop is scanned except those whose name contains ``sync_stage``. After
 synthesis the flow swaps DFFHQN cells for SDFH cells and stitches eight chains
@@ -1021,7 +1022,8 @@ Release 1.3 is the 1.25 GHz speed grade: the 1.2 function closed with
 core_clk at 800 ps at SS, 0.63 V, 100 C with OCV. Every other target of the
 specification stays, and so do the ports, pins and their order, the outline,
 the macro places, the power grid and bumps, the pipeline and the latency of 9
-cycles. The block is cycle-exact to 1.2 at every port. Hold does not depend on
+cycles. The block is cycle-exact to 1.2 at every port, except under a reset
+of one domain while a readback crosses (section 12.6). Hold does not depend on
 the period, so the same block serves the 9 GS/s converter. The 1.3 sign-off
 and flow SDCs (``release_1_3/hdmc_func_1_3.sdc``, ``hdmc_flow_1_3.sdc``)
 differ from those of 1.0 only in the period, and the crossing bounds follow
@@ -1056,7 +1058,9 @@ E7, E8   Each inverse butterfly is one Brent-Kung adder, level 3 forming
 =======  ==================================================================
 
 The prefix adders (``hdmc_prefix_adder``, ``hdmc_step_adder``) keep the
-group generate of every level with the keep attribute. Without it ABC folded
+group generate of every joining node with the keep attribute. A group that a
+level only passes on is not kept, since a kept wire that aliases another one
+gets buffers that differ from one synthesis to the next. Without it ABC folded
 the loop adders and the cancel sum into ripple chains of up to 16 MAJx2
 cells, because its delay target of 800 ps does not see the clock-to-output,
 setup, uncertainty and skew around a path (run a1, ``runs/r13_closure.rst``).
@@ -1122,3 +1126,28 @@ although its netlist differs from that of run a7. The energy of a cycle
 falls from 57.3 pJ to 56.6 pJ, and that of the clock tree from 6.32 pJ to
 5.94 pJ. Synthesis at 800 ps fills the 1.0 outline to
 48.5%, against the 47% that sized it at freeze.
+
+12.6 Crossing under a reset of one domain
+-----------------------------------------
+
+Release 1.3 meets sections 6.2 and 7.2 and HDMC Interface, section 5, when
+one reset acts while a command crosses. The readback word is loaded only when
+a readback is captured, so a core reset leaves it as it was from the
+acknowledge toggle until the pkt side has taken it. A pkt reset drops a
+readback that is not yet served, and the core side ends the command at once,
+so the next command is taken without delay and STATUS bit 2 stays clear.
+Releases 1.0 to 1.2 keep two departures from these rules, which are listed
+in the following table.
+
+=======================  ============================================  ========================
+Case                     Behaviour of releases 1.0 to 1.2              Testbench run (fails)
+=======================  ============================================  ========================
+core reset after the     the readback word is reloaded at every core   core_reset_readback
+acknowledge toggle and   edge of the reset, so the readback is
+before the pkt side      answered OK with a word of zeros or of
+samples the word         another row of the bank
+pkt reset while a        the readback stays pending until it is        pkt_reset_readback
+readback waits           served or times out, so the next command
+                         waits up to 1,024 core cycles, and a timeout
+                         sets STATUS bit 2
+=======================  ============================================  ========================

@@ -16,7 +16,9 @@
 # spacing does not have (HDMC Design Review, finding F4). The rule is
 # therefore taken off every ruled net for the detailed route and put back
 # after it, so the trunks are not rerouted and the final database keeps the
-# rule. The new wires are measured against the trunks afterwards.
+# rule. The nets that are routed carry the same rule meanwhile, so that they
+# keep its spacing from the trunks, and the step fails on a new wire nearer to
+# a trunk than the rule's spacing.
 #
 # The script runs as two steps (HDMC_SLEW_STEP). The split step places the
 # buffers, routes them globally and writes 6_0_eco_slew_split.odb. The route
@@ -296,6 +298,20 @@ if {1} {
       }
     }
   }
+  # The routed nets take the trunks' rule for the route only.
+  set rules [lsort -unique [lmap pair $ruled {[lindex $pair 1] getName}]]
+  if {[llength $rules] != 1} {
+    fail "the clock nets carry [llength $rules] rules ([join $rules]), not one"
+  }
+  set trunk_rule [lindex [lindex $ruled 0] 1]
+  foreach net $touched {
+    if {[lsearch -exact $ruled_nets $net] >= 0} {
+      fail "[$net getName] is a ruled clock net"
+    }
+    $net setNonDefaultRule $trunk_rule
+  }
+  puts "eco_slew: rule [$trunk_rule getName] on [llength $touched] routed nets for the route"
+
   utl::teeStringBegin
   set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_slew_drc.rpt \
     -no_pin_access -droute_end_iter 64 -verbose 1} message]
@@ -319,6 +335,9 @@ if {1} {
     puts "eco_slew: RETRY the route stopped at $pin_name without an access point; [$net getName] will be routed afresh"
     exit 3
   }
+  foreach net $touched {
+    $net setNonDefaultRule NULL
+  }
   foreach pair $ruled {
     [lindex $pair 0] setNonDefaultRule [lindex $pair 1]
   }
@@ -328,13 +347,15 @@ if {1} {
   # -------------------------------------------------------------------------
   # Distance of the new wires from the trunks
   # -------------------------------------------------------------------------
-  # The rule asks the trunks for twice the layer's spacing, which the router
-  # did not see for the new wires. The nearest same-layer gap is reported.
+  # The nearest same-layer gap is reported, and a gap under the rule's
+  # spacing on its layer fails.
+  set tech [ord::get_db_tech]
   set trunk_boxes {}
   foreach pair $ruled {
     lappend trunk_boxes {*}[wire_boxes [lindex $pair 0]]
   }
   set nearest ""
+  set close {}
   foreach net $touched {
     if {[$net getWire] eq "NULL"} {
       fail "[$net getName] has no wire after the route"
@@ -348,6 +369,10 @@ if {1} {
         if {$nearest eq "" || $gap < [lindex $nearest 0]} {
           set nearest [list $gap [lindex $shape 0] [$net getName]]
         }
+        set layer_rule [$trunk_rule getLayerRule [$tech findLayer [lindex $shape 0]]]
+        if {$layer_rule ne "NULL" && $gap < [$layer_rule getSpacing]} {
+          lappend close "[$net getName] [format %.3f [ord::dbu_to_microns $gap]] um on [lindex $shape 0]"
+        }
       }
     }
   }
@@ -355,8 +380,11 @@ if {1} {
     puts "eco_slew: no new wire shares a layer with a trunk"
   } else {
     puts [format "eco_slew: nearest gap from a new wire to a trunk %.3f um on %s (%s)" \
-      [expr {[lindex $nearest 0] / double([[ord::get_db_tech] getDbUnitsPerMicron])}] \
+      [expr {[lindex $nearest 0] / double([$tech getDbUnitsPerMicron])}] \
       [lindex $nearest 1] [lindex $nearest 2]]
+  }
+  if {[llength $close]} {
+    fail "[llength $close] new wire segments nearer to a trunk than the rule's spacing: [join [lrange $close 0 9] {, }]"
   }
 
   filler_placement $::env(FILL_CELLS)

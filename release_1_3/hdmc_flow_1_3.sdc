@@ -103,8 +103,10 @@ set_false_path -hold -from $reset_inputs
 set test_inputs [get_ports {scan_en test_mode}]
 set_input_delay {*}$core_outside 0 $test_inputs
 # Static test controls change only between shift and capture, with idle cycles
-# around the change, so one core cycle bounds their trees.
-set_max_delay $core_period -ignore_clock_latency -from $test_inputs
+# around the change, and the sign-off modes hold them constant. At 800 ps the
+# scan_en tree to every scan flop and gate takes more than one core cycle
+# after the port budget (run f1), so two core cycles bound their trees.
+set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -from $test_inputs
 # A static test control has no hold relation to any clock edge.
 set_false_path -hold -from $test_inputs
 # The test bypass also passes the reset pins and test_mode straight to

@@ -37,7 +37,8 @@ INPUTS_r13_route     := $(R13_LATE) release_1_3/grt_pre.tcl release_1_2/grt_pre.
                         $(R13_RESULTS)/4_cts.odb
 INPUTS_r13_final     := $(R13_LATE) flow/final_pre.tcl flow/final_post.tcl flow/fixed_gds_date.py \
                         $(R13_RESULTS)/5_route.odb
-INPUTS_r13_eco       := $(R13_LATE) release_1_3/eco.tcl release_1_3/eco_timing.tcl flow/vt_share.tcl flow/final_pre.tcl flow/final_post.tcl flow/fixed_gds_date.py \
+INPUTS_r13_eco       := $(R13_LATE) release_1_3/eco.tcl release_1_3/eco_timing.tcl release_1_3/eco_slew.tcl \
+                        flow/vt_share.tcl flow/final_pre.tcl flow/final_post.tcl flow/fixed_gds_date.py \
                         $(R13_RESULTS)/6_final.odb
 
 $(STAMPS)/r13_synth.sha:     $(STAMPS)/r13_source.done $(STAMPS)/tech.done
@@ -103,8 +104,11 @@ $(STAMPS)/r13_final.done: $(STAMPS)/r13_final.sha
 	touch $@
 
 # The 1.0 ECO script, then the setup, slew and hold repair by Vt swap, on
-# the routed 1.3 design. No wire is rerouted, so the clock trunks keep their
-# rule, and the route stage kept the east margin clear.
+# the routed 1.3 design, and last the slew repair of release_1_3/eco_slew.tcl:
+# a net with a pin within 2% of the Liberty slew limit gets a buffer at its far
+# loads and a local reroute, in a new session for each route attempt. The
+# route stage kept the east margin clear, and the trunks keep their rule.
+R13_SLEW_LOG := $(R13_FINAL_LOGS)/6_0_eco_slew_route
 $(STAMPS)/r13_eco.done: $(STAMPS)/r13_eco.sha
 	$(R13_ORFS) FLOW_VARIANT=$(R13_VARIANT)_eco HDMC_ECO_FROM=$(R13_VARIANT) \
 	  run RUN_SCRIPT=$(ROOT)/release_1_3/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
@@ -112,38 +116,20 @@ $(STAMPS)/r13_eco.done: $(STAMPS)/r13_eco.sha
 	  $(R13_ORFS) FLOW_VARIANT=$(R13_VARIANT)_eco HDMC_ECO_FROM=$(R13_VARIANT) HDMC_ECO_STEP=$$step \
 	    run RUN_SCRIPT=$(ROOT)/release_1_3/eco_timing.tcl RUN_LOG_NAME_STEM=6_0_eco_$$step || exit 1; \
 	done
+	$(R13_ORFS) FLOW_VARIANT=$(R13_VARIANT)_eco HDMC_ECO_FROM=$(R13_VARIANT) HDMC_SLEW_STEP=split \
+	  HDMC_SLEW_SPLIT_MARGIN=0.98 HDMC_SLEW_SPLIT_NETS=4 \
+	  run RUN_SCRIPT=$(ROOT)/release_1_3/eco_slew.tcl RUN_LOG_NAME_STEM=6_0_eco_slew_split
+	for attempt in 1 2 3 4 5 6; do \
+	  $(R13_ORFS) FLOW_VARIANT=$(R13_VARIANT)_eco HDMC_ECO_FROM=$(R13_VARIANT) HDMC_SLEW_STEP=route \
+	    run RUN_SCRIPT=$(ROOT)/release_1_3/eco_slew.tcl RUN_LOG_NAME_STEM=6_0_eco_slew_route_$$attempt \
+	    && exit 0; \
+	  grep -q '^eco_slew: RETRY' $(R13_SLEW_LOG)_$$attempt.log || exit 1; \
+	done; echo "eco_slew: FAIL six route attempts"; exit 1
 	$(R13_ORFS) FLOW_VARIANT=$(R13_VARIANT)_eco do-6_report do-gds
 	$(GDS_DATE) $(R13_FINAL)/6_final.gds
 	cp $(R13_RESULTS)/scan_chains.txt $(R13_FINAL)/scan_chains.txt
 	$(WITHDRAWN) $(R13_FINAL_LOGS) $(R13_FINAL)/6_final.odb $(R13_FINAL)/6_final.gds $(R13_FINAL)/6_final.v
 	touch $@
-
-# ---------------------------------------------------------------------------
-# Slew repair by a buffer and a local reroute (trial)
-# ---------------------------------------------------------------------------
-# Not part of release-1.3: the 1.3 ECO stage above swaps Vt only, and its DEF
-# is the recorded one. This target copies the final ECO database into its own
-# variant and runs release_1_3/eco_slew.tcl on it, which splits each net with
-# a pin within 2% of the Liberty slew limit, routes the change and fails
-# unless slew, setup and hold are met on its own extraction. It is kept apart
-# until a release run has built it (README, release 1.3).
-R13_SLEW_VARIANT := $(R13_VARIANT)_slew
-R13_SLEW         := $(ORFS_WORK)/results/asap7/hdmc/$(R13_SLEW_VARIANT)
-
-.PHONY: eco-slew-trial-1.3
-eco-slew-trial-1.3: $(STAMPS)/r13_eco.done
-	rm -rf $(R13_SLEW) $(ORFS_WORK)/logs/asap7/hdmc/$(R13_SLEW_VARIANT) $(ORFS_WORK)/reports/asap7/hdmc/$(R13_SLEW_VARIANT)
-	mkdir -p $(R13_SLEW)
-	cp $(R13_FINAL)/6_1_fill.odb $(R13_FINAL)/6_1_fill.sdc $(R13_SLEW)/
-	$(R13_ORFS) FLOW_VARIANT=$(R13_SLEW_VARIANT) HDMC_ECO_FROM=$(R13_VARIANT) HDMC_SLEW_STEP=split \
-	  HDMC_SLEW_SPLIT_MARGIN=0.98 HDMC_SLEW_SPLIT_NETS=4 \
-	  run RUN_SCRIPT=$(ROOT)/release_1_3/eco_slew.tcl RUN_LOG_NAME_STEM=6_0_eco_slew_split
-	for attempt in 1 2 3 4 5 6; do \
-	  $(R13_ORFS) FLOW_VARIANT=$(R13_SLEW_VARIANT) HDMC_ECO_FROM=$(R13_VARIANT) HDMC_SLEW_STEP=route \
-	    run RUN_SCRIPT=$(ROOT)/release_1_3/eco_slew.tcl RUN_LOG_NAME_STEM=6_0_eco_slew_route_$$attempt \
-	    && exit 0; \
-	  grep -q '^eco_slew: RETRY' $(ORFS_WORK)/logs/asap7/hdmc/$(R13_SLEW_VARIANT)/6_0_eco_slew_route_$$attempt.log || exit 1; \
-	done; echo "eco_slew: FAIL six route attempts"; exit 1
 
 # ---------------------------------------------------------------------------
 # Failing endpoints at 800 ps
@@ -221,8 +207,8 @@ clock-branches-1.3:
 # ---------------------------------------------------------------------------
 # Function checks of the 1.3 copy
 # ---------------------------------------------------------------------------
-# The locked bench runs at 800 ps on the 1.3 configuration, and at 889 ps on
-# hdmc_1_3_889.toml, where its reference model holds on every run.
+# The bench runs at 800 ps on the 1.3 configuration, and at 889 ps on
+# hdmc_1_3_889.toml, since 1.3 also serves the 9 GS/s converter.
 .PHONY: function-1.3 function-1.3-889 model-1.3 fourstate-1.3
 function-1.3: release-1.3-source
 	cd $(ROOT) && signoff run signoff/hdmc_1_3.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/test/function_1_3

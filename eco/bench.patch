@@ -919,10 +919,10 @@
      expect_register(ADDRESS_CONTROL, 32'h1);
      write_register(ADDRESS_WSTEP, 32'hffff_fff7);
      expect_register(ADDRESS_WSTEP, 32'd7);
-@@ -1979,6 +2313,12 @@
-     logic [31:0] value;
-     eight_t      lanes;
-     logic [95:0] vector;
+@@ -1983,6 +2317,12 @@
+     longint      high_x0;
+     longint      weight_limit;
+     longint      weight_start;
 +    eight_t      component;
 +    longint      limit;
 +    word_t       word;
@@ -932,11 +932,10 @@
      wait_ready();
  
      // Extreme weights in every bin that a full-scale input reaches
-@@ -2024,6 +2364,48 @@
-     stream_mode = STREAM_IDLE;
+@@ -2029,6 +2369,48 @@
      for (int k = 1; k <= 7; k++) read_register(8'h10 + k, value);
      read_register(ADDRESS_STATUS, value);
-+
+ 
 +    // Full-scale stream while the offsets track, so that they clip
 +    core_cycles(20);
 +    for (int positive = 0; positive <= 8; positive++) begin
@@ -978,10 +977,11 @@
 +    end
 +    write_register(ADDRESS_CONTROL, 1);
 +    expect_readback(64, '0);
-     finish_test();
-   endtask
- 
-@@ -2044,9 +2426,15 @@
++
+     // Cancel sum overflow, one slice at a time
+     // Each slice k has its own pair of bins with both weights at -2^17 and
+     // zeros elsewhere. A low vector, a high one and the low one again take
+@@ -2092,9 +2474,15 @@
        // Settings change with the stream paused, so no vector sits in the window
        stream_mode = STREAM_IDLE;
        core_cycles(16);

@@ -1979,6 +1979,10 @@ module hdmc_tb;
     logic [31:0] value;
     eight_t      lanes;
     logic [95:0] vector;
+    word_t       slice_word;
+    longint      high_x0;
+    longint      weight_limit;
+    longint      weight_start;
     wait_ready();
 
     // Extreme weights in every bin that a full-scale input reaches
@@ -2024,6 +2028,50 @@ module hdmc_tb;
     stream_mode = STREAM_IDLE;
     for (int k = 1; k <= 7; k++) read_register(8'h10 + k, value);
     read_register(ADDRESS_STATUS, value);
+
+    // Cancel sum overflow, one slice at a time
+    // Each slice k has its own pair of bins with both weights at -2^17 and
+    // zeros elsewhere. A low vector, a high one and the low one again take
+    // S[k] past both 19-bit limits from the X0 and D0 terms alone, whatever
+    // the stream before has left.
+    write_register(ADDRESS_CONTROL, 1);
+    for (int k = 1; k <= 7; k++) write_register(8'h10 + k, 0);
+    for (int k = 1; k <= 7; k++) begin
+      slice_word = '0;
+      slice_word[36*(k-1) +: 36] = {18'h2_0000, 18'h2_0000};
+      load_table(k - 1, slice_word);
+      load_table(128 - k, slice_word);
+    end
+    for (int k = 1; k <= 7; k++) begin
+      high_x0 = 16376 - 256 * (k - 1);
+      queue_vector(constant_vector(-high_x0, 0));
+      queue_vector(constant_vector(high_x0, 0));
+      queue_vector(constant_vector(-high_x0, 0));
+    end
+    run_queue();
+
+    // Every weight field steps into both limits
+    // In bin 64 the error sign follows X[k], which keeps the sign of D0,
+    // and X0 is 248 or 0, so no update moves a field back and each one
+    // overflows. The vector in bin 63 goes first to fix D0 of the next.
+    write_register(ADDRESS_WSTEP, 0);
+    write_register(ADDRESS_OSTEP, 0);
+    for (int up = 1; up >= 0; up--) begin
+      weight_limit = up ? 131071 : -131072;
+      weight_start = up ? weight_limit - 1000 : weight_limit + 1000;
+      load_table(64, uniform_word(weight_start, weight_start));
+      write_register(ADDRESS_STATUS, 32'h7);
+      write_register(ADDRESS_CONTROL, 0);
+      queue_vector(constant_vector(-8, 0));
+      for (int i = 0; i < 12; i++) begin
+        queue_vector(constant_vector(248, up ? 1600 : -1600), i % 2);
+        queue_vector(constant_vector(0, up ? -1600 : 1600));
+      end
+      run_queue();
+      write_register(ADDRESS_CONTROL, 1);
+      expect_register(ADDRESS_STATUS, 32'h1);
+      expect_readback(64, uniform_word(weight_limit, weight_limit));
+    end
     finish_test();
   endtask
 

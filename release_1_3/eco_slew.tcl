@@ -142,7 +142,8 @@ if {[llength $nets] > $max_nets} {
 # Buffers
 # ---------------------------------------------------------------------------
 # The far loads are those more than half the largest distance from the
-# driver. The buffer is the driver's own cell and sits at their centre.
+# driver, and at least the farther half of all loads, so that the driver's own
+# load falls too. The buffer is the driver's own cell and sits at their centre.
 proc distance {a b} {
   expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
@@ -175,9 +176,12 @@ if {[llength $nets]} {
     set chosen {}
     set x 0
     set y 0
-    foreach entry $loads {
-      lassign $entry load at
-      if {[distance $origin $at] > $far / 2} {
+    set ranked [lsort -integer -decreasing -index 2 \
+      [lmap entry $loads {list {*}$entry [distance $origin [lindex $entry 1]]}]]
+    set half [expr {([llength $ranked] + 1) / 2}]
+    foreach entry $ranked {
+      lassign $entry load at span
+      if {$span > $far / 2 || [llength $chosen] < $half} {
         lappend chosen $load
         set x [expr {$x + [lindex $at 0]}]
         set y [expr {$y + [lindex $at 1]}]
@@ -268,6 +272,28 @@ if {1} {
   }
   puts "eco_slew: rule taken off [llength $ruled] clock nets for the route"
 
+  # The tree builder gives each trunk a rule of its own, all alike. The routed
+  # nets take the first of them for the route only.
+  set tech [ord::get_db_tech]
+  set layers [lsearch -all -inline -exact -index 1 \
+    [lmap layer [$tech getLayers] {list $layer [$layer getType]}] ROUTING]
+  set signatures {}
+  foreach pair $ruled {
+    set signature {}
+    foreach entry $layers {
+      set layer_rule [[lindex $pair 1] getLayerRule [lindex $entry 0]]
+      if {$layer_rule ne "NULL"} {
+        lappend signature [[lindex $entry 0] getName] [$layer_rule getWidth] [$layer_rule getSpacing]
+      }
+    }
+    lappend signatures $signature
+  }
+  if {[llength [lsort -unique $signatures]] != 1 || [lindex $signatures 0] eq ""} {
+    fail "the clock nets' rules differ in width or spacing: [lsort -unique $signatures]"
+  }
+  set trunk_rule [lindex [lindex $ruled 0] 1]
+  puts "eco_slew: [llength $ruled] clock nets share one rule (layer, width, spacing): [lindex $signatures 0]"
+
   # Nets that stopped an earlier attempt, and nets whose pin lost its access
   # point beside a new cell, are routed afresh.
   set ruled_nets [lmap pair $ruled {lindex $pair 0}]
@@ -298,12 +324,6 @@ if {1} {
       }
     }
   }
-  # The routed nets take the trunks' rule for the route only.
-  set rules [lsort -unique [lmap pair $ruled {[lindex $pair 1] getName}]]
-  if {[llength $rules] != 1} {
-    fail "the clock nets carry [llength $rules] rules ([join $rules]), not one"
-  }
-  set trunk_rule [lindex [lindex $ruled 0] 1]
   foreach net $touched {
     if {[lsearch -exact $ruled_nets $net] >= 0} {
       fail "[$net getName] is a ruled clock net"
@@ -349,7 +369,6 @@ if {1} {
   # -------------------------------------------------------------------------
   # The nearest same-layer gap is reported, and a gap under the rule's
   # spacing on its layer fails.
-  set tech [ord::get_db_tech]
   set trunk_boxes {}
   foreach pair $ruled {
     lappend trunk_boxes {*}[wire_boxes [lindex $pair 0]]

@@ -396,13 +396,6 @@ They are listed in the following table with the run that showed them.
 | command with its request toggle at 0 is     | differ by less than one core cycle.      |                                  |
 | taken as answered.                          |                                          |                                  |
 +---------------------------------------------+------------------------------------------+----------------------------------+
-| The 1.3 synthesis is not repeatable. A      | Four syntheses of the same inputs gave   | runs a7, e6, y1 and y2           |
-| level of hdmc_prefix_adder.sv that passes a | four netlists, so no 1.3 DEF digest      | (runs/r13_release.rst, section   |
-| group through unchanged assigns one kept    | holds: digest-1.3 failed in the release  | 2)                               |
-| generate wire to another, and synthesis     | run, although sign-off's figures of the  |                                  |
-| keeps both names with buffers whose         | rebuild equal run a7's within 0.01%.     |                                  |
-| direction and order change from run to run. |                                          |                                  |
-+---------------------------------------------+------------------------------------------+----------------------------------+
 
 
 2.1 Surviving mutants

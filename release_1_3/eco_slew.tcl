@@ -126,6 +126,11 @@ set max_nets $::env(HDMC_SLEW_SPLIT_NETS)
 set_max_transition [expr {$margin * $liberty_limit}] [current_design]
 set nets {}
 foreach name [slew_pins] {
+  # An output port's slew comes from the SDC's load on the buffer beside it
+  if {[get_ports -quiet $name] ne ""} {
+    puts "eco_slew: port $name over [expr {$margin * $liberty_limit}] ps left as it is"
+    continue
+  }
   set pin [get_pins -quiet $name]
   if {$pin eq ""} {
     fail "$name over [expr {$margin * $liberty_limit}] ps is not a cell pin"

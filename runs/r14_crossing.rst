@@ -1,4 +1,4 @@
-Runs c1 to c3: command crossing under a reset of one domain
+Runs c1 to c4: command crossing under a reset of one domain
 ===========================================================
 
 Two faults of the command crossing between pkt_clk and core_clk were shown
@@ -40,8 +40,9 @@ Run c1 gave the new runs to the unmended 1.3 copy and to the 1.0 RTL, each
 with a configuration of its own that was not kept. Run c2 gave them to the
 mended 1.3 copy with ``signoff/hdmc_1_3_889.toml`` and
 ``signoff/hdmc_1_3.toml``, and the new bench to the configurations of 1.0,
-1.1 and 1.2. Run c3 repeated the 800 ps bench after the reference model's
-limit of candidate states was raised from 3,000 to 30,000. The verdicts are
+1.1 and 1.2. Run c3 repeated the 800 ps function checks after the reference model's
+limit of candidate states was raised from 3,000 to 30,000, and run c4 after
+run saturation was made independent of the period (section 3). The verdicts are
 listed in the following table.
 
 =====  =====================================  ========================================
@@ -58,6 +59,11 @@ c2     1.3 mended, 800 ps, bench              OPEN, 15 of 16, only random seed 1
 c2     1.0, 1.1, 1.2 with the new bench       PASS, bench 16 of 16 each
 c2     1.3 mended, four-state run             PASS
 c3     1.3 mended, 800 ps, bench              12 of 12 runs pass (217 s)
+c3     1.3 mended, 800 ps, coverage           PASS, lines and branches 100%
+c3     1.3 mended, 800 ps, mutants            FAIL, 25 of 30 (mutants 4 and 8 survive)
+c4     1.3 mended, 800 ps, mutants            PASS, 27 of 30 and 18 of 20 control
+c4     1.3 mended, 889 ps, bench and mutants  PASS, 16 of 16, 27 of 30 and 18 of 20
+c4     1.0 and 1.2, bench                     PASS, 16 of 16 each
 =====  =====================================  ========================================
 
 The first failures of run c1 at 889 ps read::
@@ -75,6 +81,24 @@ after its header.
 3 Mutants
 ---------
 
+At 800 ps run c3 left mutants 4 (the upward saturation of the slice 5
+cancel sum) and 8 (the upper limit of field 1 of component 4 in the LMS
+step) alive, which run saturation catches at 889 ps. The stream source draws
+a random number in every core cycle, and a table load or register write
+spans a number of core cycles that follows the period, so each full-scale
+phase of the run started at another point of the random sequence, and at
+800 ps no vector overflowed those two. Run saturation now ends with two
+phases of queued vectors that do not depend on the period. The first loads
+bins k-1 and 128-k with both weights of component k at -2^17 and sends
+vectors of equal lanes that drive slice k alone past its upper and then its
+lower limit. The second clears freeze with WSTEP and OSTEP at 0 and walks bin
+64 from 1,000 below each limit into it, with D0 fixed and the error sign
+following X[k], and then checks STATUS 0x1 and a readback of the limit word.
+In a bench that counted the overflows, every period from 0.7 to 1.1 ns gave
+one upward and one downward overflow in each slice and every field at both
+limits. Run c4 repeated the mutants with this bench.
+
+
 The survivors of the mended copy are 6, 11, 12, 102 and 109. Survivors 6, 11
 and 12 are those of the earlier 1.3 copy, and 109 is the former 108. Mutant
 102 inverts the readback_start condition of ``u_table.readback_bin_q``, so
@@ -87,7 +111,7 @@ drop term, is caught by pkt_reset_readback.
 4 Not checked
 -------------
 
-Runs c1 to c3 are RTL simulations. The mended copy's netlists, layout and
+Runs c1 to c4 are RTL simulations. The mended copy's netlists, layout and
 timing are judged by the 1.3 layout runs. The crossings check of sign-off
 does not judge the reconvergence of the synchronized core reset and the
 acknowledge toggle on the pkt side (HDMC Design Review, section 2).

@@ -60,3 +60,8 @@ ci_clean_clone_14,32cc2f2,place (make test),,,,,,,,,,make test from a fresh clon
 t2,dfb7f60 (build of e6),make eco-slew-trial-1.3,+11.36,,+8.01,,0,,,,,"the make target on the e6 ECO database: same split of net11444, DRT-1231 at the same pin retried, clean in the second attempt; new wire 24 nm from a trunk on M4; 21 min at 8 threads; not signed off"
 m1_adaptation,a762f27 (model),model/adaptation.py seeds 1 to 8 at three test tones (24 runs),,,,,,,,,,"1,048,576 training vectors per draw; offset spurs of the frozen test tone 12.7 to 19.4 dB lower on every draw; gain and skew image spurs -6.8 to +2.0 dB at 180 LSB 301 cycles (7 of 8 lower), -2.2 to +7.0 dB at 100 LSB 301 cycles (2 of 8), 0.0 to +8.3 dB at 100 LSB 601 cycles (0 of 8); weight error of bins 60 to 67 3.4 to 5.7 dB lower; output without the new options equal to the script before them except the run time; 41 to 66 s a run"
 m2_tracking,"a762f27 (model, 1.1 patch)",make release-1.1-source then model/tracking.py seeds 1 to 11,,,,,,,,,,drift case with otrack 1: last window 4.05 dB below to 4.55 dB above the first (higher for seeds 1 4 5 6 9) and at least 19.44 dB under the input; otrack 0 grew 11.65 to 25.86 dB; 1.125 GHz tone left no line in the last window except seed 3 (-92.07 dBFS); no clip; seed 20261223 repeated the t2_tracking figures; 8.5 to 10.2 s a seed
+c1,ed77692 (unmended 1.3 copy and 1.0 RTL),bench (new runs),,,,,,,,,,"core_reset_readback and pkt_reset_readback fail on the unmended 1.3 copy at 889 and 800 ps and on the 1.0 RTL: readback answered OK with zeros (pin 3.53 pkt cycles after the header), read of CONTROL answered 349 pkt cycles after its header"
+c2,ed77692,"bench, coverage, mutants",,,,,,,,,,"mended 1.3 copy: bench 16 of 16 at 889 ps, coverage 452 of 452 lines and 187 of 187 branches, mutants 27 of 30 and 18 of 20; at 800 ps only random seed 1 fails (reference limit of 3,000 states); benches of 1.0, 1.1 and 1.2 16 of 16"
+c3,3ecfcb3,"bench, coverage, mutants at 800 ps",,,,,,,,,,"reference limit 30,000: 12 of 12 bench runs at 800 ps (217 s), coverage 100%; mutants 25 of 30 (4 and 8 survive at 800 ps)"
+c4,6e83ce6,"bench, mutants",,,,,,,,,,"run saturation independent of the period: mutants 27 of 30 and 18 of 20 at 800 and at 889 ps; benches of 1.0 and 1.2 16 of 16"
+f1,a762f27 (1.3 RTL with the adder change only),ECO check (failed),-10.97,,+6.75,0,0,,,,,"adder keeps joining nodes only: 46,115 cells at synthesis; no failing endpoint at SS after the tree (functional SDC); detailed route clean in 1 h 7 min at 7 threads beside the 1.0 flow, 17.1 GB; ECO check failed on scan_en to SE at -10.97 ps against the flow SDC's one-cycle bound, every functional path at +5.04 ps or more"

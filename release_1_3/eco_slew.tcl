@@ -395,7 +395,7 @@ if {1} {
         }
         set layer_rule [$trunk_rule getLayerRule [$tech findLayer [lindex $shape 0]]]
         if {$layer_rule ne "NULL" && $gap < [$layer_rule getSpacing]} {
-          lappend close "[$net getName] [format %.3f [ord::dbu_to_microns $gap]] um on [lindex $shape 0]"
+          lappend close "[$net getName] [format %.3f [expr {$gap / double([$tech getDbUnitsPerMicron])}]] um on [lindex $shape 0]"
         }
       }
     }

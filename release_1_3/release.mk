@@ -105,9 +105,11 @@ $(STAMPS)/r13_final.done: $(STAMPS)/r13_final.sha
 
 # The 1.0 ECO script, then the setup, slew and hold repair by Vt swap, on
 # the routed 1.3 design, and last the slew repair of release_1_3/eco_slew.tcl:
-# a net with a pin within 2% of the Liberty slew limit gets a buffer at its far
-# loads and a local reroute, in a new session for each route attempt. The
-# route stage kept the east margin clear, and the trunks keep their rule.
+# a net with a pin over the Liberty slew limit gets a buffer at its far loads
+# and a local reroute, in a new session for each route attempt. The route stage
+# kept the east margin clear, and the trunks keep their rule. With a margin of
+# 2% the reroute of run f3 left a new wire nearer to a trunk than the rule's
+# spacing, so only pins over the limit are split.
 R13_SLEW_LOG := $(R13_FINAL_LOGS)/6_0_eco_slew_route
 $(STAMPS)/r13_eco.done: $(STAMPS)/r13_eco.sha
 	$(R13_ORFS) FLOW_VARIANT=$(R13_VARIANT)_eco HDMC_ECO_FROM=$(R13_VARIANT) \
@@ -117,7 +119,7 @@ $(STAMPS)/r13_eco.done: $(STAMPS)/r13_eco.sha
 	    run RUN_SCRIPT=$(ROOT)/release_1_3/eco_timing.tcl RUN_LOG_NAME_STEM=6_0_eco_$$step || exit 1; \
 	done
 	$(R13_ORFS) FLOW_VARIANT=$(R13_VARIANT)_eco HDMC_ECO_FROM=$(R13_VARIANT) HDMC_SLEW_STEP=split \
-	  HDMC_SLEW_SPLIT_MARGIN=0.98 HDMC_SLEW_SPLIT_NETS=4 \
+	  HDMC_SLEW_SPLIT_MARGIN=1.0 HDMC_SLEW_SPLIT_NETS=4 \
 	  run RUN_SCRIPT=$(ROOT)/release_1_3/eco_slew.tcl RUN_LOG_NAME_STEM=6_0_eco_slew_split
 	for attempt in 1 2 3 4 5 6; do \
 	  $(R13_ORFS) FLOW_VARIANT=$(R13_VARIANT)_eco HDMC_ECO_FROM=$(R13_VARIANT) HDMC_SLEW_STEP=route \

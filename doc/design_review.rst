@@ -198,11 +198,11 @@ covers each.
 |         | built the release commit of 1.2 from a   |          | uninterrupted run at the release commit  | from a clean clone of c9e1fff. |
 |         | clean checkout.                          |          | covers 1.0 to 1.3.                       | SIGNOFF PASS for 1.0, 1.1 and  |
 |         |                                          |          |                                          | 1.2 with their digests and own |
-|         |                                          |          |                                          | checks; 1.3 SIGNOFF OPEN on    |
-|         |                                          |          |                                          | its pending rows, and          |
-|         |                                          |          |                                          | digest-1.3 failed: the 1.3     |
-|         |                                          |          |                                          | synthesis is not repeatable    |
-|         |                                          |          |                                          | (runs y1, y2). Open for 1.3.   |
+|         |                                          |          |                                          | checks. The 1.3 synthesis now  |
+|         |                                          |          |                                          | repeats (runs f2 and f3,       |
+|         |                                          |          |                                          | runs/r14_release.rst), but no  |
+|         |                                          |          |                                          | release run has covered the    |
+|         |                                          |          |                                          | 1.3 commit. Open for 1.3.      |
 +---------+------------------------------------------+----------+------------------------------------------+--------------------------------+
 | F2      | The gated branches spread 59.5 ps at SS  | high     | U and LW have one gate pair per macro    | Run a7, make                   |
 |         | in 1.2, and the LMS gates 45.6 and 49.9  |          | column. After the tree each branch off   | clock-branches-1.3: branch     |
@@ -223,14 +223,16 @@ covers each.
 |         | 483 router violations, cause unknown.    |          | reads back, so pin-end pieces that the   | all at TAPER pieces (excerpt   |
 |         |                                          |          | first route spaced by default (18 to 35  | r13_trunk_rule.txt in          |
 |         |                                          |          | nm from the rails) break the 36 nm rule. | runs/excerpts);                |
-|         |                                          |          | The 1.3 route blocks the east margin,    | route_post.tcl. Run t1 (make   |
-|         |                                          |          | and its ECO swaps Vt only, so nothing is | eco-slew-trial-1.3, a trial,   |
-|         |                                          |          | rerouted and the rule stays.             | runs/r13_release.rst): the     |
-|         |                                          |          |                                          | rule off for an ECO route and  |
-|         |                                          |          |                                          | put back, no trunk rerouted,   |
-|         |                                          |          |                                          | but the new wire runs 24 nm    |
-|         |                                          |          |                                          | from a trunk on M4, the kit's  |
-|         |                                          |          |                                          | spacing, not the rule's.       |
+|         |                                          |          | The 1.3 route blocks the east margin,    | route_post.tcl. Run f3: the    |
+|         |                                          |          | and its ECO swaps Vt, so nothing is      | slew split's reroute, with the |
+|         |                                          |          | rerouted and the rule stays.             | rule taken off the trunks and  |
+|         |                                          |          |                                          | given to the routed nets, left |
+|         |                                          |          |                                          | new wire nearer to a trunk     |
+|         |                                          |          |                                          | than the rule's spacing, so    |
+|         |                                          |          |                                          | the 1.3 ECO splits only pins   |
+|         |                                          |          |                                          | over the limit and reroutes    |
+|         |                                          |          |                                          | nothing                        |
+|         |                                          |          |                                          | (runs/r14_release.rst).        |
 +---------+------------------------------------------+----------+------------------------------------------+--------------------------------+
 | F5      | The 1.2 order by arrival left scan hops  | medium   | Gates within 10 ps of the latest are     | Clock-tree log of run a7: 1 to |
 |         | up to 113 um long, 0.3199 ns of slew     |          | taken by distance, and a flop at the end | 19 hops a chain over 40 um     |

@@ -65,3 +65,5 @@ c2,ed77692,"bench, coverage, mutants",,,,,,,,,,"mended 1.3 copy: bench 16 of 16 
 c3,3ecfcb3,"bench, coverage, mutants at 800 ps",,,,,,,,,,"reference limit 30,000: 12 of 12 bench runs at 800 ps (217 s), coverage 100%; mutants 25 of 30 (4 and 8 survive at 800 ps)"
 c4,6e83ce6,"bench, mutants",,,,,,,,,,"run saturation independent of the period: mutants 27 of 30 and 18 of 20 at 800 and at 889 ps; benches of 1.0 and 1.2 16 of 16"
 f1,a762f27 (1.3 RTL with the adder change only),ECO check (failed),-10.97,,+6.75,0,0,,,,,"adder keeps joining nodes only: 46,115 cells at synthesis; no failing endpoint at SS after the tree (functional SDC); detailed route clean in 1 h 7 min at 7 threads beside the 1.0 flow, 17.1 GB; ECO check failed on scan_en to SE at -10.97 ps against the flow SDC's one-cycle bound, every functional path at +5.04 ps or more"
+f2,8f4cbc3 (clone at /work/f2),detailed route pass 2 (stopped),+4.98 (global route),,+20.06 (global route),0,2918 (90% of pass 2),,,49,,"same inputs as f3 at 8 threads: netlist equal to f3's but for src paths, databases from synthesis to global route byte-equal to f3's, router counts equal (10,009 after pass 1); stopped to give f3 the CPUs"
+ci_clean_clone_15,967cf22,place (make test),,,,,,,,,,"make test from a fresh clone with an empty HOME passed (test: 17 passed 0 failed in 81 min 43 s) on 7 CPUs (8 to 14) at the lowest priority beside the routes of f2 and f3; function_1_3 25 min 52 s and function_1_3_889 39 min 45 s"

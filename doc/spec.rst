@@ -1102,30 +1102,26 @@ after it launches.
 ---------------------------
 
 The figures of release 1.3 are listed in the following table against those
-of 1.2, each from sign-off (1.2 run g4, 1.3 run a7, a development build that
-is not signed off). Timing is at SS with OCV unless a corner is named, and
-power is on the workload at TT.
+of 1.2, each from sign-off (1.2 run g4, 1.3 run f3, which is not signed off
+because one clock pin is over the clock slew limit at TT). Timing is at SS
+with OCV unless a corner is named, and power is on the workload at TT.
 
 ======================  ===============  ===============  ================
 Figure                  1.2 (889 ps)     1.3 (800 ps)     1.3 target
 ======================  ===============  ===============  ================
-setup, func             +8.4 ps          +11.3 ps         at least 0
-setup, shift            +188.2 ps        +195.0 ps        at least 0
-hold, SS, TT, FF        +24.9, +14.2,    +17.3, +14.1,    at least 0
-                        +5.3 ps          +8.1 ps
-power_mw                64.43 mW         70.78 mW         at most 75 mW
-macro_power_mw          32.89 mW         35.27 mW         at most 36 mW
-clock_power_mw          7.11 mW          7.42 mW          at most 8.3 mW
-cell_area_um2           6,106.3 um2      6,421.3 um2      at most 6,437.6
-placed cells            44,064           47,094
+setup, func             +8.4 ps          +9.8 ps          at least 0
+setup, shift            +188.2 ps        +190.2 ps        at least 0
+hold, SS, TT, FF        +24.9, +14.2,    +11.4, +12.5,    at least 0
+                        +5.3 ps          +7.2 ps
+power_mw                64.43 mW         70.97 mW         at most 75 mW
+macro_power_mw          32.89 mW         35.26 mW         at most 36 mW
+clock_power_mw          7.11 mW          7.54 mW          at most 8.3 mW
+cell_area_um2           6,106.3 um2      6,408.6 um2      at most 6,437.6
+placed cells            44,064           46,878
 ======================  ===============  ===============  ================
 
-The release run e6 rebuilt 1.3 from a clean checkout of c9e1fff, and its
-sign-off read the same figures to within 0.01% (``runs/r13_release.rst``),
-although its netlist differs from that of run a7. The energy of a cycle
-falls from 57.3 pJ to 56.6 pJ, and that of the clock tree from 6.32 pJ to
-5.94 pJ. Synthesis at 800 ps fills the 1.0 outline to
-48.5%, against the 47% that sized it at freeze.
+Synthesis at 800 ps fills the 1.0 outline to 49%, against the 47% that
+sized it at freeze.
 
 12.6 Crossing under a reset of one domain
 -----------------------------------------

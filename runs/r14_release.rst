@@ -81,3 +81,64 @@ to a trunk than the rule's spacing; the script then stopped on a type error in
 the message that lists them, which is fixed. Since the worst pin read 319.1
 ps, under the limit, the ECO stage now splits only pins over the limit, and
 the stage was run again from its first Vt step.
+
+4 Sign-off of run f3
+--------------------
+
+``signoff run signoff/hdmc_1_3.toml --record`` on the f3 build gave these
+results (excerpt)::
+
+   setup/func/SS: 0.00978 ns, u_lms.component[6].take_update_q to
+     u_lms.update_column[3].update_slice_q[36]
+   setup/shift/SS: 0.19018 ns
+   hold/func/SS 0.011447 ns, TT 0.012541 ns, FF 0.007234 ns
+   FAIL  electrical   13 of 15 items passed
+         fail pending/slew/func/FF: nothing fails under the pending row
+   FAIL  clocks       14 of 16 items passed
+         fail slew/func/TT: 63.806 ps (at most 60),
+           u_table.weights_e4[107]$_DFF_P_/CLK; 1 of 4511 pins over
+
+No pin is over the Liberty slew limit, so the pending electrical rows of run
+a7 were removed. One clock pin is over the 60 ps clock slew limit at TT. The
+flop ``u_table.weights_e4[107]`` hangs on clknet_leaf_27_u_table.clock_e4, a
+leaf of seven loads whose driver (a BUFx12 at 57, 115 um) and other six loads
+lie 64 um to the north of it. Hanging it on a nearer leaf of the same gate
+would reroute a clock net, which was not done; the two items stand in
+``signoff/pending``. The own checks of ``make checks-1.3`` passed: four-state
+run, scan shift against the 1.3 chain list, SLVT 17.54%, no withdrawn shape,
+and 1,429 hold buffers against the limit of 1,500.
+
+With the electrical rows removed and the two clock rows added,
+``signoff run signoff/hdmc_1_3.toml --only clocks,electrical`` gave::
+
+   PASS  electrical   13 of 13 items passed, 126 s
+   OPEN  clocks       14 of 16 items passed, 321 s
+   SIGNOFF PARTIAL hdmc-release_1_3 (not signed off): 1 passed; open: clocks
+
+Every other check of the full run passed: bench 16 of 16, coverage, mutants
+90% and 90%, gatesim 24 of 24, equiv, rtl, crossings, frozen, DRC, LVS,
+power 70.97 mW, IR drop 1.33%, goals 9 of 9.
+
+5 Proof
+-------
+
+``make proof-1.3`` on the f3 netlist passed from the reset alone (bounded to
+12 steps, 915 s). From the start that clears freeze by a write it ended
+undecided: the flop pairs ``u_cross_core.busy_q`` and
+``u_table.readback_pending_q`` disagree with their 1.2 twins after the reset
+sequence and leave the merge, and the bounded check was clean for 8 of 9
+steps at its 900 s time-out. By hand with 2,700 s the proof also dropped
+``u_table.read_enable_q``, ``readback_count_q`` and ``readback_read_q`` and
+was again clean for 8 of 9 steps. The first try ran beside two routes and
+CI, and the second beside the ECO stage. The CI start (5 cycles after the
+reset) passed in run ci_clean_clone_15.
+
+6 Not checked
+-------------
+
+The 1.3 hand-off views were not rebuilt for this layout, the branch spread
+and scan hops were not measured, run f2 did not reach a DEF, and no release
+run covers the 1.3 commit. The gap check of ``eco_slew.tcl`` found new wire
+near a trunk in the first ECO attempt of run f3, but its message then
+crashed; it was not seen to fail cleanly. Releases 1.0 to 1.2 were not signed
+off again with the changed bench and crossing reasons.

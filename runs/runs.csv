@@ -67,3 +67,4 @@ c4,6e83ce6,"bench, mutants",,,,,,,,,,"run saturation independent of the period: 
 f1,a762f27 (1.3 RTL with the adder change only),ECO check (failed),-10.97,,+6.75,0,0,,,,,"adder keeps joining nodes only: 46,115 cells at synthesis; no failing endpoint at SS after the tree (functional SDC); detailed route clean in 1 h 7 min at 7 threads beside the 1.0 flow, 17.1 GB; ECO check failed on scan_en to SE at -10.97 ps against the flow SDC's one-cycle bound, every functional path at +5.04 ps or more"
 f2,8f4cbc3 (clone at /work/f2),detailed route pass 2 (stopped),+4.98 (global route),,+20.06 (global route),0,2918 (90% of pass 2),,,49,,"same inputs as f3 at 8 threads: netlist equal to f3's but for src paths, databases from synthesis to global route byte-equal to f3's, router counts equal (10,009 after pass 1); stopped to give f3 the CPUs"
 ci_clean_clone_15,967cf22,place (make test),,,,,,,,,,"make test from a fresh clone with an empty HOME passed (test: 17 passed 0 failed in 81 min 43 s) on 7 CPUs (8 to 14) at the lowest priority beside the routes of f2 and f3; function_1_3 25 min 52 s and function_1_3_889 39 min 45 s"
+f3,cbb0851 (development build),sign-off,+9.78,0,+7.23,0,0,6408.6,46878,49,17.54,"release-1.3 with the crossing mends at 8 threads: detailed route clean in 1 h 10 min (17.6 GB); ECO Vt steps, no pin over the slew limit so no split (a split at a 2% margin had left new wire nearer a trunk than the rule's spacing); SIGNOFF FAIL 27 passed, failed clocks (u_table.weights_e4[107]/CLK 63.8 ps at TT against 60) and electrical (stale pending rows only); --only clocks,electrical with the new pending list: electrical PASS, clocks OPEN; power 70.97 mW, IR 1.33%; DEF digest recorded; proof undecided from the write start"

@@ -49,17 +49,17 @@ hdmc-release_1_2,timed_endpoints,19846
 hdmc-release_1_2,wire_length_um,255174
 hdmc-release_1_3,bench_latency_cycles,9
 hdmc-release_1_3,bench_vectors_per_kcycle,1000
-hdmc-release_1_3,cell_area_um2,6421.32
+hdmc-release_1_3,cell_area_um2,6408.58
 hdmc-release_1_3,core_area_um2,15407.4
 hdmc-release_1_3,die_area_um2,16098.8
 hdmc-release_1_3,excepted_endpoints,3068
 hdmc-release_1_3,exceptions,15
-hdmc-release_1_3,hold_slack_ns,0.00806
+hdmc-release_1_3,hold_slack_ns,0.007234
 hdmc-release_1_3,latency_spread_cycles,0
 hdmc-release_1_3,max_delays_ns,1.689
 hdmc-release_1_3,period_ns,0.8
-hdmc-release_1_3,power_mw,70.7799
-hdmc-release_1_3,setup_slack_ns,0.011344
-hdmc-release_1_3,synth_cells,53721
-hdmc-release_1_3,timed_endpoints,19640
-hdmc-release_1_3,wire_length_um,250694
+hdmc-release_1_3,power_mw,70.9671
+hdmc-release_1_3,setup_slack_ns,0.00978
+hdmc-release_1_3,synth_cells,46115
+hdmc-release_1_3,timed_endpoints,19636
+hdmc-release_1_3,wire_length_um,252249

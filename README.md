@@ -9,7 +9,7 @@ corrected vector 9 cycles later. A sign-error LMS adapts 128 amplitude bins
 of weights held in eight fakeregfile_64x64 macros. The block is one flat
 level, `hdmc`, in ASAP7, built with OpenROAD-flow-scripts.
 
-<img src="runs/img/s8_route.png" width="200" alt="routed layout"> <img src="runs/img/e3_eco_cells.png" width="200" alt="release 1.1 ECO cells marked"> <img src="runs/img/g4_route.png" width="200" alt="release 1.2 routed layout"> <img src="runs/img/g4_macro_gates.png" width="200" alt="release 1.2 macro clock gates marked"> <img src="runs/img/a7_route.png" width="200" alt="release 1.3 routed layout, run a7">
+<img src="runs/img/s8_route.png" width="200" alt="routed layout"> <img src="runs/img/e3_eco_cells.png" width="200" alt="release 1.1 ECO cells marked"> <img src="runs/img/g4_route.png" width="200" alt="release 1.2 routed layout"> <img src="runs/img/g4_macro_gates.png" width="200" alt="release 1.2 macro clock gates marked"> <img src="runs/img/f3_route.png" width="200" alt="release 1.3 routed layout, run f3">
 
 ## Release 1.0
 
@@ -26,7 +26,10 @@ same build, which also ended SIGNOFF PASS. The records are
 change no input of the 1.0 stages: run e3 rebuilt 1.0 at 78695a5 from an
 empty cache folder on a replaced machine, with the same router violation
 counts in every pass and the same database SHA-256, and signoff/hdmc.toml
-passed again (29 passed) with the own checks.
+passed again (29 passed) with the own checks. The development build of runs
+f1 and f3 rebuilt 1.0 once more from an empty cache folder on another
+replaced machine, at commit 963fa7e, and `make release-1.1` found its
+database equal to the record.
 
 ## Release 1.1
 
@@ -163,81 +166,89 @@ hops, so the plan's assumption held and the targets stand.
 Release 1.3 is the 1.25 GHz speed grade: the 1.2 function with core_clk at
 800 ps, for the 10 GS/s converter (HDMC Specification, section 12). Ports,
 pins, outline, macro places, grid, bumps, registers and latency are those of
-1.2, and the block is cycle-exact to 1.2 at every port, so it also serves the
-9 GS/s converter. The RTL patch (`release_1_3/rtl.patch`, after those of 1.1
-and 1.2) registers the LMS base a cycle early, keeps the step magnitudes, U
-select and error sign beside the LMS adders, registers 2^ostep and its mask
-at the OSTEP write, builds the loop adders, the cancel sum and the inverse
-butterflies as prefix trees that synthesis keeps, and gates U and LW per
-macro column. Variant release_1_3 is a full flow at 800 ps
-(`release_1_3/config.mk`: both 800 ps SDCs and ABC_CLOCK_PERIOD_IN_PS = 800)
-whose clock-tree hook balances the gated branches, feeds each macro gate
-from its earliest leaf and bounds scan hops, whose route keeps the east
-margin clear, and whose ECO swaps Vt only, so the clock trunks keep their
-double-spacing rule. `signoff/hdmc_1_3.toml` (name hdmc-release_1_3) has the
-goals of the grade.
+1.2, so it also serves the 9 GS/s converter. The RTL patch
+(`release_1_3/rtl.patch`, after those of 1.1 and 1.2) registers the LMS base
+a cycle early, keeps the step magnitudes, U select and error sign beside the
+LMS adders, registers 2^ostep and its mask at the OSTEP write, builds the loop
+adders, the cancel sum and the inverse butterflies as prefix trees whose
+joining nodes synthesis keeps, and gates U and LW per macro column. It also
+mends the two faults of the command crossing under a reset of one domain
+(HDMC Specification, section 12.6): the readback word is loaded only at a
+capture, so a core reset no longer replaces it before the pkt side has taken
+it, and a pkt reset drops a readback that is not yet served and ends the
+command in the crossing. Releases 1.0, 1.1 and 1.2 keep both faults, since
+their databases are kept; the testbench runs core_reset_readback and
+pkt_reset_readback fail on them (run c1, `runs/r14_crossing.rst`), and their
+sign-off configurations state what their RTL does in the crossing reason.
+Outside these two cases 1.3 is cycle-exact to 1.2 at every port.
 
-The 1.3 figures are from run a7, the fourth full 1.3 flow, built in the
-development checkout from the inputs of commit 7076f2d, with its ECO stage
-run by hand with the scripts of commit 4ca258f (`runs/r13_closure.rst`).
-Its last `signoff run signoff/hdmc_1_3.toml --record` ended
+Variant release_1_3 is a full flow at 800 ps (`release_1_3/config.mk`: both
+800 ps SDCs and ABC_CLOCK_PERIOD_IN_PS = 800) whose clock-tree hook balances
+the gated branches, feeds each macro gate from its earliest leaf and bounds
+scan hops, whose route keeps the east margin clear, and whose ECO stage swaps
+Vt for setup, slew and hold and then splits any net with a pin over the
+Liberty slew limit (`release_1_3/eco_slew.tcl`: a buffer at the far loads and
+a local reroute, in which the routed nets carry the clock trunks' rule; in
+run f3 no pin was over it, so nothing was rerouted).
+The 1.3 flow SDC bounds the scan_en and test_mode trees by two core cycles
+rather than one, since both are static and no sign-off mode times them.
+`signoff/hdmc_1_3.toml` (name hdmc-release_1_3) has the goals of the grade,
+and `signoff/hdmc_1_3_889.toml` runs the function checks of the same copy at
+889 ps.
 
-    SIGNOFF FAIL hdmc-release_1_3 (not signed off): 24 passed; failed: electrical; open: bench, coverage, mutants, gatesim; not applicable: antenna, rebuilt, levels, faults, record
+Release 1.3 is **not signed off**. Its figures are from run f3, `make
+release-1.3` in the development build at the inputs of commit cbb0851, whose
+`signoff run signoff/hdmc_1_3.toml --record` ended
 
-with goals 9 of 9 (period 0.8 ns) and its figures recorded in
-`runs/signoff.csv`. The electrical miss is one pin at FF at 0.3201 ns
-against 0.32 ns, behind a driver that is SLVT already, which a Vt swap cannot
-mend; it now stands in `signoff/pending` (`--only electrical` then reads
-OPEN). The bench, coverage, mutants and gatesim items fail on one run only:
-the locked bench's reference model gives up on run random, seed 1, at 800 ps
-(9,504 candidate states against its limit of 3,000), and does so on the 1.2
-RTL at 800 ps as well. With these rows the verdict can at best be SIGNOFF
-OPEN, so release 1.3 is **not signed off**. The function checks of the same
-1.3 copy pass at 889 ps (`signoff/hdmc_1_3_889.toml`: bench 16 of 16,
-coverage, mutants 90% and 95%). The sequential proof against the 1.2
-synthesis is bounded: the CI run (5 cycles after the reset) passes, and
-`make proof-1.3` passed on the a7 netlist from two starts, 6 cycles after a
-write that clears freeze (509 s) and 8 cycles after the reset alone (582 s);
-induction was undecided in both, so neither is a proof of all depths.
+    SIGNOFF FAIL hdmc-release_1_3 (not signed off): 27 passed; failed: clocks, electrical; not applicable: antenna, rebuilt, levels, faults, record
 
-Run e6 is the release run of findings F1 and R26: one uninterrupted
-`make signoff` from a clean clone of commit c9e1fff with `build/` linked to
-an empty cache folder, in the two lanes of the Makefile, 3 h 47 min in all
-(`runs/r13_release.rst`, excerpt `runs/excerpts/e6_release.txt`). It gave
-SIGNOFF PASS for hdmc (1.0), hdmc-release_1_1 and hdmc-release_1_2 with
-every own check, the 1.0 and 1.1 databases and the 1.2 DEF equal to their
-records, and the 1.1, 1.2 and 1.3 LEFs equal to 1.0's. For 1.3 it gave
-SIGNOFF OPEN (25 passed; open: bench, coverage, mutants, gatesim,
-electrical, each a row of `signoff/pending`), its own checks passed, and its
-sign-off figures equal run a7's to within 0.01%; but its DEF differs from
-the one recorded from run a7, so `digest-1.3` failed and make ended with
-status 2. The cause is in the 1.3 synthesis, which is not repeatable: four
-1.3 syntheses of the same inputs (runs a7, e6, y1, y2) gave four netlists,
-which differ in the buffers between kept generate wires that pass a group
-through unchanged in `hdmc_prefix_adder.sv`, while the 1.2 synthesis repeats
-exactly. Since the digest stopped that lane, `function-1.3-889` and
-`proof-1.3` were run afterwards in the same build (run e6b). Run e6b found both
-passing: bench 16 of 16, coverage and mutants at 889 ps, and the proof from
-both starts. The table below is of run a7, which run e6 repeats. A fix of
-the synthesis was tried by hand on two clones (runs y3 and y4: each joining
-node kept as a wire of its own, no kept wire an alias of another): their
-netlists were equal, with 45,648 cells against 53,721, but the fix is not
-committed, since it needs a new 1.3 flow and sign-off.
+The electrical check failed only on the pending rows of run a7, since no pin
+is over the Liberty slew limit any more (worst 0.3191 ns at FF), and those
+rows are removed. The clocks check found one clock pin over the 60 ps clock
+slew limit at TT, `u_table.weights_e4[107]/CLK` at 63.8 ps, a flop that hangs
+on a leaf whose driver and other six loads lie 64 um north of it. It stands
+in `signoff/pending`, and `signoff run signoff/hdmc_1_3.toml --only
+clocks,electrical` with the new pending list gave electrical PASS and clocks
+OPEN (SIGNOFF PARTIAL), so with it the whole run can reach SIGNOFF OPEN at
+best. Every other check passed, bench, coverage,
+mutants, gate simulation, equivalence, crossings, DRC, LVS, power and IR drop
+among them, with the goals 9 of 9 (period 0.8 ns) and the figures recorded in
+`runs/signoff.csv`. The DEF digest in `release_1_3/release_1_3.sha256` is
+recorded from run f3. Run f2 built the same inputs in a clone at another path
+at the same time; its netlist and its databases up to global routing equal
+those of run f3 byte for byte, and its router gave the same violation counts
+in the first two passes, after which it was stopped to free the CPUs
+(`runs/r14_release.rst`).
 
-| Figure | 1.2 (run g4, 889 ps) | 1.3 (run a7, 800 ps) | 1.3 target |
+The function checks of the copy pass at 800 ps and at 889 ps: bench 12 runs
+(16 of 16 items), coverage 100% of lines and branches, mutants 27 of 30 and
+18 of 20 (runs c3 and c4, `runs/r14_crossing.rst`). The bounded proof
+against the 1.2 synthesis (`make proof-1.3`) passes from the reset alone (12
+steps, 915 s), but from the start that clears freeze by a write it is
+undecided: the crossing mends part flops of the table's readback logic from
+their 1.2 twins, the proof drops them from its merge, and its bounded check
+of 9 steps was clean for 8 steps when it ran out of its 900 s, and again of
+2,700 s by hand. The CI start (5 cycles after the reset) passes.
+
+| Figure | 1.2 (run g4, 889 ps) | 1.3 (run f3, 800 ps) | 1.3 target |
 |---|---|---|---|
 | period of core_clk | 0.889 ns | 0.8 ns | at most 0.8 ns |
-| setup at SS, func and shift | +8.4 ps, +188.2 ps | +11.3 ps, +195.0 ps | >= 0 |
-| hold at SS, TT, FF | +24.9, +14.2, +5.3 ps | +17.3, +14.1, +8.1 ps | >= 0 |
-| port skew at SS, core_clk | 35.1 ps | 28.2 ps | 40 ps |
-| power on the workload (TT) | 64.43 mW | 70.78 mW | at most 75 mW |
-| macro power | 32.89 mW | 35.27 mW | at most 36 mW |
-| clock power | 7.11 mW | 7.42 mW | at most 8.3 mW |
-| cell area | 6,106.3 um2 | 6,421.3 um2 | at most 6,437.6 um2 |
-| IR drop | 1.11%, 1.14% | 1.46% | 3% |
-| gated branch means, SS | 59.5 ps spread | 39.9 ps spread | balanced |
-| starting utilization | 47.0% | 48.5% (1.0 outline) | 47% |
-| placed cells | 44,064 | 47,094 | |
+| setup at SS, func and shift | +8.4 ps, +188.2 ps | +9.8 ps, +190.2 ps | >= 0 |
+| hold at SS, TT, FF | +24.9, +14.2, +5.3 ps | +11.4, +12.5, +7.2 ps | >= 0 |
+| worst slew | 0.3054 ns at SS | 0.3191 ns at FF | 0.32 ns |
+| clock slew | 45.3 ps | 63.8 ps at TT (one pin) | 60 ps |
+| port skew at SS, core_clk | 35.1 ps | 38.0 ps | 40 ps |
+| SLVT share, hold buffers | 11.48%, 1,012 | 17.54%, 1,429 | 28%, 1,500 |
+| power on the workload (TT) | 64.43 mW | 70.97 mW | at most 75 mW |
+| macro power | 32.89 mW | 35.26 mW | at most 36 mW |
+| clock power | 7.11 mW | 7.54 mW | at most 8.3 mW |
+| cell area | 6,106.3 um2 | 6,408.6 um2 | at most 6,437.6 um2 |
+| IR drop | 1.11%, 1.14% | 1.33% | 3% |
+| placed cells | 44,064 | 46,878 | |
+
+The earlier 1.3 layouts (runs a1 to a7 and the release run e6) came from a
+synthesis that did not repeat and carried neither crossing mend; their
+records are `runs/r13_closure.rst` and `runs/r13_release.rst`.
 
 ## Targets and results
 
@@ -309,51 +320,50 @@ rebuilt only once), stage stamps that hash contents and relative paths only
 (the 1.0 digest held in run e5), the CI parts of 1.2, and
 the documents (runs g1 to g4 and e5, `runs/r12_release.rst`). No target of
 1.2 is pending. `signoff/pending` lists the four mutants of the 1.2 copy that
-the locked bench cannot catch (survivors 5, 12, 13 and 107), each with its
+the bench cannot catch (survivors 5, 12, 13 and 107), each with its
 reason. Survivor 13 is new in 1.2 (one macro gate's SE stuck at 1), and the
 proof of `make proof-1.2` fails on it. No item of 1.0 or 1.1 is pending.
 
-Release 1.3 is open. Done: the count of the 1.2 misses at 800 ps (run
-r13_count), the RTL patch, the 800 ps SDCs and variant, the clock-tree,
-route and ECO hooks, the sign-off configuration with its goals, the
-sequential proof against the 1.2 synthesis (`make proof-1.3`; it fails on a
-changed copy, `make proof-1.3-mutant`), the function checks at 800 and
-889 ps, the 1.3 views and own checks in make, the two-lane `make signoff`
-and its release run e6 (1.0, 1.1 and 1.2 signed off at one commit from a
-clean checkout, 1.3 OPEN), the CI lane and the documents. Open:
+Releases 1.0, 1.1 and 1.2 keep their databases and sign-off runs. Since
+then their configurations state in the crossing reason what their RTL does,
+and their shared bench gained a stronger run saturation and two runs that
+only the 1.3 lists name; their benches pass 16 of 16 with it (runs c2 and
+c4), but their whole configurations were not run again.
 
-- the 1.3 digest: the release run e6 at c9e1fff signed off 1.0, 1.1 and 1.2
-  with their digests, but its 1.3 DEF differs from the one recorded from run
-  a7, since the 1.3 synthesis is not repeatable (kept generate wires that
-  alias one another in `hdmc_prefix_adder.sv`; runs y1 and y2). The RTL fix
-  (keep only the groups a level computes) and a new record from two builds
-  are not made, so `make signoff` ends with status 2 at `digest-1.3`;
-- the FF slew pin: `_43849_/C2` at 0.3201 ns against 0.32 ns stands in
-  `signoff/pending`. Its slew comes from 128 um of wire, not from the driver,
-  so the fix is a buffer at the far loads and a local reroute. That repair
-  is a trial target, `make eco-slew-trial-1.3` (runs t1 and t2 on the a7
-  and e6 databases: no pin over the limit on the flow's extraction, setup
-  +11.36 ps, hold +8.01 ps), not part of `release-1.3`: it was not signed
-  off, the reason in `signoff/pending` still names a larger driver, and its new
-  wire runs 24 nm from a clock trunk on M4, the kit's spacing but not the
-  trunk rule's;
-- the verdict: the locked bench's reference model fails run random, seed 1,
-  at 800 ps, so bench, coverage, mutants and gatesim of hdmc-release_1_3 stand
-  in `signoff/pending`, and 1.3 can reach SIGNOFF OPEN, not PASS;
-- the starting utilization: the 1.3 synthesis fills the 1.0 outline to 48.5%
-  against the 47% target (the outline is frozen);
-- the scan hop bound: 1 to 19 hops a chain remain over 40 um, up to 153 um;
-- branch balance: the gated branch means still spread 39.9 ps at SS, and the
-  macro clock pins rise from 207 ps (column 0) to 280 ps (column 3);
-- the proof is bounded, not an induction: 6 cycles after a write that clears
-  freeze and 8 after the reset alone, fewer than the pipeline's 9 cycles of
-  latency plus the LMS history.
+Release 1.3 is open and not signed off. Done: the count of the 1.2 misses at
+800 ps (run r13_count), the RTL patch with the crossing mends, the 800 ps SDCs and
+variant, the clock-tree, route and ECO hooks with the slew split, the
+sign-off configuration with its goals and record, the function checks at
+800 and 889 ps, the own checks, the DEF digest, the CI lane and the
+documents. Open:
 
-CI at commit 32cc2f2 passed 17 parts in 22 min 28 s from a fresh clone with
-an empty HOME on 10 CPUs (run ci_clean_clone_14), against the aim of about
-20 minutes (31 min 38 s on 7 CPUs at 4ca258f, run ci_clean_clone_13); the
-later commits change only documents, run records and the command-line options
-of `model/adaptation.py`, which no CI part runs.
+- the clock slew: `u_table.weights_e4[107]/CLK` reads 63.8 ps at TT against
+  60 ps in run f3 (`signoff/pending`), since that flop hangs on a leaf 64 um
+  from the rest of it; no step of the flow or ECO moves a sink to a nearer
+  leaf;
+- the release run: no single `make signoff` from a clean checkout has built
+  every release at the 1.3 commit. The 1.3 DEF digest rests on run f3, and
+  run f2 equalled it byte for byte through global routing and in the router's
+  first two passes before it was stopped to free the CPUs;
+- the 1.3 hand-off views were not rebuilt for this layout;
+- the starting utilization: the 1.3 synthesis fills the 1.0 outline to
+  49% against the 47% target (the outline is frozen);
+- the scan hop bound: the hops of this layout were not measured (run a7: 1 to
+  19 hops a chain over 40 um, up to 153 um);
+- branch balance: the gated branch means of 1.3 were not measured on this
+  layout (run a7: 39.9 ps at SS, macro clock pins 207 to 280 ps);
+- the proof: `make proof-1.3` is undecided from the start that clears freeze
+  (Release 1.3 above), so it fails, and from the reset alone it is bounded,
+  not an induction.
+
+CI at commit 967cf22 passed 17 parts in 81 min 43 s from a fresh clone with an
+empty HOME on 7 CPUs at the lowest priority, beside the 1.3 routes of runs f2
+and f3 (run ci_clean_clone_15), against the aim of about 20 minutes. The
+function checks of 1.3 now run coverage and mutants at 800 ps as well as at
+889 ps, which took 25 min 52 s and 39 min 45 s of that run. The later
+commits change the 1.3 ECO script and its make rule, the 1.3 digest record,
+the electrical and clock rows of `signoff/pending`, documents and run
+records, none of which a CI part reads.
 
 The known weaknesses below are listed in `doc/design_review.rst`, section 2.
 
@@ -390,9 +400,15 @@ The known weaknesses below are listed in `doc/design_review.rst`, section 2.
   the 1.1 ECO does;
 - the resizer's hold-buffer message undercounts after a rolled-back insertion,
   so the flow logs' hold figures are not the count (`make hold-count` is).
-- the 1.3 synthesis is not repeatable: kept generate wires that alias one
-  another in `hdmc_prefix_adder.sv` get buffers whose direction and order
-  change from run to run (runs a7, e6, y1, y2), so no 1.3 digest holds.
+- releases 1.0, 1.1 and 1.2 keep the two crossing faults of HDMC
+  Specification, section 12.6: a readback answered OK with a wrong word after
+  a core reset, and a waiting readback that outlives a pkt reset, delays the
+  next command by up to 1,024 core cycles and sets STATUS bit 2;
+- on a core reset the pkt side relies on seeing the synchronized reset no
+  later than the acknowledge toggle falls, which the crossings check does not
+  judge (HDMC Design Review, section 2);
+- mutant 102 of the 1.3 copy survives: with the mend the readback bin cannot
+  change while a readback is pending, so no port differs.
 
 ## Use
 
@@ -405,8 +421,7 @@ The known weaknesses below are listed in `doc/design_review.rst`, section 2.
 | `make release-1.1` | release 1.1: the patched copy in `build/release_1_1`, its synthesis, the digest check of the 1.0 database, the netlist change and the ECO (variant release_1_1) |
 | `make release-1.2` | release 1.2: the patched copy in `build/release_1_2`, the full flow in variant release_1_2 (`release-1.2-synth` to `release-1.2-final` stop at a stage) and the ECO stage in variant release_1_2_eco |
 | `make proof-1.2`, `function-1.2`, `model-1.2`, `fourstate-1.2` | the proof of the 1.2 synthesis against that of 1.1 (`release_1_2/equivalence.py`), and the function checks of the 1.2 copy |
-| `make release-1.3`, `proof-1.3`, `function-1.3`, `function-1.3-889`, `checks-1.3`, `digest-1.3`, `count-1.3`, `clock-branches-1.3`, `image-1.3` | release 1.3: the patched copy in `build/release_1_3`, the full flow at 800 ps in variant release_1_3 and its ECO stage, the bounded proof against the 1.2 synthesis, the function checks at 800 and 889 ps, the own checks, the DEF compare with `release_1_3/release_1_3.sha256` (fails while the 1.3 synthesis does not repeat), the count of misses at 800 ps and the branch measure |
-| `make eco-slew-trial-1.3` | a trial, not part of `release-1.3`: the slew repair of `release_1_3/eco_slew.tcl` (a buffer at the far loads and a local reroute) on a copy of the final 1.3 ECO database, in variant release_1_3_slew |
+| `make release-1.3`, `proof-1.3`, `function-1.3`, `function-1.3-889`, `checks-1.3`, `digest-1.3`, `count-1.3`, `clock-branches-1.3`, `image-1.3` | release 1.3: the patched copy in `build/release_1_3`, the full flow at 800 ps in variant release_1_3 and its ECO stage (Vt swaps, then the slew split of `release_1_3/eco_slew.tcl`), the bounded proof against the 1.2 synthesis, the function checks at 800 and 889 ps, the own checks, the DEF compare with `release_1_3/release_1_3.sha256`, the count of misses at 800 ps and the branch measure |
 | `make hold-count`, `clock-branches`, `power-split` | own measures on a database (`HOLD_DB`): the hold buffers by kind, failing above `HOLD_MAX` (1,500); the clock arrival of each gated branch, scan hop and macro clock pin; the power split from sign-off's instance table |
 | `make gate-drive` | delay and slew of the macro clock gate candidates at each corner |
 | `make digest-1.0`, `digest-1.1`, `digest-1.2` | compares the rebuilt database of a release with its recorded SHA-256 (`eco/release_1_0.sha256`, `eco/release_1_1.sha256`, `release_1_2/release_1_2.sha256`); `make record-digest-1.1` and `record-digest-1.2` write a record from a rebuild |
@@ -439,8 +454,9 @@ Python 3 with NumPy, and bash with taskset for the two CI lanes. `build/` holds 
 | `tech/` | technology script that removes the withdrawn 128x64 views, and its check |
 | `constraints/` | SDC of the func and shift modes, and the flow's SDC |
 | `flow/` | ORFS settings, the fixed outline, and the floorplan, grid, scan, clock-tree, routing, ECO and hand-off view scripts |
-| `signoff/` | sign-off configurations of 1.0, 1.1 and 1.2, locked limits, bump feed points, pending list |
+| `signoff/` | sign-off configurations of 1.0, 1.1, 1.2 and 1.3 (at 800 and at 889 ps), locked limits, bump feed points, pending list |
 | `eco/` | release 1.1: the RTL and bench patch, its design description, the digests of 1.0 and 1.1, the netlist change, the ECO script and its make rules |
 | `release_1_2/` | release 1.2: the RTL patch, its design description, the flow settings and hooks (clock tree, scan order, scan hold, ECO), the proof, the own count and measures, the digest of 1.2 and the make rules |
+| `release_1_3/` | release 1.3: the RTL patch with the crossing mends, its design descriptions, the 800 ps SDCs, the flow settings and hooks (clock tree, scan order, route, ECO with the slew split), the proof, the count, the digest of 1.3 and the make rules |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | table of runs and the records of the runs that decided something |

@@ -26,12 +26,16 @@ R13_MUTANT = u_lms.update_column[0].update_slice_q[5]
 # from release-1.2-synth and from the 1.3 synthesis.
 # The release run checks two starts. The first clears freeze with a CONTROL
 # write, so that the weight update, the history and its forwarding take part
-# within the depth. The second is the reset alone, with freeze set, as in CI.
-# Both must pass.
+# within the depth. There a readback can reach the core within the depth, and
+# 1.3 answers a reset during it otherwise than 1.2 by design (HDMC Interface,
+# section 5; the bench runs core_reset_readback and pkt_reset_readback), so
+# both resets stay high after the sequence (--hold-resets). The second is the
+# reset alone, with freeze set, as in CI, and leaves the resets free. Both
+# must pass.
 proof-1.3:
 	rm -rf $(R13_PROOF_WORK) $(R13_PROOF_WORK)_reset
 	cd $(ROOT) && status=0; \
-	  $(R13_PROOF) --write 0=0 --depth 6 --timeout 900 --work $(R13_PROOF_WORK) || status=1; \
+	  $(R13_PROOF) --write 0=0 --hold-resets --depth 6 --timeout 900 --work $(R13_PROOF_WORK) || status=1; \
 	  $(R13_PROOF) --depth 8 --timeout 1500 --work $(R13_PROOF_WORK)_reset || status=1; \
 	  exit $$status
 

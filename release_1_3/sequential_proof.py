@@ -19,6 +19,14 @@ MACRO = "fakeregfile_64x64"
 CLOCKS = {"core_clk": "core", "pkt_clk": "pkt"}
 FUNCTIONAL_ZERO = ("scan_en", "test_mode")
 
+# Release 1.3 changes what a reset does to a command that is crossing (HDMC
+# Interface, section 5): a core reset no longer loads the readback word, and a
+# pkt reset drops a waiting readback. From a start at which a readback can
+# reach the core within the depth, 1.2 and 1.3 therefore differ after a reset,
+# as intended, and --hold-resets keeps both resets high after the sequence.
+# The bench runs core_reset_readback and pkt_reset_readback check those cases.
+RESETS = ("core_rst_n", "pkt_rst_n")
+
 # Both resets are held low for 80 steps, each with a core_clk edge and every
 # third with a pkt_clk edge as well: 80 core cycles and 27 pkt cycles, the
 # minimum lengths of HDMC Specification, section 7.3. The synchronizers have
@@ -378,7 +386,7 @@ def label(name):
     return re.sub(r"\W", "_", name)
 
 
-def miter_text(ports, new_ports, pairs, writes):
+def miter_text(ports, new_ports, pairs, writes, hold_resets=False):
     inputs = []
     wires = []
     logic = []
@@ -397,6 +405,8 @@ def miter_text(ports, new_ports, pairs, writes):
                 value = f"{CLOCKS[name]}_tick"
             elif name in FUNCTIONAL_ZERO:
                 value = f"{width}'d0"
+            elif hold_resets and name in RESETS:
+                value = f"prefix ? {SEQUENCE[name]} : 1'b1"
             else:
                 inputs.append(f"  input {vector}{name},")
                 zero = f"{width}'d0"
@@ -711,6 +721,8 @@ def main():
                         help="register write sent on the packet channel after the reset, in hexadecimal")
     parser.add_argument("--unmerge", action="append", default=[], metavar="REGISTER",
                         help="register, without bit index, whose flops are never merged")
+    parser.add_argument("--hold-resets", action="store_true",
+                        help="hold core_rst_n and pkt_rst_n high after the reset sequence")
     args = parser.parse_args()
     began = time.monotonic()
     work = args.work.resolve()
@@ -804,7 +816,7 @@ def main():
         steps = steps_for(args.depth)
         for attempt in range(6):
             pairs = flop_pairs(old, new, excluded)
-            text, names = miter_text(block_ports(old_ports), new_ports, pairs, args.write)
+            text, names = miter_text(block_ports(old_ports), new_ports, pairs, args.write, args.hold_resets)
             (work / "miter.v").write_text(text)
             (work / "miter.ys").write_text(miter_script(work, RESET_STEPS + WRITE_STEPS * len(args.write)))
             status = run(["yosys", "-l", str(work / "miter.log"), str(work / "miter.ys")],
@@ -874,11 +886,13 @@ def main():
                     f"induction: {induction_verdict or 'timeout'}; bounded check of {steps} steps: "
                     f"{bounded_verdict or 'timeout'}; {elapsed:.0f} s"]
         if induction_verdict == "pass":
+            held = ", both resets held high after it" if args.hold_resets else ""
             finish(result, "proof-1.3: PASS proved (induction: signal correspondence from the state after "
-                           "the reset sequence)", details)
+                           f"the reset sequence{held})", details)
         if bounded_verdict == "pass":
+            held = ", both resets held high after it" if args.hold_resets else ""
             finish(result, f"proof-1.3: PASS bounded to {args.depth} cycles of core_clk after the reset "
-                           f"sequence{written} ({steps} steps of either clock) from the all-zero state", details)
+                           f"sequence{written}{held} ({steps} steps of either clock) from the all-zero state", details)
         log = (work / "bounded.log").read_text() if (work / "bounded.log").exists() else ""
         reached = [int(frame) + 1 for frame in re.findall(r"^\s*(\d+) \+ :", log, re.M)]
         frames = f", bounded check clean for {max(reached) - 1} of {steps} steps" if reached else ""

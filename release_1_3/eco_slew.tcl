@@ -29,7 +29,13 @@
 # blocks on this kit did, and a second route in the same session ran out of
 # memory. The route step then adds that net to eco_slew_fresh.txt, whose nets
 # are routed afresh, and exits with status 3, so that its caller runs it again
-# in a new session.
+# in a new session. The rule and any obstruction are set before pin_access,
+# which reads the design into the router: set after it, neither reached the
+# router in run k1, and a net routed afresh ran 24 nm from a trunk on M4. Should
+# a routed net still come nearer to a trunk than the rule's spacing, the route
+# step writes that segment, lengthened by the rule's spacing at both ends, to
+# eco_slew_keepout.txt and exits with status 3 as well; the next attempt puts
+# a routing obstruction on each such box for its detailed route only.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set base [file join $::env(RESULTS_DIR) .. $::env(HDMC_ECO_FROM)]
@@ -37,8 +43,9 @@ set step $::env(HDMC_SLEW_STEP)
 set split_db $::env(RESULTS_DIR)/6_0_eco_slew_split.odb
 set touched_file $::env(RESULTS_DIR)/eco_slew_touched.txt
 set fresh_file $::env(RESULTS_DIR)/eco_slew_fresh.txt
+set keepout_file $::env(RESULTS_DIR)/eco_slew_keepout.txt
 if {$step eq "split"} {
-  file delete -force $split_db $touched_file $fresh_file
+  file delete -force $split_db $touched_file $fresh_file $keepout_file
   load_design 6_1_fill.odb 6_1_fill.sdc
 } elseif {$step eq "route"} {
   if {![file exists $touched_file]} {
@@ -157,11 +164,116 @@ proc centre {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# ---------------------------------------------------------------------------
+# Register clock pins far from their leaf
+# ---------------------------------------------------------------------------
+# The tree builder can leave one register of a cluster far from the rest: in
+# run f3, u_table.weights_e4[107] hung 74 um from the BUFx12 of
+# clknet_leaf_27_u_table.clock_e4, whose other loads lie within 16 um of it,
+# and its clock pin read 63.8 ps at TT against the specification's 60 ps. A
+# register clock pin farther than HDMC_CLOCK_SINK_SPAN um from its leaf
+# buffer, and more than twice as far as any other load of that leaf, moves to
+# the nearest leaf of the same clock at the same depth below the root (the
+# first driver above the leaf that is no BUFx cell: a clock gate or a port).
+# Both leaf nets are routed again. The register and every cell stay in place.
+proc clock_buffer {inst} {
+  string match BUFx* [[$inst getMaster] getName]
+}
+proc register_clock {iterm} {
+  set master [[[$iterm getInst] getMaster] getName]
+  expr {[[$iterm getMTerm] getName] eq "CLK" && ([string match *DFF* $master] || [string match SDF* $master])}
+}
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+# root net and depth of a leaf net: the nets above it through BUFx cells
+proc clock_root {net} {
+  set depth 0
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![clock_buffer [$driver getInst]]} {
+      return [list $net $depth]
+    }
+    set above ""
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set above [$iterm getNet] }
+    }
+    if {$above eq ""} { return [list $net $depth] }
+    set net $above
+    incr depth
+  }
+}
+set span_limit [expr {$::env(HDMC_CLOCK_SINK_SPAN) * [$block getDbUnitsPerMicron]}]
+set leaves {}
+foreach net [$block getNets] {
+  set driver [net_driver $net]
+  if {$driver eq "" || ![clock_buffer [$driver getInst]]} continue
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[register_clock $iterm]} { incr registers }
+  }
+  if {$registers == 0} continue
+  lappend leaves [list $net $driver [clock_root $net]]
+}
+set moves {}
+foreach leaf $leaves {
+  lassign $leaf net driver root
+  set origin [centre [$driver getInst]]
+  set spans {}
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver} continue
+    lappend spans [list $iterm [distance $origin [centre [$iterm getInst]]]]
+  }
+  foreach entry $spans {
+    lassign $entry iterm span
+    if {![register_clock $iterm] || $span <= $span_limit} continue
+    set others 0
+    foreach other $spans {
+      if {[lindex $other 0] ne $iterm} { set others [expr {max($others, [lindex $other 1])}] }
+    }
+    if {$span <= 2 * $others} continue
+    set at [centre [$iterm getInst]]
+    set best ""
+    foreach candidate $leaves {
+      lassign $candidate other_net other_driver other_root
+      if {$other_net eq $net || $other_root ne $root} continue
+      set gap [distance $at [centre [$other_driver getInst]]]
+      if {$best eq "" || $gap < [lindex $best 1]} { set best [list $other_net $gap] }
+    }
+    set pin "[[$iterm getInst] getName]/CLK"
+    if {$best eq "" || [lindex $best 1] * 2 > $span} {
+      fail "$pin is [ord::dbu_to_microns $span] um from its leaf [$net getName] and no leaf of [[lindex $root 0] getName] at depth [lindex $root 1] is within half of that"
+    }
+    lappend moves [list $iterm $net [lindex $best 0]]
+    puts "eco_slew: $pin moves from [$net getName] ([ord::dbu_to_microns $span] um, other loads within [ord::dbu_to_microns $others] um) to [[lindex $best 0] getName] ([ord::dbu_to_microns [lindex $best 1]] um)"
+  }
+}
+puts "eco_slew: [llength $moves] register clock pins to move"
+if {[llength $moves] > $max_nets} {
+  fail "[llength $moves] clock pins to move, more than the $max_nets that this step is meant for"
+}
+
 set added {}
 set touched {}
-if {[llength $nets]} {
+if {[llength $nets] || [llength $moves]} {
   remove_fillers
   global_route -start_incremental
+  foreach move $moves {
+    lassign $move iterm from to
+    set pin "[[$iterm getInst] getName]/CLK"
+    puts "eco_slew: $pin slew before the move [format %.1f [get_property [get_pins $pin] slew_max]] ps (slow and fast corners)"
+    $iterm disconnect
+    $iterm connect $to
+    foreach net [list $from $to] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      if {$net ni $touched} { lappend touched $net }
+    }
+  }
   set count 0
   foreach net_name $nets {
     set net [get_nets $net_name]
@@ -223,17 +335,19 @@ if {[llength $nets]} {
 
   # Only the buffers are placed, a site apart from their neighbours: every
   # other cell is locked meanwhile.
-  set_placement_padding -instances [get_cells [lmap inst $added {$inst getName}]] -left 1 -right 1
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added $inst] < 0} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+  if {[llength $added]} {
+    set_placement_padding -instances [get_cells [lmap inst $added {$inst getName}]] -left 1 -right 1
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added $inst] < 0} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
     }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
   }
   check_placement -verbose
   global_route -end_incremental
@@ -258,6 +372,12 @@ foreach name [split [string trim [read $handle]] "\n"] {
   lappend touched $net
 }
 close $handle
+set keepouts {}
+if {[file exists $keepout_file]} {
+  set handle [open $keepout_file]
+  set keepouts [split [string trim [read $handle]] "\n"]
+  close $handle
+}
 set fresh {}
 if {[file exists $fresh_file]} {
   set handle [open $fresh_file]
@@ -313,22 +433,9 @@ if {1} {
     lappend touched $net
     puts "eco_slew: $name routed afresh (an earlier attempt)"
   }
-  pin_access
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
-    foreach iterm [$net getITerms] {
-      if {[[[$iterm getInst] getMaster] isBlock]} continue
-      if {[llength [$iterm getPrefAccessPoints]] == 0} {
-        puts "eco_slew: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no access point, [$net getName] routed afresh"
-        if {[lsearch -exact $ruled_nets $net] >= 0} {
-          fail "[$net getName] is a ruled clock net"
-        }
-        odb::dbWire_destroy [$net getWire]
-        lappend touched $net
-        break
-      }
-    }
-  }
+  # Every change to the database comes before pin_access, which reads the
+  # design into the router: the router of run k1 did not see a rule or an
+  # obstruction set after it.
   foreach net $touched {
     if {[lsearch -exact $ruled_nets $net] >= 0} {
       fail "[$net getName] is a ruled clock net"
@@ -337,28 +444,74 @@ if {1} {
   }
   puts "eco_slew: rule [$trunk_rule getName] on [llength $touched] routed nets for the route"
 
+  set obstructions {}
+  foreach line $keepouts {
+    lassign $line layer_name x1 y1 x2 y2 owner
+    set layer [$tech findLayer $layer_name]
+    if {$layer eq "NULL" || ![string is integer -strict $x1] || ![string is integer -strict $y2]} {
+      fail "cannot read the keepout line '$line' of $keepout_file"
+    }
+    lappend obstructions [odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2]
+    puts "eco_slew: obstruction on $layer_name ($x1 $y1 $x2 $y2) for the route, beside a trunk ($owner in an earlier attempt)"
+  }
+
+  # A routed net with a pin that now has no access point is routed afresh in
+  # the next attempt.
+  pin_access
+  set missing {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} continue
+      if {[llength [$iterm getPrefAccessPoints]] == 0} {
+        puts "eco_slew: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no access point"
+        if {[lsearch -exact $ruled_nets $net] >= 0 || [$net getName] in $fresh} {
+          fail "[$net getName] is a ruled clock net or was routed afresh already"
+        }
+        lappend missing [$net getName]
+        break
+      }
+    }
+  }
+  if {[llength $missing]} {
+    set handle [open $fresh_file a]
+    puts $handle [join $missing "\n"]
+    close $handle
+    puts "eco_slew: RETRY [llength $missing] nets with a pin without an access point will be routed afresh: [join $missing]"
+    exit 3
+  }
+
   utl::teeStringBegin
   set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_slew_drc.rpt \
     -no_pin_access -droute_end_iter 64 -verbose 1} message]
   set text [utl::teeStringEnd]
   if {$failed} {
-    if {![regexp {Pin (\S+) does not have access point} $text -> pin_name]} {
+    # Every pin that the router names without an access point
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+    if {[llength $pins] == 0} {
       fail "detailed route: $message"
     }
-    set slash [string last / $pin_name]
-    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-      fail "no instance for $pin_name"
-    }
-    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
-    if {[lsearch -exact $ruled_nets $net] >= 0 || [$net getName] in $fresh} {
-      fail "$pin_name stopped the route again, or is on a ruled clock net"
+    set nets {}
+    foreach {- pin_name} $pins {
+      set slash [string last / $pin_name]
+      set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        fail "no instance for $pin_name"
+      }
+      set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+      if {[lsearch -exact $ruled_nets $net] >= 0 || [$net getName] in $fresh} {
+        fail "$pin_name stopped the route again, or is on a ruled clock net"
+      }
+      if {[$net getName] ni $nets} { lappend nets [$net getName] }
     }
     set handle [open $fresh_file a]
-    puts $handle [$net getName]
+    puts $handle [join $nets "\n"]
     close $handle
-    puts "eco_slew: RETRY the route stopped at $pin_name without an access point; [$net getName] will be routed afresh"
+    puts "eco_slew: RETRY the route stopped at [expr {[llength $pins] / 2}] pins without an access point; [join $nets] will be routed afresh"
     exit 3
+  }
+  foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
   }
   foreach net $touched {
     $net setNonDefaultRule NULL
@@ -380,6 +533,7 @@ if {1} {
   }
   set nearest ""
   set close {}
+  set new_keepouts {}
   foreach net $touched {
     if {[$net getWire] eq "NULL"} {
       fail "[$net getName] has no wire after the route"
@@ -396,6 +550,18 @@ if {1} {
         set layer_rule [$trunk_rule getLayerRule [$tech findLayer [lindex $shape 0]]]
         if {$layer_rule ne "NULL" && $gap < [$layer_rule getSpacing]} {
           lappend close "[$net getName] [format %.3f [expr {$gap / double([$tech getDbUnitsPerMicron])}]] um on [lindex $shape 0]"
+          # the segment, lengthened by the rule's spacing at both ends
+          lassign $shape layer_name x1 y1 x2 y2
+          set spacing [$layer_rule getSpacing]
+          if {$x2 - $x1 >= $y2 - $y1} {
+            set x1 [expr {$x1 - $spacing}]
+            set x2 [expr {$x2 + $spacing}]
+          } else {
+            set y1 [expr {$y1 - $spacing}]
+            set y2 [expr {$y2 + $spacing}]
+          }
+          set keepout [list $layer_name $x1 $y1 $x2 $y2 [$net getName]]
+          if {$keepout ni $new_keepouts} { lappend new_keepouts $keepout }
         }
       }
     }
@@ -408,7 +574,25 @@ if {1} {
       [lindex $nearest 1] [lindex $nearest 2]]
   }
   if {[llength $close]} {
-    fail "[llength $close] new wire segments nearer to a trunk than the rule's spacing: [join [lrange $close 0 9] {, }]"
+    puts "eco_slew: [llength $close] new wire segments nearer to a trunk than the rule's spacing: [join [lrange $close 0 9] {, }]"
+    # A box that overlaps one of an earlier attempt means the obstruction did
+    # not serve, and the step fails.
+    foreach keepout $new_keepouts {
+      foreach old $keepouts {
+        if {[lindex $old 0] eq [lindex $keepout 0]
+            && [lindex $old 1] < [lindex $keepout 3] && [lindex $keepout 1] < [lindex $old 3]
+            && [lindex $old 2] < [lindex $keepout 4] && [lindex $keepout 2] < [lindex $old 4]} {
+          fail "[lindex $keepout 5] came near a trunk again at an obstruction of an earlier attempt: $keepout"
+        }
+      }
+    }
+    set handle [open $keepout_file a]
+    foreach keepout $new_keepouts {
+      puts $handle $keepout
+    }
+    close $handle
+    puts "eco_slew: RETRY [llength $new_keepouts] segments beside a trunk get an obstruction in the next attempt"
+    exit 3
   }
 
   filler_placement $::env(FILL_CELLS)
@@ -432,6 +616,25 @@ file delete $::env(DESIGN_NAME).totCap
 read_spef -corner slow $spef
 read_spef -corner fast $spef
 set_max_transition $liberty_limit [current_design]
+# the worst load slew of each rerouted clock net, for the run record
+foreach net $touched {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set worst 0
+  set where ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq ""} {
+      fail "no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+      set where [get_full_name $pin]
+    }
+  }
+  puts [format "eco_slew: %s worst load slew %.1f ps at %s (slow and fast corners)" [$net getName] $worst $where]
+}
 set left [llength [slew_pins]]
 report_worst_slack -max
 report_worst_slack -min

@@ -600,6 +600,13 @@ if {1} {
   check_placement
 }
 
+# extract_parasitics drops the router's patches (min-area and via enclosure)
+# from the database, as run k2 showed at sign-off (14,053 min-area markers on
+# M2), so the database is written before the extraction and kept only if the
+# check below passes.
+set filled $::env(RESULTS_DIR)/6_0_eco_slew_filled.odb
+write_db $filled
+
 # ---------------------------------------------------------------------------
 # Check on the extracted design
 # ---------------------------------------------------------------------------
@@ -643,4 +650,4 @@ puts "eco_slew: $added buffers added, $left pins over the Liberty slew limit"
 if {$left > 0 || [sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
   fail "slew or timing missed after the split"
 }
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file rename -force $filled $::env(RESULTS_DIR)/6_1_fill.odb

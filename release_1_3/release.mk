@@ -38,7 +38,6 @@ INPUTS_r13_route     := $(R13_LATE) release_1_3/grt_pre.tcl release_1_2/grt_pre.
 INPUTS_r13_final     := $(R13_LATE) flow/final_pre.tcl flow/final_post.tcl flow/fixed_gds_date.py \
                         $(R13_RESULTS)/5_route.odb
 INPUTS_r13_eco       := $(R13_LATE) release_1_3/eco.tcl release_1_3/eco_timing.tcl release_1_3/eco_slew.tcl \
-                        release_1_3/def_short_ends.py \
                         flow/vt_share.tcl flow/final_pre.tcl flow/final_post.tcl flow/fixed_gds_date.py \
                         $(R13_RESULTS)/6_final.odb
 
@@ -116,14 +115,13 @@ $(STAMPS)/r13_final.done: $(STAMPS)/r13_final.sha
 # register clock pin more than 40 um from its leaf buffer, and more than twice
 # as far as that leaf's other loads, to the nearest leaf of the same clock
 # (run f3: one pin at 63.8 ps of clock slew at TT), and routes both leaves.
-# The route rewrites every wire as joined paths, and KLayout's DEF reader cuts
-# the extension of a path that ends a few nm beyond its last bend on the same
-# line (run k2: seven ends on M2, which sign-off's lvs found missing from the
-# GDS). release_1_3/def_short_ends.py removes those end points from the DEF
-# before the GDS merge, and the merge log must hold no such warning.
-R13_TECH_LEF := $(PLATFORM)/asap7/lef/asap7_tech_1x_201209.lef
+# KLayout's DEF reader cuts the extension of a path that ends a few nm beyond
+# its last point on the same line, and warns that it joined it (run k2: seven
+# ends on M2 that sign-off's lvs found missing from the GDS, in a database
+# whose wires the extraction had rewritten as joined paths). The merge log
+# must hold no such warning.
 R13_SHORT_ENDS_CHECK = if grep -q 'short-edged' $(R13_FINAL_LOGS)/6_1_merge.log; then \
-	  echo "def_short_ends: FAIL the GDS merge still joined paths with short ends"; exit 1; fi
+	  echo "gds_merge: FAIL KLayout joined paths with short ends (see 6_1_merge.log)"; exit 1; fi
 R13_SLEW_LOG := $(R13_FINAL_LOGS)/6_0_eco_slew_route
 $(STAMPS)/r13_eco.done: $(STAMPS)/r13_eco.sha
 	$(R13_ORFS) FLOW_VARIANT=$(R13_VARIANT)_eco HDMC_ECO_FROM=$(R13_VARIANT) \
@@ -141,9 +139,7 @@ $(STAMPS)/r13_eco.done: $(STAMPS)/r13_eco.sha
 	    && exit 0; \
 	  grep -q '^eco_slew: RETRY' $(R13_SLEW_LOG)_$$attempt.log || exit 1; \
 	done; echo "eco_slew: FAIL eight route attempts"; exit 1
-	$(R13_ORFS) FLOW_VARIANT=$(R13_VARIANT)_eco do-6_report
-	cd $(ROOT) && $(PYTHON) release_1_3/def_short_ends.py $(R13_FINAL)/6_final.def $(R13_TECH_LEF)
-	$(R13_ORFS) FLOW_VARIANT=$(R13_VARIANT)_eco do-gds
+	$(R13_ORFS) FLOW_VARIANT=$(R13_VARIANT)_eco do-6_report do-gds
 	$(R13_SHORT_ENDS_CHECK)
 	$(GDS_DATE) $(R13_FINAL)/6_final.gds
 	cp $(R13_RESULTS)/scan_chains.txt $(R13_FINAL)/scan_chains.txt

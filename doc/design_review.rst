@@ -223,22 +223,40 @@ covers each.
 |         | 483 router violations, cause unknown.    |          | reads back, so pin-end pieces that the   | all at TAPER pieces (excerpt   |
 |         |                                          |          | first route spaced by default (18 to 35  | r13_trunk_rule.txt in          |
 |         |                                          |          | nm from the rails) break the 36 nm rule. | runs/excerpts);                |
-|         |                                          |          | The 1.3 route blocks the east margin,    | route_post.tcl. Run f3: the    |
-|         |                                          |          | and its ECO swaps Vt, so nothing is      | slew split's reroute, with the |
-|         |                                          |          | rerouted and the rule stays.             | rule taken off the trunks and  |
-|         |                                          |          |                                          | given to the routed nets, left |
-|         |                                          |          |                                          | new wire nearer to a trunk     |
-|         |                                          |          |                                          | than the rule's spacing, so    |
-|         |                                          |          |                                          | the 1.3 ECO splits only pins   |
-|         |                                          |          |                                          | over the limit and reroutes    |
-|         |                                          |          |                                          | nothing                        |
-|         |                                          |          |                                          | (runs/r14_release.rst).        |
+|         |                                          |          | The 1.3 route blocks the east margin.    | route_post.tcl. Run k1: rule   |
+|         |                                          |          | Its ECO takes the rule off the trunks    | set after pin_access, a net    |
+|         |                                          |          | for a reroute and gives it to the routed | routed afresh ran 24 nm from a |
+|         |                                          |          | nets, set before pin_access (set after   | trunk on M4 and the gap check  |
+|         |                                          |          | it, the router ignored it), and checks   | failed. Run k2: rule before    |
+|         |                                          |          | the gap from each new wire to the        | pin_access, nearest gap 54 nm  |
+|         |                                          |          | trunks.                                  | on M3, rule kept on the trunks |
+|         |                                          |          |                                          | (runs/r15_clock.rst).          |
 +---------+------------------------------------------+----------+------------------------------------------+--------------------------------+
 | F5      | The 1.2 order by arrival left scan hops  | medium   | Gates within 10 ps of the latest are     | Clock-tree log of run a7: 1 to |
 |         | up to 113 um long, 0.3199 ns of slew     |          | taken by distance, and a flop at the end | 19 hops a chain over 40 um     |
 |         | before the ECO and 5.3 ps of hold at FF. |          | of a hop over 40 um moves to the         | remain, up to 153 um. Open.    |
 |         |                                          |          | cheapest place within the bound and the  |                                |
 |         |                                          |          | arrival tolerance.                       |                                |
++---------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| F6      | Run f3 failed the 60 ps clock slew limit | high     | The 1.3 ECO moves a register clock pin   | Run k2: one pin moved (20.4 um |
+|         | at TT on one register,                   |          | more than 40 um from its leaf buffer,    | from its new leaf buffer);     |
+|         | u_table.weights_e4[107] (63.8 ps), which |          | and over twice as far as that leaf's     | clocks PASS, worst clock slew  |
+|         | the tree builder had hung on a leaf 73.8 |          | other loads, to the nearest leaf of the  | 57.5 ps at TT on another pin;  |
+|         | um away, whose other loads lie within 17 |          | same clock at the same depth, and routes | setup and hold met             |
+|         | um of its buffer.                        |          | both leaves (HDMC Specification, section | (runs/r15_clock.rst).          |
+|         |                                          |          | 12.3).                                   |                                |
++---------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| F7      | The first sign-off of run k2 failed      | high     | Cause: the ECO route step extracted the  | Run k2 completed with the      |
+|         | routing, drc and lvs: 14,053 min-area    |          | design before writing it, and            | database written before        |
+|         | markers on M2, V1 enclosure, corner      |          | extract_parasitics drops the router's    | extraction: routing, drc and   |
+|         | spacing, and 7 M2 ends missing from the  |          | patches and rewrites the wires as joined | lvs PASS, SIGNOFF PASS. The    |
+|         | GDS.                                     |          | paths, some ending 3 nm beyond the point | merge-log check fails on the   |
+|         |                                          |          | before with no extension, which          | first k2 log                   |
+|         |                                          |          | KLayout's DEF reader cuts short. The     | (runs/r15_clock.rst).          |
+|         |                                          |          | route step now writes the database       |                                |
+|         |                                          |          | before the extraction, and the make rule |                                |
+|         |                                          |          | fails while the GDS merge log shows a    |                                |
+|         |                                          |          | joined short-edged path.                 |                                |
 +---------+------------------------------------------+----------+------------------------------------------+--------------------------------+
 | R23     | With 830 ps after three attempts, the    | high     | The SDCs stay at 800 ps and a miss would | The period figure of           |
 |         | plan signed off a slower part as 1.3.    |          | stand in signoff/pending as SIGNOFF      | report.json (0.8) and the      |
@@ -397,6 +415,14 @@ They are listed in the following table with the run that showed them.
 | edge after the reset. Otherwise a waiting   | two paths into the pkt_clk synchronizers |                                  |
 | command with its request toggle at 0 is     | differ by less than one core cycle.      |                                  |
 | taken as answered.                          |                                          |                                  |
++---------------------------------------------+------------------------------------------+----------------------------------+
+| In 1.3 the column-2 and column-3 macro      | Sign-off's clock slew covers register    | A TT timing session by hand on   |
+| gates (ICGx8DC) hang on                     | and macro clock pins, which pass. The    | the run k2 database and SPEF;    |
+| clknet_leaf_8_core_clk up to 87 um from its | gates' outputs read at most 32.6 ps at   | not a committed check.           |
+| buffer, and their clock inputs read 177 to  | TT, but their delay at such an input     |                                  |
+| 231 ps of slew at TT.                       | edge was not compared with section 11.2  |                                  |
+|                                             | of the specification, which took a 30 ps |                                  |
+|                                             | edge.                                    |                                  |
 +---------------------------------------------+------------------------------------------+----------------------------------+
 
 

@@ -547,25 +547,22 @@ are new, and a test program must take the flop order from the 1.3
 ``scan_chains.txt``.
 
 The figures that moved are listed in the following table, from sign-off of
-run a7 on the 1.3 database and of run g4 on the 1.2 database. Release 1.3 is
-not signed off (README, status), so these figures are those of a development
-build. The release run e6 rebuilt 1.3 from a clean checkout and its
-sign-off read the same figures to within 0.01%, with the 1.3 LEF equal to
-that of 1.0, but its netlist and DEF differ from those of run a7, since the
-1.3 synthesis does not repeat (``runs/r13_release.rst``, section 2).
+run k2 on the 1.3 database (SIGNOFF PASS) and of run g4 on the 1.2 database.
 
 ==============================  ========================  ========================
 Figure                          Release 1.2               Release 1.3
 ==============================  ========================  ========================
 core_clk period                 889 ps                    800 ps
-setup at SS, func               +8.4 ps                   +11.3 ps
-setup at SS, shift              +188.2 ps                 +195.0 ps
-hold at SS, TT, FF              +24.9, +14.2, +5.3 ps     +17.3, +14.1, +8.1 ps
-port skew at SS, core_clk       35.1 ps (limit 44.5)      28.2 ps (limit 40)
-clock latency at SS             not recorded              317.4 ps
-power on the workload (TT)      64.43 mW                  70.78 mW
-of it in the macros             32.89 mW                  35.27 mW
-of it in the clock tree         7.11 mW                   7.42 mW
-IR drop                         1.11%, 1.14%              1.46%
-cell area                       6,106.3 um2               6,421.3 um2
+setup at SS, func               +8.4 ps                   +9.8 ps
+setup at SS, shift              +188.2 ps                 +190.2 ps
+hold at SS, TT, FF              +24.9, +14.2, +5.3 ps     +11.4, +12.6, +7.2 ps
+port skew at SS, core_clk       35.1 ps (limit 44.5)      38.0 ps (limit 40)
+clock latency at SS             not recorded              307.8 ps
+power on the workload (TT)      64.43 mW                  70.96 mW
+of it in the macros             32.89 mW                  35.26 mW
+of it in the clock tree         7.11 mW                   7.54 mW
+IR drop                         1.11%, 1.14%              1.33%
+cell area                       6,106.3 um2               6,408.6 um2
 ==============================  ========================  ========================
+
+Release 1.3 is signed off (hdmc-release_1_3, run k2).

@@ -1088,6 +1088,15 @@ than 5 ps moves its gate to the tree net within 25 um whose arrival brings
 its mean nearest, a move that leaves it further off is undone, and a branch
 still early gets BUFx2 delay cells ahead of its gate.
 
+The tree builder can leave a register far from the rest of its leaf. The ECO
+stage (``release_1_3/eco_slew.tcl``) therefore moves a register clock pin
+more than 40 um from its leaf buffer, and more than twice as far as any other
+load of that leaf, to the nearest leaf of the same clock at the same depth
+below its gate, and routes both leaves again. In the signed-off layout (run
+k2) it moved one pin, ``u_table.weights_e4[107]/CLK``, from a leaf 73.8 um
+away to one 20.4 um away; in run f3 that pin had read 63.8 ps of clock slew
+at TT against the 60 ps limit.
+
 12.4 Scan order
 ---------------
 
@@ -1102,9 +1111,9 @@ after it launches.
 ---------------------------
 
 The figures of release 1.3 are listed in the following table against those
-of 1.2, each from sign-off (1.2 run g4, 1.3 run f3, which is not signed off
-because one clock pin is over the clock slew limit at TT). Timing is at SS
-with OCV unless a corner is named, and power is on the workload at TT.
+of 1.2, each from sign-off (1.2 run g4, 1.3 run k2, both SIGNOFF PASS).
+Timing is at SS with OCV unless a corner is named, and power is on the
+workload at TT.
 
 ======================  ===============  ===============  ================
 Figure                  1.2 (889 ps)     1.3 (800 ps)     1.3 target
@@ -1113,7 +1122,8 @@ setup, func             +8.4 ps          +9.8 ps          at least 0
 setup, shift            +188.2 ps        +190.2 ps        at least 0
 hold, SS, TT, FF        +24.9, +14.2,    +11.4, +12.5,    at least 0
                         +5.3 ps          +7.2 ps
-power_mw                64.43 mW         70.97 mW         at most 75 mW
+clock slew, TT          45.3 ps          57.5 ps          at most 60 ps
+power_mw                64.43 mW         70.96 mW         at most 75 mW
 macro_power_mw          32.89 mW         35.26 mW         at most 36 mW
 clock_power_mw          7.11 mW          7.54 mW          at most 8.3 mW
 cell_area_um2           6,106.3 um2      6,408.6 um2      at most 6,437.6

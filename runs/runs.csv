@@ -68,3 +68,8 @@ f1,a762f27 (1.3 RTL with the adder change only),ECO check (failed),-10.97,,+6.75
 f2,8f4cbc3 (clone at /work/f2),detailed route pass 2 (stopped),+4.98 (global route),,+20.06 (global route),0,2918 (90% of pass 2),,,49,,"same inputs as f3 at 8 threads: netlist equal to f3's but for src paths, databases from synthesis to global route byte-equal to f3's, router counts equal (10,009 after pass 1); stopped to give f3 the CPUs"
 ci_clean_clone_15,967cf22,place (make test),,,,,,,,,,"make test from a fresh clone with an empty HOME passed (test: 17 passed 0 failed in 81 min 43 s) on 7 CPUs (8 to 14) at the lowest priority beside the routes of f2 and f3; function_1_3 25 min 52 s and function_1_3_889 39 min 45 s"
 f3,cbb0851 (development build),sign-off,+9.78,0,+7.23,0,0,6408.6,46878,49,17.54,"release-1.3 with the crossing mends at 8 threads: detailed route clean in 1 h 10 min (17.6 GB); ECO Vt steps, no pin over the slew limit so no split (a split at a 2% margin had left new wire nearer a trunk than the rule's spacing); SIGNOFF FAIL 27 passed, failed clocks (u_table.weights_e4[107]/CLK 63.8 ps at TT against 60) and electrical (stale pending rows only); --only clocks,electrical with the new pending list: electrical PASS, clocks OPEN; power 70.97 mW, IR 1.33%; DEF digest recorded; proof undecided from the write start"
+k1,f3 stages with the clock pin move (uncommitted script),ECO route attempt 5 (failed),,,,0,0,,,,,"1.3 ECO split step moved u_table.weights_e4[107]/CLK from clknet_leaf_27 (73.8 um) to clknet_leaf_20 (20.4 um); routes stopped 3 times on DRT-1231, the fourth routed clean but net7754 (routed afresh) ran 24 nm from a trunk on M4 against the rule's 48 nm; a fifth by hand with an obstruction did the same: rule and obstruction had been set after pin_access, which the router did not see"
+k2,9ed6872 and 8a507c4 (development build),sign-off,+9.80,0,+7.25,0,0,6408.6,46878,54.3,17.54,"ECO with rule and obstruction before pin_access: 3 route attempts, detailed route clean in 20 min 42 s (17.9 GB), nearest new wire 54 nm from a trunk; first sign-off FAIL (routing, drc, lvs: patches dropped by the extraction before the write); completed by hand from the routed database as 8a507c4 writes it: SIGNOFF PASS 29 passed, clock slew 57.5 ps at TT, power 70.96 mW, IR 1.33%; checks-1.3 PASS; clock-branches-1.3: branch means 39.1 ps SS, 21.9 ps FF"
+p1,ee3cf58,proof,,,,,,,,,,"make proof-1.3 on the 1.3 synthesis: write start with both resets held high after the sequence bounded to 9 steps in 431 s, reset start bounded to 12 steps in 796 s; with free resets from the write start the bounded check found the intended difference (a pkt reset drops a waiting readback) at step 9"
+ci_clean_clone_16,8a507c4,place (make test),,,,,,,,,,"make test from a fresh clone with an empty HOME passed (test: 17 passed 0 failed in 61 min 13 s) on 7 CPUs (8 to 14) at niceness 10 beside the k3 ECO stage and the k2 sign-off; function 19 min 37 s, flow 25 min 29 s, function_1_3 26 min 57 s"
+k3,8a507c4 (development build),ECO stage and 1.3 views,+9.80,0,+7.25,0,0,6408.6,46878,54.3,17.54,"the ECO stage of 8a507c4 from its start by make: same three route attempts and gap (54 nm on M3); final DEF, GDS, database and netlist equal byte for byte to run k2's signed-off files; DEF digest recorded from them; 1.3 views rebuilt, six hand-off SDCs within 1.0 ps of sign-off's, LEF equal to 1.0's"

@@ -54,12 +54,12 @@ hdmc-release_1_3,core_area_um2,15407.4
 hdmc-release_1_3,die_area_um2,16098.8
 hdmc-release_1_3,excepted_endpoints,3068
 hdmc-release_1_3,exceptions,15
-hdmc-release_1_3,hold_slack_ns,0.007234
+hdmc-release_1_3,hold_slack_ns,0.007248
 hdmc-release_1_3,latency_spread_cycles,0
 hdmc-release_1_3,max_delays_ns,1.689
 hdmc-release_1_3,period_ns,0.8
-hdmc-release_1_3,power_mw,70.9671
-hdmc-release_1_3,setup_slack_ns,0.00978
+hdmc-release_1_3,power_mw,70.9607
+hdmc-release_1_3,setup_slack_ns,0.009802
 hdmc-release_1_3,synth_cells,46115
 hdmc-release_1_3,timed_endpoints,19636
-hdmc-release_1_3,wire_length_um,252249
+hdmc-release_1_3,wire_length_um,252202

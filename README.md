@@ -9,7 +9,7 @@ corrected vector 9 cycles later. A sign-error LMS adapts 128 amplitude bins
 of weights held in eight fakeregfile_64x64 macros. The block is one flat
 level, `hdmc`, in ASAP7, built with OpenROAD-flow-scripts.
 
-<img src="runs/img/s8_route.png" width="200" alt="routed layout"> <img src="runs/img/e3_eco_cells.png" width="200" alt="release 1.1 ECO cells marked"> <img src="runs/img/g4_route.png" width="200" alt="release 1.2 routed layout"> <img src="runs/img/g4_macro_gates.png" width="200" alt="release 1.2 macro clock gates marked"> <img src="runs/img/f3_route.png" width="200" alt="release 1.3 routed layout, run f3">
+<img src="runs/img/s8_route.png" width="200" alt="routed layout"> <img src="runs/img/e3_eco_cells.png" width="200" alt="release 1.1 ECO cells marked"> <img src="runs/img/g4_route.png" width="200" alt="release 1.2 routed layout"> <img src="runs/img/g4_macro_gates.png" width="200" alt="release 1.2 macro clock gates marked"> <img src="runs/img/k2_route.png" width="200" alt="release 1.3 routed layout, run k2">
 
 ## Release 1.0
 
@@ -186,60 +186,62 @@ Variant release_1_3 is a full flow at 800 ps (`release_1_3/config.mk`: both
 800 ps SDCs and ABC_CLOCK_PERIOD_IN_PS = 800) whose clock-tree hook balances
 the gated branches, feeds each macro gate from its earliest leaf and bounds
 scan hops, whose route keeps the east margin clear, and whose ECO stage swaps
-Vt for setup, slew and hold and then splits any net with a pin over the
-Liberty slew limit (`release_1_3/eco_slew.tcl`: a buffer at the far loads and
-a local reroute, in which the routed nets carry the clock trunks' rule; in
-run f3 no pin was over it, so nothing was rerouted).
+Vt for setup, slew and hold and then runs `release_1_3/eco_slew.tcl`. That
+step splits any net with a pin over the Liberty slew limit (none in the
+signed-off layout) and moves a register clock pin that the tree builder left
+more than 40 um from its leaf buffer, and more than twice as far as that
+leaf's other loads, to the nearest leaf of the same clock (one pin,
+`u_table.weights_e4[107]/CLK`, HDMC Specification, section 12.3). The nets
+it changes are routed again with the clock trunks' rule, set before the
+router reads the design, and the step fails on a new wire nearer to a trunk
+than the rule's spacing; the database is written before the extraction of
+its check, which would drop the router's patches.
 The 1.3 flow SDC bounds the scan_en and test_mode trees by two core cycles
 rather than one, since both are static and no sign-off mode times them.
 `signoff/hdmc_1_3.toml` (name hdmc-release_1_3) has the goals of the grade,
 and `signoff/hdmc_1_3_889.toml` runs the function checks of the same copy at
 889 ps.
 
-Release 1.3 is **not signed off**. Its figures are from run f3, `make
-release-1.3` in the development build at the inputs of commit cbb0851, whose
+Release 1.3 is **signed off** by run k2, `make release-1.3` in the
+development build (stages up to the final report from run f3, at the inputs
+of commit cbb0851, which later commits do not change) with the ECO stage of
+commit 8a507c4, whose route step was completed by hand from its routed
+database in the way that commit does it (`runs/r15_clock.rst`).
 `signoff run signoff/hdmc_1_3.toml --record` ended
 
-    SIGNOFF FAIL hdmc-release_1_3 (not signed off): 27 passed; failed: clocks, electrical; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS hdmc-release_1_3: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-The electrical check failed only on the pending rows of run a7, since no pin
-is over the Liberty slew limit any more (worst 0.3191 ns at FF), and those
-rows are removed. The clocks check found one clock pin over the 60 ps clock
-slew limit at TT, `u_table.weights_e4[107]/CLK` at 63.8 ps, a flop that hangs
-on a leaf whose driver and other six loads lie 64 um north of it. It stands
-in `signoff/pending`, and `signoff run signoff/hdmc_1_3.toml --only
-clocks,electrical` with the new pending list gave electrical PASS and clocks
-OPEN (SIGNOFF PARTIAL), so with it the whole run can reach SIGNOFF OPEN at
-best. Every other check passed, bench, coverage,
-mutants, gate simulation, equivalence, crossings, DRC, LVS, power and IR drop
-among them, with the goals 9 of 9 (period 0.8 ns) and the figures recorded in
-`runs/signoff.csv`. The DEF digest in `release_1_3/release_1_3.sha256` is
-recorded from run f3. Run f2 built the same inputs in a clone at another path
-at the same time; its netlist and its databases up to global routing equal
-those of run f3 byte for byte, and its router gave the same violation counts
-in the first two passes, after which it was stopped to free the CPUs
-(`runs/r14_release.rst`).
+with bench, coverage, mutants, gate simulation, equivalence, crossings, DRC,
+LVS, clocks (57.5 ps of clock slew at TT, limit 60), power and IR drop
+passing, the goals 9 of 9 (period 0.8 ns) and the figures recorded in
+`runs/signoff.csv` (excerpt `runs/excerpts/k2_signoff.txt`). The own checks
+of 1.3 (`make checks-1.3`: four-state run, scan shift, SLVT share 17.54%,
+withdrawn shape, 1,429 hold buffers) passed on it.
+Run k3 then ran that ECO stage from its start by make from commit 8a507c4, and
+its DEF, GDS, database and netlist are equal byte for byte to those that
+sign-off passed; the DEF digest in `release_1_3/release_1_3.sha256` is
+recorded from them.
 
 The function checks of the copy pass at 800 ps and at 889 ps: bench 12 runs
 (16 of 16 items), coverage 100% of lines and branches, mutants 27 of 30 and
 18 of 20 (runs c3 and c4, `runs/r14_crossing.rst`). The bounded proof
-against the 1.2 synthesis (`make proof-1.3`) passes from the reset alone (12
-steps, 915 s), but from the start that clears freeze by a write it is
-undecided: the crossing mends part flops of the table's readback logic from
-their 1.2 twins, the proof drops them from its merge, and its bounded check
-of 9 steps was clean for 8 steps when it ran out of its 900 s, and again of
-2,700 s by hand. The CI start (5 cycles after the reset) passes.
+against the 1.2 synthesis (`make proof-1.3`) passes from both starts: from
+the reset alone with the resets free (12 steps, 796 s), and from the start
+that clears freeze by a write with both resets held high after the sequence
+(9 steps, 431 s), since there 1.3 answers a reset during a readback
+otherwise than 1.2 by design, which the bench runs core_reset_readback and
+pkt_reset_readback check. Neither is an induction proof.
 
-| Figure | 1.2 (run g4, 889 ps) | 1.3 (run f3, 800 ps) | 1.3 target |
+| Figure | 1.2 (run g4, 889 ps) | 1.3 (run k2, 800 ps) | 1.3 target |
 |---|---|---|---|
 | period of core_clk | 0.889 ns | 0.8 ns | at most 0.8 ns |
 | setup at SS, func and shift | +8.4 ps, +188.2 ps | +9.8 ps, +190.2 ps | >= 0 |
-| hold at SS, TT, FF | +24.9, +14.2, +5.3 ps | +11.4, +12.5, +7.2 ps | >= 0 |
-| worst slew | 0.3054 ns at SS | 0.3191 ns at FF | 0.32 ns |
-| clock slew | 45.3 ps | 63.8 ps at TT (one pin) | 60 ps |
+| hold at SS, TT, FF | +24.9, +14.2, +5.3 ps | +11.4, +12.6, +7.2 ps | >= 0 |
+| worst slew | 0.3054 ns at SS | 0.3190 ns at FF | 0.32 ns |
+| clock slew | 45.3 ps | 57.5 ps at TT | 60 ps |
 | port skew at SS, core_clk | 35.1 ps | 38.0 ps | 40 ps |
 | SLVT share, hold buffers | 11.48%, 1,012 | 17.54%, 1,429 | 28%, 1,500 |
-| power on the workload (TT) | 64.43 mW | 70.97 mW | at most 75 mW |
+| power on the workload (TT) | 64.43 mW | 70.96 mW | at most 75 mW |
 | macro power | 32.89 mW | 35.26 mW | at most 36 mW |
 | clock power | 7.11 mW | 7.54 mW | at most 8.3 mW |
 | cell area | 6,106.3 um2 | 6,408.6 um2 | at most 6,437.6 um2 |
@@ -330,40 +332,38 @@ and their shared bench gained a stronger run saturation and two runs that
 only the 1.3 lists name; their benches pass 16 of 16 with it (runs c2 and
 c4), but their whole configurations were not run again.
 
-Release 1.3 is open and not signed off. Done: the count of the 1.2 misses at
-800 ps (run r13_count), the RTL patch with the crossing mends, the 800 ps SDCs and
-variant, the clock-tree, route and ECO hooks with the slew split, the
-sign-off configuration with its goals and record, the function checks at
-800 and 889 ps, the own checks, the DEF digest, the CI lane and the
-documents. Open:
+Release 1.3 is closed and signed off (run k2, Release 1.3 above): the count
+of the 1.2 misses at 800 ps (run r13_count), the RTL patch with the crossing
+mends, the 800 ps SDCs and variant, the clock-tree, route and ECO hooks with
+the slew split and the clock pin move, the sign-off configuration with its
+goals and record, the function checks at 800 and 889 ps, the proof from both
+starts, the own checks, the DEF digest, the 1.3 hand-off views of run k3 (`build/handoff_1_3`, each hand-off SDC timed against its sign-off SDC, the LEF equal to that of 1.0),
+the CI lane and the documents. `signoff/pending` lists only the mutants that
+the bench cannot catch, each with its reason; no target of 1.3 is pending.
+Open:
 
-- the clock slew: `u_table.weights_e4[107]/CLK` reads 63.8 ps at TT against
-  60 ps in run f3 (`signoff/pending`), since that flop hangs on a leaf 64 um
-  from the rest of it; no step of the flow or ECO moves a sink to a nearer
-  leaf;
 - the release run: no single `make signoff` from a clean checkout has built
-  every release at the 1.3 commit. The 1.3 DEF digest rests on run f3, and
-  run f2 equalled it byte for byte through global routing and in the router's
-  first two passes before it was stopped to free the CPUs;
-- the 1.3 hand-off views were not rebuilt for this layout;
+  every release at the 1.3 commit (about four hours); the 1.3 layout was
+  built in the development build, its ECO stage twice (runs k2 and k3, equal
+  byte for byte);
 - the starting utilization: the 1.3 synthesis fills the 1.0 outline to
   49% against the 47% target (the outline is frozen);
-- the scan hop bound: the hops of this layout were not measured (run a7: 1 to
-  19 hops a chain over 40 um, up to 153 um);
-- branch balance: the gated branch means of 1.3 were not measured on this
-  layout (run a7: 39.9 ps at SS, macro clock pins 207 to 280 ps);
-- the proof: `make proof-1.3` is undecided from the start that clears freeze
-  (Release 1.3 above), so it fails, and from the reset alone it is bounded,
-  not an induction.
+- the scan hop bound: the hop lengths of this layout were not measured (run
+  a7: 1 to 19 hops a chain over 40 um, up to 153 um); in run k2 the latest
+  capture of a hop follows its launch by 45.0 ps at SS (make
+  clock-branches-1.3);
+- branch balance: the gated branch means of run k2 spread over 39.1 ps at SS
+  and 21.9 ps at FF (make clock-branches-1.3);
+- the proof is bounded (9 and 12 steps), not an induction, and the start
+  that clears freeze holds both resets high after the sequence.
 
-CI at commit 967cf22 passed 17 parts in 81 min 43 s from a fresh clone with an
-empty HOME on 7 CPUs at the lowest priority, beside the 1.3 routes of runs f2
-and f3 (run ci_clean_clone_15), against the aim of about 20 minutes. The
-function checks of 1.3 now run coverage and mutants at 800 ps as well as at
-889 ps, which took 25 min 52 s and 39 min 45 s of that run. The later
-commits change the 1.3 ECO script and its make rule, the 1.3 digest record,
-the electrical and clock rows of `signoff/pending`, documents and run
-records, none of which a CI part reads.
+CI at commit 8a507c4 passed 17 parts in 61 min 13 s from a fresh clone with
+an empty HOME on 7 CPUs at niceness 10, beside the ECO stage of run k3 and
+the sign-off of run k2 (run ci_clean_clone_16), against the aim of about 20
+minutes. The function
+checks of 1.3 run coverage and mutants at 800 ps and at 889 ps (26 min 57 s
+and 17 min 13 s of that run). The later commits change only documents, run
+records and `signoff/pending`, which no CI part reads.
 
 The known weaknesses below are listed in `doc/design_review.rst`, section 2.
 
@@ -408,7 +408,10 @@ The known weaknesses below are listed in `doc/design_review.rst`, section 2.
   later than the acknowledge toggle falls, which the crossings check does not
   judge (HDMC Design Review, section 2);
 - mutant 102 of the 1.3 copy survives: with the mend the readback bin cannot
-  change while a readback is pending, so no port differs.
+  change while a readback is pending, so no port differs;
+- in release 1.3 the column-2 and column-3 macro gates hang on one core_clk
+  leaf up to 87 um from its buffer, and their clock inputs read up to 231 ps
+  of slew at TT (outputs at most 32.6 ps), which sign-off does not judge.
 
 ## Use
 
@@ -417,11 +420,11 @@ The known weaknesses below are listed in `doc/design_review.rst`, section 2.
 | `make test` | the CI test, in two lanes side by side: sign-off's function checks (bench, coverage, mutants), the model's self-checks and the four-state run on three CPUs, for 1.0 and then for the patched copies of 1.1 and 1.2 (model and four-state run); on the others the 1.2 flow to placement with the floorplan, supply and withdrawn-shape checks and `signoff run --early`, the proof of the 1.2 synthesis against that of 1.1, and sign-off's function checks of the 1.2 copy. Each part's log is in `build/test/logs/` |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | one flow stage each (variant base); a stage reruns when the content of its inputs changes |
 | `make eco` | the ECO stage on the routed database (`flow/eco.tcl`, variant eco): SPEF-safe names and an SLVT swap of each driver over the slew limit, then the flow's final report and GDS |
-| `make views` | hand-off views of variant eco in `build/handoff/`, and those of releases 1.1 and 1.2 in `build/handoff_1_1/` and `build/handoff_1_2/`, each with its LEF compared with that of 1.0: GDS, LEF, Liberty per corner, netlist, SPEF per RC corner, stand-alone SDC per mode and corner (each timed against its sign-off SDC), timing and clock reports, memory list |
+| `make views` | hand-off views of variant eco in `build/handoff/`, and those of releases 1.1, 1.2 and 1.3 in `build/handoff_1_1/`, `build/handoff_1_2/` and `build/handoff_1_3/`, each with its LEF compared with that of 1.0: GDS, LEF, Liberty per corner, netlist, SPEF per RC corner, stand-alone SDC per mode and corner (each timed against its sign-off SDC), timing and clock reports, memory list |
 | `make release-1.1` | release 1.1: the patched copy in `build/release_1_1`, its synthesis, the digest check of the 1.0 database, the netlist change and the ECO (variant release_1_1) |
 | `make release-1.2` | release 1.2: the patched copy in `build/release_1_2`, the full flow in variant release_1_2 (`release-1.2-synth` to `release-1.2-final` stop at a stage) and the ECO stage in variant release_1_2_eco |
 | `make proof-1.2`, `function-1.2`, `model-1.2`, `fourstate-1.2` | the proof of the 1.2 synthesis against that of 1.1 (`release_1_2/equivalence.py`), and the function checks of the 1.2 copy |
-| `make release-1.3`, `proof-1.3`, `function-1.3`, `function-1.3-889`, `checks-1.3`, `digest-1.3`, `count-1.3`, `clock-branches-1.3`, `image-1.3` | release 1.3: the patched copy in `build/release_1_3`, the full flow at 800 ps in variant release_1_3 and its ECO stage (Vt swaps, then the slew split of `release_1_3/eco_slew.tcl`), the bounded proof against the 1.2 synthesis, the function checks at 800 and 889 ps, the own checks, the DEF compare with `release_1_3/release_1_3.sha256`, the count of misses at 800 ps and the branch measure |
+| `make release-1.3`, `proof-1.3`, `function-1.3`, `function-1.3-889`, `checks-1.3`, `digest-1.3`, `count-1.3`, `clock-branches-1.3`, `image-1.3` | release 1.3: the patched copy in `build/release_1_3`, the full flow at 800 ps in variant release_1_3 and its ECO stage (Vt swaps, then `release_1_3/eco_slew.tcl`: the slew split and the move of far register clock pins), the bounded proof against the 1.2 synthesis, the function checks at 800 and 889 ps, the own checks, the DEF compare with `release_1_3/release_1_3.sha256`, the count of misses at 800 ps and the branch measure |
 | `make hold-count`, `clock-branches`, `power-split` | own measures on a database (`HOLD_DB`): the hold buffers by kind, failing above `HOLD_MAX` (1,500); the clock arrival of each gated branch, scan hop and macro clock pin; the power split from sign-off's instance table |
 | `make gate-drive` | delay and slew of the macro clock gate candidates at each corner |
 | `make digest-1.0`, `digest-1.1`, `digest-1.2` | compares the rebuilt database of a release with its recorded SHA-256 (`eco/release_1_0.sha256`, `eco/release_1_1.sha256`, `release_1_2/release_1_2.sha256`); `make record-digest-1.1` and `record-digest-1.2` write a record from a rebuild |
@@ -457,6 +460,6 @@ Python 3 with NumPy, and bash with taskset for the two CI lanes. `build/` holds 
 | `signoff/` | sign-off configurations of 1.0, 1.1, 1.2 and 1.3 (at 800 and at 889 ps), locked limits, bump feed points, pending list |
 | `eco/` | release 1.1: the RTL and bench patch, its design description, the digests of 1.0 and 1.1, the netlist change, the ECO script and its make rules |
 | `release_1_2/` | release 1.2: the RTL patch, its design description, the flow settings and hooks (clock tree, scan order, scan hold, ECO), the proof, the own count and measures, the digest of 1.2 and the make rules |
-| `release_1_3/` | release 1.3: the RTL patch with the crossing mends, its design descriptions, the 800 ps SDCs, the flow settings and hooks (clock tree, scan order, route, ECO with the slew split), the proof, the count, the digest of 1.3 and the make rules |
+| `release_1_3/` | release 1.3: the RTL patch with the crossing mends, its design descriptions, the 800 ps SDCs, the flow settings and hooks (clock tree, scan order, route, ECO with the slew split and the clock pin move), the proof, the count, the digest of 1.3 and the make rules |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | table of runs and the records of the runs that decided something |

@@ -97,6 +97,11 @@ over 39.1 ps at SS and 21.9 ps at FF (registers 69.1 and 61.3 ps) and the
 macro clock pins at most 36.3 ps of slew at SS. The SHA-256 of its DEF is
 bd0b007b443b61914bf8f7ccf1d5f89d8d98289c3a00354b865ba75e254bea84.
 
+After run k3 (below), ``signoff run signoff/hdmc_1_3.toml --release`` on the
+same files, with its own output folder, ended::
+
+   SIGNOFF PASS hdmc-release_1_3: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 4 Run k3: the ECO stage from the committed scripts
 --------------------------------------------------
 

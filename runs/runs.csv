@@ -73,3 +73,4 @@ k2,9ed6872 and 8a507c4 (development build),sign-off,+9.80,0,+7.25,0,0,6408.6,468
 p1,ee3cf58,proof,,,,,,,,,,"make proof-1.3 on the 1.3 synthesis: write start with both resets held high after the sequence bounded to 9 steps in 431 s, reset start bounded to 12 steps in 796 s; with free resets from the write start the bounded check found the intended difference (a pkt reset drops a waiting readback) at step 9"
 ci_clean_clone_16,8a507c4,place (make test),,,,,,,,,,"make test from a fresh clone with an empty HOME passed (test: 17 passed 0 failed in 61 min 13 s) on 7 CPUs (8 to 14) at niceness 10 beside the k3 ECO stage and the k2 sign-off; function 19 min 37 s, flow 25 min 29 s, function_1_3 26 min 57 s"
 k3,8a507c4 (development build),ECO stage and 1.3 views,+9.80,0,+7.25,0,0,6408.6,46878,54.3,17.54,"the ECO stage of 8a507c4 from its start by make: same three route attempts and gap (54 nm on M3); final DEF, GDS, database and netlist equal byte for byte to run k2's signed-off files; DEF digest recorded from them; 1.3 views rebuilt, six hand-off SDCs within 1.0 ps of sign-off's, LEF equal to 1.0's"
+k2_release_bars,1777195 (k2 and k3 files),sign-off --release,+9.80,0,+7.25,0,0,6408.6,46878,54.3,17.54,"signoff run signoff/hdmc_1_3.toml --release on the k3 files (equal to k2's): SIGNOFF PASS 30 passed, recorded figures compared"

@@ -217,6 +217,9 @@ passing, the goals 9 of 9 (period 0.8 ns) and the figures recorded in
 `runs/signoff.csv` (excerpt `runs/excerpts/k2_signoff.txt`). The own checks
 of 1.3 (`make checks-1.3`: four-state run, scan shift, SLVT share 17.54%,
 withdrawn shape, 1,429 hold buffers) passed on it.
+`signoff run signoff/hdmc_1_3.toml --release` on the same build then ended
+`SIGNOFF PASS hdmc-release_1_3: 30 passed; not applicable: antenna, rebuilt,
+levels, faults`, with the recorded figures compared.
 Run k3 then ran that ECO stage from its start by make from commit 8a507c4, and
 its DEF, GDS, database and netlist are equal byte for byte to those that
 sign-off passed; the DEF digest in `release_1_3/release_1_3.sha256` is
@@ -431,7 +434,7 @@ The known weaknesses below are listed in `doc/design_review.rst`, section 2.
 | `make image-1.1` | the 1.1 layout with the ECO cells marked (`eco/eco_image.tcl`, `runs/img/e3_eco_cells.png`) |
 | `make image-1.2` | the 1.2 layout and the same with the clock gates marked (`runs/img/g4_route.png`, `runs/img/g4_macro_gates.png`) |
 | `make model-1.1` | the offset-tracking study of HDMC Specification, section 5.5, on the patched model |
-| `make signoff` | the whole flow, `signoff run signoff/hdmc.toml` and the own checks (scan shift, four-state run, SLVT share, withdrawn shape), then release 1.1: `signoff run signoff/hdmc_eco.toml`, the same checks on the ECO netlist (`make checks-1.1`) and the digest compare, then release 1.2: `signoff run signoff/hdmc_1_2.toml`, the same checks with the hold-buffer count (`make checks-1.2`) and the digest compare |
+| `make signoff` | the whole flow, `signoff run signoff/hdmc.toml` and the own checks (scan shift, four-state run, SLVT share, withdrawn shape), then release 1.1: `signoff run signoff/hdmc_eco.toml`, the same checks on the ECO netlist (`make checks-1.1`) and the digest compare, then release 1.2: `signoff run signoff/hdmc_1_2.toml`, the same checks with the hold-buffer count (`make checks-1.2`) and the digest compare, then release 1.3: `signoff run signoff/hdmc_1_3.toml`, `make checks-1.3`, the digest compare, the function checks at 889 ps and `make proof-1.3` |
 
 The block is one level, so the sign-off command's timing is already flat
 timing, and no flat run across a hierarchy is needed. Thread counts are pinned

@@ -70,7 +70,7 @@ if {$cell_property eq "NULL" || $macro_property eq "NULL"} {
 } else {
   set start [expr {100.0 * ([$cell_property getValue] + [$macro_property getValue]) / $core_area}]
   # A later release in the frozen outline names its own starting point, so
-  # that the check still holds it (release 1.3: 48.5%, against the 47% that
+  # that the check still holds it (release 1.3: 49.0%, against the 47% that
   # sized the outline at freeze; an open item in the README).
   set target $::hdmc_outline(target_utilization)
   if {[info exists ::env(HDMC_CHECK_UTILIZATION)] && $::env(HDMC_CHECK_UTILIZATION) ne ""} {

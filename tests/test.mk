@@ -144,8 +144,8 @@ test-proof-1.2: release-1.1-synth release-1.2-synth
 test-proof-1.3: release-1.2-synth
 	$(TEST_MAKE) proof-1.3-ci
 
-# Release 1.3 keeps the outline of 1.0, and its synthesis starts at 48.5%
-# there (runs a7 and ci_clean_clone_11), which the check holds.
+# Release 1.3 keeps the outline of 1.0, and its synthesis starts at 49.0%
+# there (the floorplan of runs f2 and f3), which the check holds.
 test-placed-floorplan:
 	cd $(ROOT) && HDMC_CHECK_ODB=$(PLACED_ODB) HDMC_PLATFORM=$(PLATFORM)/asap7 HDMC_CHECK_UTILIZATION=48.5 \
 	  $(OPENROAD) flow/check_floorplan.tcl

@@ -301,14 +301,16 @@ They are listed in the following table with the run that showed them.
 +---------------------------------------------+------------------------------------------+----------------------------------+
 | Weakness                                    | Effect                                   | Shown by                         |
 +=============================================+==========================================+==================================+
-| The broadband calibration corrects the      | Over the mismatch draws of seeds 1 to 8, | run m1_adaptation,               |
-| offsets but not the gain and skew mismatch  | 1,048,576 training vectors lowered the   | ``model/adaptation.py`` (seeds 1 |
-| in general. The weights that minimise the   | offset spurs of a frozen test tone by    | to 8, three test tones)          |
-| residual are biased, because X0 itself      | 12.7 to 19.4 dB. Its gain and skew image |                                  |
-| carries the mismatch.                       | spurs changed by -6.8 to +2.0 dB for a   |                                  |
-|                                             | tone of 180 LSB and by -2.2 to +8.3 dB   |                                  |
-|                                             | for tones of 100 LSB, falling for some   |                                  |
-|                                             | tones and rising for others.             |                                  |
+| The broadband calibration corrects the      | Over the mismatch draws of seeds 1 to    | run m3_adaptation,               |
+| offsets but not the gain and skew mismatch  | 500 (run m3_adaptation), 1,048,576       | ``model/adaptation.py`` by       |
+| in general. The weights that minimise the   | training vectors lowered the offset      | ``runs/m3_spread.py`` (seeds 1   |
+| residual are biased, because X0 itself      | spurs of a frozen test tone by 2.4 to    | to 500, three test tones)        |
+| carries the mismatch.                       | 24.7 dB. In that run its gain and skew   |                                  |
+|                                             | image spurs changed by -8.6 to +4.6 dB   |                                  |
+|                                             | for a tone of 180 LSB and by -8.6 to     |                                  |
+|                                             | +13.0 dB for tones of 100 LSB, falling   |                                  |
+|                                             | for some draws and tones and rising for  |                                  |
+|                                             | others.                                  |                                  |
 +---------------------------------------------+------------------------------------------+----------------------------------+
 | Three mutants survive the bench: the reset  | None at the ports. Each changes only a   | runs b1_bench and s7_record,     |
 | value of u_table.stream_select_q, the       | register that is loaded again before any | ``mutants`` (survivors 5, 12 and |

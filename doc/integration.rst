@@ -142,26 +142,28 @@ weight error of bins 60 to 67           0.0 dB       -3.6 dB     -3.6 dB
 error power against an ideal converter  14.6 dB      13.9 dB     -0.7 dB
 ======================================  ===========  ==========  =========
 
-The same training on the draws of seeds 1 to 8 (run m1_adaptation) was judged
-with the test tone above and with two tones of 100 LSB, at 301 and at 601
-cycles (165.1 MHz). The changes over the eight draws are listed in the
-following table.
+The same training on the draws of seeds 1 to 500 (run m3_adaptation) was
+judged with the test tone above and with two tones of 100 LSB, at 301 and at
+601 cycles (165.1 MHz). The changes over the 500 draws are listed in the
+following table. A test that draws its own mismatch under these conditions is
+judged against these ranges rather than against the single draw above.
 
 =========================  =================  =================  =================
 Change after training      180 LSB, 82.7 MHz  100 LSB, 82.7 MHz  100 LSB, 165.1 MHz
 =========================  =================  =================  =================
-offset spurs               -19.4 to -12.7 dB  -19.1 to -13.3 dB  -17.1 to -12.9 dB
-gain and skew image spurs  -6.8 to +2.0 dB    -2.2 to +7.0 dB    0.0 to +8.3 dB
-draws with lower images    7 of 8             2 of 8             0 of 8
+offset spurs               -24.7 to -2.4 dB   -23.0 to -4.0 dB   -23.4 to -3.5 dB
+gain and skew image spurs  -8.6 to +4.6 dB    -8.6 to +11.8 dB   -6.2 to +13.0 dB
+draws with lower images    449 of 500         146 of 500         55 of 500
 =========================  =================  =================  =================
 
-The weight error fell by 3.4 to 5.7 dB on every draw. The offsets are
-therefore corrected, while the gain and skew images fall for some tones and
-rise for others, so the broadband calibration does not correct the gain and
-skew mismatch in general. HDMC Specification, section 5.4, gives the reasons.
-With freeze clear on a clean tone instead, the same model shows the power
-outside the common component falling from 34.8 dB to 8.9 dB within 65,536
-vectors, which is the cancellation of the signal described above.
+Over the same draws (run m3_adaptation) the weight error fell by 0.2 to 6.5 dB
+on every draw. The offsets are therefore corrected, while the gain and skew
+images fall for some tones and rise for others, so the broadband calibration
+does not correct the gain and skew mismatch in general. HDMC Specification,
+section 5.4, gives the reasons. With freeze clear on a clean tone instead, the
+same model shows the power outside the common component falling from 34.8 dB to
+8.9 dB within 65,536 vectors, which is the cancellation of the signal described
+above.
 
 4.3 Table load and readback
 ---------------------------

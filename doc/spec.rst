@@ -285,23 +285,25 @@ freeze, so the block starts transparent and stays so until the sequencer clears
 freeze. The reference model shows both cases (``model/adaptation.py``).
 
 The model draws the gain, skew and offset of each lane uniformly within
-+-4%, +-4% of a sample period and +-4 LSB, and then makes each of the three
-sets zero-mean. It trains on 1,048,576 vectors of white noise (WSTEP 7, OSTEP
-0) and judges a frozen test tone before and after. Over the draws of seeds 1
-to 8 (run m1_adaptation) the training brought the table weights of bins 60 to
-67 3.4 to 5.7 dB closer to the least-squares optimum and lowered the offset
-spurs of the test tone by 12.7 to 19.4 dB. The gain and skew image spurs
-changed by -6.8 to +2.0 dB for a tone of 180 LSB at 82.7 MHz (301 cycles in
-32,768 samples), by -2.2 to +7.0 dB for a tone of 100 LSB at the same
-frequency and by 0.0 to +8.3 dB for a tone of 100 LSB at 165.1 MHz. The
-offsets are therefore corrected, while the gain and skew images fall for some
-tones and rise for others, so the broadband calibration does not correct the
-gain and skew mismatch in general. The weights that minimise the residual are
-biased, because X0 itself carries the mismatch, and a band-limited calibration
-signal is partly predictable from X0 and D0, so the LMS also removes some of
-it. A clean tone with freeze 0 lost 25.9 dB of its power outside the common
-component within 65,536 vectors, which is the cancellation of signal described
-above.
++-4%, +-4% of a sample period and +-4 LSB, and then makes each of the three sets
+zero-mean. It trains on 1,048,576 vectors of white noise (WSTEP 7, OSTEP 0) and
+judges a frozen test tone before and after. Over the draws of seeds 1 to 500
+(run m3_adaptation) the training brought the table weights of bins 60 to 67 0.2
+to 6.5 dB closer to the least-squares optimum and lowered the offset spurs of
+the test tone by 2.4 to 24.7 dB, on every draw and for each of the three test
+tones. In the same run the gain and skew image spurs changed by -8.6 to +4.6 dB
+for a tone of 180 LSB at 82.7 MHz (301 cycles in 32,768 samples), by -8.6
+to +11.8 dB for a tone of 100 LSB at the same frequency and by -6.2 to +13.0
+dB for a tone of 100 LSB at 165.1 MHz. A test that draws its own mismatch under
+these conditions is judged against these ranges: another draw lies outside the
+range of one figure with a chance of about 2 in 501. The offsets are therefore
+corrected, while the gain and skew images fall for some tones and rise for
+others, so the broadband calibration does not correct the gain and skew
+mismatch in general. The weights that minimise the residual are biased, because
+X0 itself carries the mismatch, and a band-limited calibration signal is partly
+predictable from X0 and D0, so the LMS also removes some of it. A clean tone
+with freeze 0 lost 25.9 dB of its power outside the common component within
+65,536 vectors, which is the cancellation of signal described above.
 
 5.5 Offset tracking
 -------------------
@@ -357,18 +359,21 @@ offset spurs, output        1       -78.3 dBFS    -81.1 dBFS
 1.125 GHz tone, output      1       -51.8 dBFS    no line
 ==========================  ======  ============  ============
 
-With otrack clear the offset spurs grow by 20 dB as the offsets drift, and with
-otrack set they end 2.9 dB below their level at the start. Over the draws of
-seeds 1 to 11 (run m2_tracking) the spurs grew by 11.7 to 25.9 dB with otrack
-clear. With otrack set they stayed at least 19.4 dB under those of the input in
-the first and the last window, and the last window was within 4.6 dB of the
-first, higher for seeds 1, 4, 5, 6 and 9 and lower for the others. In every run
-the test tone line is the same with otrack set as with it clear, and no offset
-clipped. The tone at 1.125 GHz is removed with otrack set. By the last window
-of seed 20261223 the eight lanes of every output vector are equal, so no line
-is left at 1.125 GHz. Of seeds 1 to 11 only seed 3 left a line in the last
-window, at -92.1 dBFS. The drift of the model is far faster than a drift with
-temperature, to keep the run short.
+With otrack clear the offset spurs of seed 20261223 grow by 20 dB as the
+offsets drift, and with otrack set they end 2.9 dB below their level at the
+start. Over the draws of seeds 1 to 1,000 (run m3_tracking) the spurs grew by
+8.5 to 28.8 dB with otrack clear. With otrack set, in the same run, they stayed
+at least 11.7 dB under those of the input in the first and the last window, and
+the last window lay between 7.9 dB below and 9.7 dB above the first, above it
+on 578 of the 1,000 draws. A test that draws its own offsets and drift under
+these conditions is judged against these ranges: another draw lies outside the
+range of one figure with a chance of about 2 in 1,001. On every draw of that
+run the test tone line is the same with otrack set as with it clear, and no
+offset clipped. The tone at 1.125 GHz is removed with otrack set. By the last
+window of seed 20261223 the eight lanes of every output vector are equal, so no
+line is left at 1.125 GHz. Of seeds 1 to 1,000 of run m3_tracking, 23 left a
+line in the last window, each at -92.1 dBFS. The drift of the model is far
+faster than a drift with temperature, to keep the run short.
 
 6 Table load and readback
 =========================

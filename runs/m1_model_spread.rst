@@ -16,7 +16,10 @@ of section 1 added to the adaptation study, in three processes at a time.
 ``--tone-cycles``. Without them it prints the same lines as before they were
 added, except the run time (checked against a copy of the script without the
 options, both at seed 20261222). The tone takes no random numbers, so the
-three tones of one seed are judged on the same mismatch and the same training.
+three tones of one seed are judged on the same mismatch and the same training
+(run m3_adaptation later found the figures after the training to differ at
+the second decimal between the tones of some seeds; ``runs/m3_model_spread.rst``,
+section 2).
 Each run took 41 to 66 s::
 
    python3 model/adaptation.py --seed S --tone-amplitude 180 --tone-cycles 301

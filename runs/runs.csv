@@ -74,3 +74,6 @@ p1,ee3cf58,proof,,,,,,,,,,"make proof-1.3 on the 1.3 synthesis: write start with
 ci_clean_clone_16,8a507c4,place (make test),,,,,,,,,,"make test from a fresh clone with an empty HOME passed (test: 17 passed 0 failed in 61 min 13 s) on 7 CPUs (8 to 14) at niceness 10 beside the k3 ECO stage and the k2 sign-off; function 19 min 37 s, flow 25 min 29 s, function_1_3 26 min 57 s"
 k3,8a507c4 (development build),ECO stage and 1.3 views,+9.80,0,+7.25,0,0,6408.6,46878,54.3,17.54,"the ECO stage of 8a507c4 from its start by make: same three route attempts and gap (54 nm on M3); final DEF, GDS, database and netlist equal byte for byte to run k2's signed-off files; DEF digest recorded from them; 1.3 views rebuilt, six hand-off SDCs within 1.0 ps of sign-off's, LEF equal to 1.0's"
 k2_release_bars,1777195 (k2 and k3 files),sign-off --release,+9.80,0,+7.25,0,0,6408.6,46878,54.3,17.54,"signoff run signoff/hdmc_1_3.toml --release on the k3 files (equal to k2's): SIGNOFF PASS 30 passed, recorded figures compared"
+m3_tracking,"fab79e5 (model, 1.1 patch)",runs/m3_spread.py --model tracking seeds 1 to 1000,,,,,,,,,,"otrack clear: offset spurs grew 8.5 to 28.8 dB; otrack set: last window 7.9 dB below to 9.7 dB above the first (578 above, 421 below), at least 11.7 dB under the input; 1.125 GHz line left on 23 draws at -92.07 dBFS; STATUS 0x0 and test tone line -4.5 dBFS in every case; seeds 1 to 100 alone 7.03 below to 7.17 above; 4.9 to 11.2 s a seed; runs/m3_tracking.csv"
+m3_adaptation,fab79e5 (model),runs/m3_spread.py --model adaptation seeds 1 to 500 at three test tones (1500 runs),,,,,,,,,,"offset spurs 2.4 to 24.7 dB lower on every draw and tone (smallest falls seed 478); image spurs -8.6 to +4.6 dB at 180 LSB 301 cycles (449 of 500 lower), -8.6 to +11.8 dB at 100 LSB 301 cycles (146), -6.2 to +13.0 dB at 100 LSB 601 cycles (55); weight error of bins 60 to 67 0.2 to 6.5 dB lower; first attempt stopped at seed 7 (weight error -4.48 and -4.49 dB between tones), second with --reuse; 37 to 104 s a run; runs/m3_adaptation.csv"
+ci_clean_clone_17,bbd6c8e,place (make test),,,,,,,,,,"make test from a fresh clone with an empty HOME passed (test: 17 passed 0 failed in 48 min 51 s) on 14 CPUs (0 to 13) with nothing else running; function_1_3 16 min 48 s, function_1_3_889 15 min 48 s, flow 19 min 45 s, function_1_2 14 min 30 s (last part to end)"

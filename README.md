@@ -360,21 +360,21 @@ Open:
 - the proof is bounded (9 and 12 steps), not an induction, and the start
   that clears freeze holds both resets high after the sequence.
 
-CI at commit 8a507c4 passed 17 parts in 61 min 13 s from a fresh clone with
-an empty HOME on 7 CPUs at niceness 10, beside the ECO stage of run k3 and
-the sign-off of run k2 (run ci_clean_clone_16), against the aim of about 20
-minutes. The function
-checks of 1.3 run coverage and mutants at 800 ps and at 889 ps (26 min 57 s
-and 17 min 13 s of that run). The later commits change only documents, run
-records and `signoff/pending`, which no CI part reads.
+CI at commit bbd6c8e passed 17 parts in 48 min 51 s from a fresh clone with
+an empty HOME on 14 CPUs with nothing else running (run ci_clean_clone_17),
+against the aim of about 20 minutes. The function checks of 1.3 run coverage
+and mutants at 800 ps and at 889 ps (16 min 48 s and 15 min 48 s of that run),
+and the function checks of 1.2 ran last, ending at 48 min. The later commits
+change only documents and run records, which no CI part reads.
 
 The known weaknesses below are listed in `doc/design_review.rst`, section 2.
 
 - the broadband calibration corrects the offsets but not the gain and skew
-  mismatch in general. Over seeds 1 to 8 of the reference model, 1,048,576
-  training vectors lowered the offset spurs of a frozen test tone by 12.7 to
-  19.4 dB, while its image spurs changed by -6.8 to +8.3 dB, falling for some
-  tones and rising for others (run m1_adaptation);
+  mismatch in general. Over seeds 1 to 500 of the reference model (run
+  m3_adaptation), 1,048,576 training vectors lowered the offset spurs of a
+  frozen test tone by 2.4 to 24.7 dB, while in that run its image spurs
+  changed by -8.6 to +13.0 dB, falling for some draws and tones and rising
+  for others;
 - three mutants survive, each shown by reading the RTL to change no port;
 - the packet ISSUE wait is reached only by a pkt_rst_n pulse shorter than the
   specified minimum, and no test would miss it;

@@ -207,24 +207,26 @@ check-floorplan:
 check-withdrawn:
 	$(WITHDRAWN) $(PLATFORM)/asap7 $(LOGS) $(wildcard $(RESULTS)/*.odb $(RESULTS)/*.v $(RESULTS)/*.gds $(RESULTS)/*.def)
 
-# The four releases build in two lanes on CPU sets that together hold the
-# machine's 15 CPUs: 1.0 and then 1.1 in one, 1.2 and then 1.3 in the other,
-# each flow at its own pinned thread count, so that no more than two detailed
-# routes run at once. The 1.2 and 1.3 views compare their LEF with 1.0's, so
-# they follow both lanes. The own checks run even when the sign-off command
-# fails, and the target then fails with its status. The checks are called
-# through CHECKS_MAKE, so that make -n lists the recipe without starting the
-# sign-off run. Releases 1.1 to 1.3 are compared byte for byte with their
-# recorded databases (1.2 and 1.3 by their DEF).
+# The releases build in two lanes on CPU sets that together hold the
+# machine's 15 CPUs: 1.0, 1.1, 1.0.1 and 1.1.1 in one, 1.2, 1.2.1 and 1.3 in
+# the other, each flow at its own pinned thread count, so that no more than
+# two detailed routes run at once. The views of 1.2 and later releases compare
+# their LEF with 1.0's, so they follow both lanes. The own checks run even
+# when the sign-off command fails, and the target then fails with its status.
+# The checks are called through CHECKS_MAKE, so that make -n lists the recipe
+# without starting the sign-off run. Every release after 1.0 is compared byte
+# for byte with its recorded database (1.2, 1.3 and the ECOs of the crossing
+# mend by their DEF).
 CHECKS_MAKE  := $(MAKE) --no-print-directory
 SIGNOFF_CPUS_1 ?= 0-6
 SIGNOFF_CPUS_2 ?= 7-14
 signoff: SHELL := /bin/bash
 signoff:
 	$(CHECKS_MAKE) tech
-	cd $(ROOT) && { taskset -c $(SIGNOFF_CPUS_1) $(CHECKS_MAKE) $(STAMPS)/views.done $(STAMPS)/r11_views.done & \
+	cd $(ROOT) && { taskset -c $(SIGNOFF_CPUS_1) $(CHECKS_MAKE) $(STAMPS)/views.done $(STAMPS)/r11_views.done \
+	    release-1.0.1 release-1.1.1 & \
 	  first=$$!; \
-	  taskset -c $(SIGNOFF_CPUS_2) $(CHECKS_MAKE) release-1.2 release-1.3 & \
+	  taskset -c $(SIGNOFF_CPUS_2) $(CHECKS_MAKE) release-1.2 release-1.2.1 release-1.3 & \
 	  second=$$!; \
 	  status=0; wait $$first || status=1; wait $$second || status=1; exit $$status; }
 	$(CHECKS_MAKE) views
@@ -235,10 +237,16 @@ signoff:
 	    $(WITHDRAWN) $(ECO_RESULTS)/6_final.gds || status=1; \
 	    taskset -c $(SIGNOFF_CPUS_1) signoff run signoff/hdmc_eco.toml || status=1; \
 	    $(CHECKS_MAKE) checks-1.1 digest-1.1 ORFS_WORK=$(ORFS_WORK) || status=1; \
+	    taskset -c $(SIGNOFF_CPUS_1) signoff run signoff/hdmc_1_0_1.toml || status=1; \
+	    $(CHECKS_MAKE) checks-1.0.1 digest-1.0.1 ORFS_WORK=$(ORFS_WORK) || status=1; \
+	    taskset -c $(SIGNOFF_CPUS_1) signoff run signoff/hdmc_1_1_1.toml || status=1; \
+	    $(CHECKS_MAKE) checks-1.1.1 digest-1.1.1 ORFS_WORK=$(ORFS_WORK) || status=1; \
 	    exit $$status ) & first=$$!; \
 	  ( status=0; \
 	    taskset -c $(SIGNOFF_CPUS_2) signoff run signoff/hdmc_1_2.toml || status=1; \
 	    $(CHECKS_MAKE) checks-1.2 digest-1.2 ORFS_WORK=$(ORFS_WORK) || status=1; \
+	    taskset -c $(SIGNOFF_CPUS_2) signoff run signoff/hdmc_1_2_1.toml || status=1; \
+	    $(CHECKS_MAKE) checks-1.2.1 digest-1.2.1 ORFS_WORK=$(ORFS_WORK) || status=1; \
 	    taskset -c $(SIGNOFF_CPUS_2) signoff run signoff/hdmc_1_3.toml || status=1; \
 	    $(CHECKS_MAKE) checks-1.3 digest-1.3 function-1.3-889 proof-1.3 ORFS_WORK=$(ORFS_WORK) || status=1; \
 	    exit $$status ) & second=$$!; \
@@ -253,3 +261,4 @@ include $(ROOT)/tests/test.mk
 include $(ROOT)/eco/eco.mk
 include $(ROOT)/release_1_2/release.mk
 include $(ROOT)/release_1_3/release.mk
+include $(ROOT)/crossing_eco/crossing.mk

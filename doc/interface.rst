@@ -214,10 +214,18 @@ it. The changes of 1.2 are inside the block (HDMC Specification, section 11).
 Release 1.3 changes nothing in this document either. It is cycle-exact to
 1.2 at every port, at a core_clk of 800 ps (1.25 GHz), and its port budgets
 are the same absolute times. The one exception is a reset of one domain while
-a readback crosses, where 1.3 follows section 5 and releases 1.0 to 1.2 do
-not (HDMC Specification, section 12.6). REVISION still reads 0x0000_0101, so software
-cannot tell release 1.3 from 1.1 or 1.2 by reading it (HDMC Specification,
-section 12).
+a readback crosses, where 1.3 follows section 5 and releases 1.0, 1.1 and 1.2
+do not (HDMC Specification, section 12.6). REVISION still reads
+0x0000_0101, so software cannot tell release 1.3 from 1.1 or 1.2 by reading
+it (HDMC Specification, section 12).
+
+Releases 1.0.1, 1.1.1 and 1.2.1 change nothing in this document either. Each
+is cycle-exact to its base release (1.0, 1.1 or 1.2) at every port, except
+under a reset of one domain while a readback crosses, where it follows
+section 5 (HDMC Specification, section 13). Their registers are those of the base
+release, so REVISION reads 0x0000_0101 in 1.1.1 and 1.2.1 and is a bad
+address in 1.0.1, and software cannot tell a mended release from its base
+release by reading it.
 
 4.2 Access
 ----------
@@ -311,9 +319,10 @@ testbench must accept both.
 |                          | that each reset leaves alone.                          |
 +--------------------------+--------------------------------------------------------+
 
-Releases 1.0 to 1.2 depart from the two rows on a reset during a crossing when
-the command is a readback, in the cases listed in HDMC Specification, section
-12.6. Release 1.3 meets both rows.
+Releases 1.0, 1.1 and 1.2 depart from the two rows on a reset during a
+crossing when the command is a readback, in the cases listed in HDMC
+Specification, section 12.6. Releases 1.3, 1.0.1, 1.1.1 and 1.2.1 meet both
+rows.
 
 6 Resets at the ports
 =====================

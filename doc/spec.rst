@@ -524,7 +524,7 @@ sign-off modes hold the two pins.
 The clock gates are ICGx1_ASAP7_75t_R cells behind ``hdmc_clock_gate`` (clk,
 enable, test_enable, gated_clk), with test_enable tied to scan_en. Each enable
 includes the synchronized reset (section 3.3), except that of the readback
-word in release 1.3 (section 12.6).
+word in releases 1.3, 1.0.1, 1.1.1 and 1.2.1 (section 12.6).
 
 Every flop is scanned except those whose name contains ``sync_stage``. After
 synthesis the flow swaps DFFHQN cells for SDFH cells and stitches eight chains
@@ -1141,17 +1141,18 @@ sized it at freeze.
 12.6 Crossing under a reset of one domain
 -----------------------------------------
 
-Release 1.3 meets sections 6.2 and 7.2 and HDMC Interface, section 5, when
-one reset acts while a command crosses. The readback word is loaded only when
-a readback is captured, so a core reset leaves it as it was from the
-acknowledge toggle until the pkt side has taken it. A pkt reset drops a
-readback that is not yet served, and the core side ends the command at once,
-so the next command is taken without delay and STATUS bit 2 stays clear.
-Releases 1.0 to 1.2 keep two departures from these rules, which are listed
-in the following table.
+Releases 1.3, 1.0.1, 1.1.1 and 1.2.1 meet sections 6.2 and 7.2 and HDMC
+Interface, section 5, when one reset acts while a command crosses. The
+readback word is loaded only when a readback is captured, so a core reset
+leaves it as it was from the acknowledge toggle until the pkt side has taken
+it. A pkt reset drops a readback that is not yet served, and the core side
+ends the command at once, so the next command is taken without delay and
+STATUS bit 2 stays clear. Releases 1.0, 1.1 and 1.2 depart from these rules
+as listed in the following table, and releases 1.0.1, 1.1.1 and 1.2.1 take
+their places (section 13).
 
 =======================  ============================================  ========================
-Case                     Behaviour of releases 1.0 to 1.2              Testbench run (fails)
+Case                     Behaviour of releases 1.0, 1.1 and 1.2        Testbench run (fails)
 =======================  ============================================  ========================
 core reset after the     the readback word is reloaded at every core   core_reset_readback
 acknowledge toggle and   edge of the reset, so the readback is
@@ -1162,3 +1163,73 @@ readback waits           served or times out, so the next command
                          waits up to 1,024 core cycles, and a timeout
                          sets STATUS bit 2
 =======================  ============================================  ========================
+
+13 Releases 1.0.1, 1.1.1 and 1.2.1
+==================================
+
+Releases 1.0.1, 1.1.1 and 1.2.1 are releases 1.0, 1.1 and 1.2 with the mend
+of section 12.6, each made as an ECO on the signed-off database of its base
+release. Ports, pins, outline, macro places, grid, bumps, clocks, modes,
+constraints, registers, REVISION and the latency of 9 cycles are those of the
+base release, and each is cycle-exact to its base release at every port
+except in the two cases of section 12.6.
+
+13.1 RTL change
+---------------
+
+The change is ``crossing_eco/rtl.patch``, which make applies after the base
+release's own patches. It holds the mend hunks of the 1.3 patch and nothing
+else:
+
+* ``hdmc_table.sv``: the gate of the readback word, u_gate_readback, is
+  enabled by ``readback_capture_q`` alone, and ``readback_pending_q`` is
+  cleared while ``pkt_reset_in_core`` is high (a new input of the module,
+  connected in ``hdmc.sv``).
+* ``hdmc_cross_core.sv``: ``finish`` also ends a busy command on
+  ``pkt_reset_in_core``, and ``dropped_q``, which could then no longer be
+  set, is removed.
+
+13.2 Gate change
+----------------
+
+``crossing_eco/eco.tcl`` carries the change into the signed-off netlist
+register by register, with prc for ``pkt_reset_in_core``, the output of
+``u_pkt_reset_to_core.sync_stage[1]``, as listed in the following table. The
+registers are found by name, so the same script serves the three databases.
+
+=========================  =====================================  ======================
+Register or gate           Next state after the change            New cells
+=========================  =====================================  ======================
+readback_pending_q         old next state and not prc             AND2x2
+busy_q                     old next state and not prc; busy_q is  AND2x2
+                           set only by a take, which already
+                           needs prc low
+answer_timeout             readback_timeout when busy_q and prc,  NOR2x1, OR2x2,
+                           else the old next state (finish now    INVx1, AO22x1
+                           holds then)
+acknowledge_q              dropped_q read as 0                    TIEHIx1 for its
+                                                                  inverted output
+u_gate_readback enable     readback_capture_q alone               INVx1
+=========================  =====================================  ======================
+
+``dropped_q`` is removed, and the flop after it in its scan chain takes its
+scan input, so that chain is one flop shorter. A gate left without loads is
+removed. The new cells are placed beside their pins with every other cell
+locked, repaired for setup and for hold to zero slack, and routed with
+``crossing_eco/route.tcl``, which leaves every other net as routed. Sign-off's
+equivalence check compares each result with the synthesis of its patched
+copy, and its fault check plants each half of the old RTL in the copy and
+sees the bench run that checks it fail.
+
+13.3 Results
+------------
+
+Each release is signed off by its own configuration
+(``signoff/hdmc_1_0_1.toml``, ``signoff/hdmc_1_1_1.toml`` and
+``signoff/hdmc_1_2_1.toml``) against the targets of its base release, with
+a [frozen] table that keeps ports, pins, pin order, outline and placement of
+the base database and names the removed cells, and with goals of no moved
+cell, at most 20 added cells and at most 200 rerouted nets. Their bench holds
+the runs core_reset_readback and pkt_reset_readback, and their fault entries
+plant each half of the old RTL. The figures and the state of each sign-off
+are in the README, under Releases 1.0.1, 1.1.1 and 1.2.1.

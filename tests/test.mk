@@ -25,7 +25,7 @@ TEST_CPUS        = $(shell $(PYTHON) -c "import os; cpus = sorted(os.sched_getaf
                      rest = cpus[:-2 * count] if len(cpus) >= 3 * count else cpus; \
                      print(','.join(map(str, last)), ','.join(map(str, before)), ','.join(map(str, rest)))")
 
-.PHONY: test test-function test-model test-flow test-function-1.1 test-model-1.1 test-fourstate-1.1 \
+.PHONY: test test-function test-model test-flow test-function-1.1 test-model-1.1 test-fourstate-1.1 test-crossing-eco \
         test-proof-1.2 test-proof-1.3 test-placed-floorplan test-placed-supply test-placed-early test-placed-withdrawn
 
 # ---------------------------------------------------------------------------
@@ -33,7 +33,8 @@ TEST_CPUS        = $(shell $(PYTHON) -c "import os; cpus = sorted(os.sched_getaf
 # ---------------------------------------------------------------------------
 # One lane runs the function checks, the model test and the four-state run in
 # turn, for release 1.0 and then for the patched copies of releases 1.1 and
-# 1.2. A second runs those of the 1.3 copy, at 800 ps and at 889 ps, and the
+# 1.2, and then the bench and the four-state run of the copies of 1.0.1,
+# 1.1.1 and 1.2.1. A second runs those of the 1.3 copy, at 800 ps and at 889 ps, and the
 # function checks of the 1.2 copy. The third runs the 1.3 flow to placement,
 # its checks, the proof of the 1.2 synthesis against that of 1.1 and the
 # proof of the 1.3 synthesis against that of 1.2, capped in time. Every part
@@ -63,7 +64,8 @@ test:
 	echo "$$(date +%T) function checks on CPUs $$check_cpus and $$check13_cpus, flow on CPUs $$flow_cpus with $(R13_CORES) threads"; \
 	begin=$$(date +%s); \
 	trap 'kill -TERM -- -$$checks -$$checks13 -$$flow 2>/dev/null; wait; echo "test: interrupted"; exit 1' INT TERM HUP; \
-	part sources $(TEST_MAKE) -j1 release-1.1-source release-1.2-source release-1.3-source; \
+	part sources $(TEST_MAKE) -j1 release-1.1-source release-1.2-source release-1.3-source \
+	  release-1.0.1-source release-1.1.1-source release-1.2.1-source; \
 	( part function taskset -c $$check_cpus $(TEST_MAKE) -j1 test-function; \
 	  part model taskset -c $$check_cpus $(TEST_MAKE) -j1 test-model; \
 	  part fourstate taskset -c $$check_cpus $(TEST_MAKE) -j1 fourstate; \
@@ -71,7 +73,8 @@ test:
 	  part model_1_1 taskset -c $$check_cpus $(TEST_MAKE) -j1 test-model-1.1; \
 	  part fourstate_1_1 taskset -c $$check_cpus $(TEST_MAKE) -j1 test-fourstate-1.1; \
 	  part model_1_2 taskset -c $$check_cpus $(TEST_MAKE) -j1 model-1.2; \
-	  part fourstate_1_2 taskset -c $$check_cpus $(TEST_MAKE) -j1 fourstate-1.2 ) & \
+	  part fourstate_1_2 taskset -c $$check_cpus $(TEST_MAKE) -j1 fourstate-1.2; \
+	  part crossing_eco taskset -c $$check_cpus $(TEST_MAKE) -j1 test-crossing-eco ) & \
 	checks=$$!; \
 	( part function_1_3 taskset -c $$check13_cpus $(TEST_MAKE) -j1 function-1.3; \
 	  part function_1_3_889 taskset -c $$check13_cpus $(TEST_MAKE) -j1 function-1.3-889; \
@@ -88,7 +91,7 @@ test:
 	failed=0; \
 	for name in sources function model fourstate function_1_1 model_1_1 fourstate_1_1 \
 	            model_1_2 fourstate_1_2 function_1_3 function_1_3_889 model_1_3 fourstate_1_3 \
-	            function_1_2 flow proof_1_2 proof_1_3; do \
+	            function_1_2 crossing_eco flow proof_1_2 proof_1_3; do \
 	  if [ "$$(cat $(TEST_LOGS)/$$name.status 2>/dev/null)" = 0 ]; then \
 	    passed=$$((passed + 1)); \
 	  else \
@@ -122,6 +125,19 @@ test-model-1.1: release-1.1-source
 
 test-fourstate-1.1: release-1.1-source
 	cd $(ROOT) && $(PYTHON) $(R11_SOURCE)/tests/fourstate/run.py --out $(TEST_OUT)/fourstate_1_1
+
+# ---------------------------------------------------------------------------
+# Releases 1.0.1, 1.1.1 and 1.2.1 on their copies
+# ---------------------------------------------------------------------------
+# The bench with the two crossing runs, and the four-state run, of each copy
+# of the crossing mend. Every copy is tried even when one fails.
+test-crossing-eco:
+	cd $(ROOT) && status=0; \
+	  for tag in 1_0_1 1_1_1 1_2_1; do \
+	    signoff run signoff/hdmc_$$tag.toml --only design,bench --out $(TEST_OUT)/bench_$$tag || status=1; \
+	    $(PYTHON) $(BUILD)/release_$$tag/tests/fourstate/run.py --out $(TEST_OUT)/fourstate_$$tag || status=1; \
+	  done; \
+	  exit $$status
 
 # ---------------------------------------------------------------------------
 # Release 1.3 flow to placement

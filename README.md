@@ -176,11 +176,11 @@ mends the two faults of the command crossing under a reset of one domain
 (HDMC Specification, section 12.6): the readback word is loaded only at a
 capture, so a core reset no longer replaces it before the pkt side has taken
 it, and a pkt reset drops a readback that is not yet served and ends the
-command in the crossing. Releases 1.0, 1.1 and 1.2 keep both faults, since
-their databases are kept; the testbench runs core_reset_readback and
-pkt_reset_readback fail on them (run c1, `runs/r14_crossing.rst`), and their
-sign-off configurations state what their RTL does in the crossing reason.
-Outside these two cases 1.3 is cycle-exact to 1.2 at every port.
+command in the crossing. Releases 1.0, 1.1 and 1.2 keep both faults; the
+testbench runs core_reset_readback and pkt_reset_readback fail on them (run
+c1, `runs/r14_crossing.rst`). Releases 1.0.1, 1.1.1 and 1.2.1 carry the
+mends into them (next section). Outside these two cases 1.3 is cycle-exact
+to 1.2 at every port.
 
 Variant release_1_3 is a full flow at 800 ps (`release_1_3/config.mk`: both
 800 ps SDCs and ABC_CLOCK_PERIOD_IN_PS = 800) whose clock-tree hook balances
@@ -254,6 +254,43 @@ pkt_reset_readback check. Neither is an induction proof.
 The earlier 1.3 layouts (runs a1 to a7 and the release run e6) came from a
 synthesis that did not repeat and carried neither crossing mend; their
 records are `runs/r13_closure.rst` and `runs/r13_release.rst`.
+
+## Releases 1.0.1, 1.1.1 and 1.2.1
+
+Releases 1.0.1, 1.1.1 and 1.2.1 are releases 1.0, 1.1 and 1.2 with the two
+mends of the command crossing that 1.3 carries (HDMC Specification, sections
+12.6 and 13), each made as an ECO on the signed-off database of its base
+release. An integrator takes them in place of their base releases:
+
+| Instead of | Take | Built by | Sign-off configuration |
+|---|---|---|---|
+| 1.0 | 1.0.1 | `make release-1.0.1` (ECO on the 1.0 database, variant eco) | `signoff/hdmc_1_0_1.toml` |
+| 1.1 | 1.1.1 | `make release-1.1.1` (ECO on the 1.1 database, variant release_1_1) | `signoff/hdmc_1_1_1.toml` |
+| 1.2 | 1.2.1 | `make release-1.2.1` (ECO on the 1.2 database, variant release_1_2_eco) | `signoff/hdmc_1_2_1.toml` |
+
+The RTL change is `crossing_eco/rtl.patch`, the mend hunks of the 1.3 patch
+alone, which make applies after the base release's own patches to a copy in
+`build/release_1_0_1`, `build/release_1_1_1` or `build/release_1_2_1`; the
+copy is synthesized with the base release's settings for sign-off's
+equivalence check. `crossing_eco/eco.tcl` compares the digest of the base
+database, makes the gate change register by register (8 new cells; the
+scan flop `u_cross_core.dropped_q` removed with the gates and the hold buffer
+left without loads, its chain one flop shorter), places the new cells with every other cell
+locked and repairs them, and `crossing_eco/route.tcl` routes the changed nets
+alone. Each configuration has the base release's targets, a [frozen] table
+that keeps ports, pins, pin order, outline and placement and names the
+removed cells, goals of no moved cell, at most 20 added cells and at most 200
+rerouted nets, a bench with core_reset_readback and pkt_reset_readback, and
+two fault entries that plant each half of the old RTL
+(`crossing_eco/faults/`) and require those runs to fail. The crossing reason
+of u_table.readback_word states what the mended RTL does.
+
+None of the three is signed off at this commit, so releases 1.0, 1.1 and
+1.2 stay listed with both faults (Status). On a machine that was later
+replaced (`runs/x1_crossing_eco.rst`), sign-off's function checks of the
+three copies passed with the bench at 16 of 16 (run x1), the fault check of
+1.0.1 passed 2 of 2 (run x2), and the 1.0.1 ECO routed with no violation
+(run x3), but its sign-off was cut off with the machine.
 
 ## Targets and results
 
@@ -334,6 +371,11 @@ then their configurations state in the crossing reason what their RTL does,
 and their shared bench gained a stronger run saturation and two runs that
 only the 1.3 lists name; their benches pass 16 of 16 with it (runs c2 and
 c4), but their whole configurations were not run again.
+
+Releases 1.0.1, 1.1.1 and 1.2.1, which mend the two crossing faults of 1.0,
+1.1 and 1.2, are open: their patch, ECO scripts, configurations, fault
+entries and CI part are in the tree, but none is signed off yet (Releases
+1.0.1, 1.1.1 and 1.2.1 above).
 
 Release 1.3 is closed and signed off (run k2, Release 1.3 above): the count
 of the 1.2 misses at 800 ps (run r13_count), the RTL patch with the crossing
@@ -420,7 +462,7 @@ The known weaknesses below are listed in `doc/design_review.rst`, section 2.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test, in two lanes side by side: sign-off's function checks (bench, coverage, mutants), the model's self-checks and the four-state run on three CPUs, for 1.0 and then for the patched copies of 1.1 and 1.2 (model and four-state run); on the others the 1.2 flow to placement with the floorplan, supply and withdrawn-shape checks and `signoff run --early`, the proof of the 1.2 synthesis against that of 1.1, and sign-off's function checks of the 1.2 copy. Each part's log is in `build/test/logs/` |
+| `make test` | the CI test, in two lanes side by side: sign-off's function checks (bench, coverage, mutants), the model's self-checks and the four-state run on three CPUs, for 1.0 and then for the patched copies of 1.1 and 1.2 (model and four-state run), then the bench and four-state run of the copies of 1.0.1, 1.1.1 and 1.2.1; on the others the 1.2 flow to placement with the floorplan, supply and withdrawn-shape checks and `signoff run --early`, the proof of the 1.2 synthesis against that of 1.1, and sign-off's function checks of the 1.2 copy. Each part's log is in `build/test/logs/` |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | one flow stage each (variant base); a stage reruns when the content of its inputs changes |
 | `make eco` | the ECO stage on the routed database (`flow/eco.tcl`, variant eco): SPEF-safe names and an SLVT swap of each driver over the slew limit, then the flow's final report and GDS |
 | `make views` | hand-off views of variant eco in `build/handoff/`, and those of releases 1.1, 1.2 and 1.3 in `build/handoff_1_1/`, `build/handoff_1_2/` and `build/handoff_1_3/`, each with its LEF compared with that of 1.0: GDS, LEF, Liberty per corner, netlist, SPEF per RC corner, stand-alone SDC per mode and corner (each timed against its sign-off SDC), timing and clock reports, memory list |
@@ -433,8 +475,10 @@ The known weaknesses below are listed in `doc/design_review.rst`, section 2.
 | `make digest-1.0`, `digest-1.1`, `digest-1.2` | compares the rebuilt database of a release with its recorded SHA-256 (`eco/release_1_0.sha256`, `eco/release_1_1.sha256`, `release_1_2/release_1_2.sha256`); `make record-digest-1.1` and `record-digest-1.2` write a record from a rebuild |
 | `make image-1.1` | the 1.1 layout with the ECO cells marked (`eco/eco_image.tcl`, `runs/img/e3_eco_cells.png`) |
 | `make image-1.2` | the 1.2 layout and the same with the clock gates marked (`runs/img/g4_route.png`, `runs/img/g4_macro_gates.png`) |
+| `make release-1.0.1`, `release-1.1.1`, `release-1.2.1`, `checks-1.0.1` (and of 1.1.1, 1.2.1), `digest-1.0.1`, `views-1.0.1`, `image-1.0.1` | releases 1.0.1, 1.1.1 and 1.2.1: the copy with `crossing_eco/rtl.patch`, its synthesis, the digest compare of the base database, the gate change and route on it (variants release_1_0_1, release_1_1_1, release_1_2_1), the own checks, the DEF compare with `crossing_eco/release_1_X_1.sha256`, the hand-off views in `build/handoff_1_X_1` and the layout with the new cells marked |
+| `make test-crossing-eco` | sign-off's design and bench checks and the four-state run of the three mended copies (a part of `make test`) |
 | `make model-1.1` | the offset-tracking study of HDMC Specification, section 5.5, on the patched model |
-| `make signoff` | the whole flow, `signoff run signoff/hdmc.toml` and the own checks (scan shift, four-state run, SLVT share, withdrawn shape), then release 1.1: `signoff run signoff/hdmc_eco.toml`, the same checks on the ECO netlist (`make checks-1.1`) and the digest compare, then release 1.2: `signoff run signoff/hdmc_1_2.toml`, the same checks with the hold-buffer count (`make checks-1.2`) and the digest compare, then release 1.3: `signoff run signoff/hdmc_1_3.toml`, `make checks-1.3`, the digest compare, the function checks at 889 ps and `make proof-1.3` |
+| `make signoff` | the whole flow, `signoff run signoff/hdmc.toml` and the own checks (scan shift, four-state run, SLVT share, withdrawn shape), then release 1.1: `signoff run signoff/hdmc_eco.toml`, the same checks on the ECO netlist (`make checks-1.1`) and the digest compare, then release 1.2: `signoff run signoff/hdmc_1_2.toml`, the same checks with the hold-buffer count (`make checks-1.2`) and the digest compare, then release 1.3: `signoff run signoff/hdmc_1_3.toml`, `make checks-1.3`, the digest compare, the function checks at 889 ps and `make proof-1.3`; releases 1.0.1 and 1.1.1 follow 1.1 and release 1.2.1 follows 1.2, each with its configuration, its own checks and its digest compare |
 
 The block is one level, so the sign-off command's timing is already flat
 timing, and no flat run across a hierarchy is needed. Thread counts are pinned
@@ -460,9 +504,10 @@ Python 3 with NumPy, and bash with taskset for the two CI lanes. `build/` holds 
 | `tech/` | technology script that removes the withdrawn 128x64 views, and its check |
 | `constraints/` | SDC of the func and shift modes, and the flow's SDC |
 | `flow/` | ORFS settings, the fixed outline, and the floorplan, grid, scan, clock-tree, routing, ECO and hand-off view scripts |
-| `signoff/` | sign-off configurations of 1.0, 1.1, 1.2 and 1.3 (at 800 and at 889 ps), locked limits, bump feed points, pending list |
+| `signoff/` | sign-off configurations of 1.0, 1.1, 1.2, 1.3 (at 800 and at 889 ps), 1.0.1, 1.1.1 and 1.2.1, locked limits, bump feed points, pending list |
 | `eco/` | release 1.1: the RTL and bench patch, its design description, the digests of 1.0 and 1.1, the netlist change, the ECO script and its make rules |
 | `release_1_2/` | release 1.2: the RTL patch, its design description, the flow settings and hooks (clock tree, scan order, scan hold, ECO), the proof, the own count and measures, the digest of 1.2 and the make rules |
 | `release_1_3/` | release 1.3: the RTL patch with the crossing mends, its design descriptions, the 800 ps SDCs, the flow settings and hooks (clock tree, scan order, route, ECO with the slew split and the clock pin move), the proof, the count, the digest of 1.3 and the make rules |
+| `crossing_eco/` | releases 1.0.1, 1.1.1 and 1.2.1: the RTL patch of the crossing mend, the design descriptions, the gate change and route scripts, the fault patches and their planting script, the DEF digests and the make rules |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | table of runs and the records of the runs that decided something |

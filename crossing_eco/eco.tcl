@@ -328,17 +328,43 @@ close $report
 # ---------------------------------------------------------------------------
 # Placement
 # ---------------------------------------------------------------------------
-# A new cell starts at the mean of the pins that it connects to. The detailed
-# placer then moves only new cells, since every other cell is locked, and
-# keeps a free site on each side of a new cell so that the pin access of its
-# neighbours stays as routed.
+# A new cell that feeds a register or a clock gate starts on that cell, so
+# that the new gate in front of its D or ENA pin drives a short wire and the
+# old driver keeps about the wire that it was routed with (run x4: with the
+# AND of readback_pending_q started at the mean of its pins, the AND and the
+# old driver each drove about 4 fF, and sign-off read -5.9 ps at SS). Any
+# other new cell starts at the mean of the pins that it connects to. The
+# detailed placer then moves only new cells, since every other cell is
+# locked, and keeps a free site on each side of a new cell so that the pin
+# access of its neighbours stays as routed.
 proc pin_centre {iterm} {
   set box [[$iterm getInst] getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# the input pin of a register or clock gate that a new cell drives, if any
+proc register_load {inst} {
+  set out [$inst findITerm Y]
+  if {$out eq "NULL" || [$out getNet] eq "NULL"} { return "" }
+  foreach iterm [[$out getNet] getITerms] {
+    set load [$iterm getInst]
+    if {$load ne $inst && [$iterm isInputSignal] && [$load isPlaced]
+        && [regexp {^(SDF|DFF|ICG)} [[$load getMaster] getName]]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
 for {set pass 0} {$pass < 3} {incr pass} {
   foreach inst $eco_placed {
+    set load [register_load $inst]
+    if {$load ne ""} {
+      lassign [pin_centre $load] x y
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      continue
+    }
     set xs {}
     set ys {}
     foreach iterm [$inst getITerms] {
@@ -381,6 +407,11 @@ legalize $eco_placed
 # ---------------------------------------------------------------------------
 # Timing repair
 # ---------------------------------------------------------------------------
+# Setup is repaired to a margin of 20 ps rather than the flow's 5 ps: the
+# old nets that the edits split keep their signed-off extraction here, and
+# on the path into readback_pending_q of run x4 that read 14.8 ps better than
+# sign-off did after the route.
+set eco_setup_margin 20
 # Repair may resize and swap the threshold voltage of new cells and buffer
 # the new nets for hold. Every other instance and net is dont_touch for it,
 # and it may not clone or swap pins, since each of those moves a pin of a
@@ -431,7 +462,7 @@ read_spef -corner slow [file join $base 6_final.spef]
 read_spef -corner fast [file join $base 6_final.spef]
 report_eco_timing "before repair"
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp \
+repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp \
   -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
 repair_timing -hold -hold_margin 0
 report_eco_timing "after repair"

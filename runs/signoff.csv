@@ -15,6 +15,22 @@ hdmc,setup_slack_ns,0.008823
 hdmc,synth_cells,40891
 hdmc,timed_endpoints,19810
 hdmc,wire_length_um,237102
+hdmc-release_1_0_1,bench_latency_cycles,9
+hdmc-release_1_0_1,bench_vectors_per_kcycle,1000
+hdmc-release_1_0_1,cell_area_um2,6437.43
+hdmc-release_1_0_1,core_area_um2,15407.4
+hdmc-release_1_0_1,die_area_um2,16098.8
+hdmc-release_1_0_1,excepted_endpoints,3044
+hdmc-release_1_0_1,exceptions,15
+hdmc-release_1_0_1,hold_slack_ns,0.013225
+hdmc-release_1_0_1,latency_spread_cycles,0
+hdmc-release_1_0_1,max_delays_ns,0.889
+hdmc-release_1_0_1,period_ns,0.889
+hdmc-release_1_0_1,power_mw,91.7138
+hdmc-release_1_0_1,setup_slack_ns,0.008831
+hdmc-release_1_0_1,synth_cells,40721
+hdmc-release_1_0_1,timed_endpoints,19806
+hdmc-release_1_0_1,wire_length_um,237189
 hdmc-release_1_1,bench_latency_cycles,9
 hdmc-release_1_1,bench_vectors_per_kcycle,1000
 hdmc-release_1_1,cell_area_um2,6442.35
@@ -31,6 +47,22 @@ hdmc-release_1_1,setup_slack_ns,0.003438
 hdmc-release_1_1,synth_cells,40574
 hdmc-release_1_1,timed_endpoints,19814
 hdmc-release_1_1,wire_length_um,238535
+hdmc-release_1_1_1,bench_latency_cycles,9
+hdmc-release_1_1_1,bench_vectors_per_kcycle,1000
+hdmc-release_1_1_1,cell_area_um2,6442.2
+hdmc-release_1_1_1,core_area_um2,15407.4
+hdmc-release_1_1_1,die_area_um2,16098.8
+hdmc-release_1_1_1,excepted_endpoints,3048
+hdmc-release_1_1_1,exceptions,15
+hdmc-release_1_1_1,hold_slack_ns,0.014196
+hdmc-release_1_1_1,latency_spread_cycles,0
+hdmc-release_1_1_1,max_delays_ns,0.889
+hdmc-release_1_1_1,period_ns,0.889
+hdmc-release_1_1_1,power_mw,91.7209
+hdmc-release_1_1_1,setup_slack_ns,0.003276
+hdmc-release_1_1_1,synth_cells,40325
+hdmc-release_1_1_1,timed_endpoints,19810
+hdmc-release_1_1_1,wire_length_um,238596
 hdmc-release_1_2,bench_latency_cycles,9
 hdmc-release_1_2,bench_vectors_per_kcycle,1000
 hdmc-release_1_2,cell_area_um2,6106.29
@@ -47,6 +79,22 @@ hdmc-release_1_2,setup_slack_ns,0.008394
 hdmc-release_1_2,synth_cells,40881
 hdmc-release_1_2,timed_endpoints,19846
 hdmc-release_1_2,wire_length_um,255174
+hdmc-release_1_2_1,bench_latency_cycles,9
+hdmc-release_1_2_1,bench_vectors_per_kcycle,1000
+hdmc-release_1_2_1,cell_area_um2,6106.22
+hdmc-release_1_2_1,core_area_um2,15407.4
+hdmc-release_1_2_1,die_area_um2,16098.8
+hdmc-release_1_2_1,excepted_endpoints,3048
+hdmc-release_1_2_1,exceptions,15
+hdmc-release_1_2_1,hold_slack_ns,0.005436
+hdmc-release_1_2_1,latency_spread_cycles,0
+hdmc-release_1_2_1,max_delays_ns,0.889
+hdmc-release_1_2_1,period_ns,0.889
+hdmc-release_1_2_1,power_mw,64.4066
+hdmc-release_1_2_1,setup_slack_ns,0.007352
+hdmc-release_1_2_1,synth_cells,41204
+hdmc-release_1_2_1,timed_endpoints,19842
+hdmc-release_1_2_1,wire_length_um,255244
 hdmc-release_1_3,bench_latency_cycles,9
 hdmc-release_1_3,bench_vectors_per_kcycle,1000
 hdmc-release_1_3,cell_area_um2,6408.58

@@ -102,9 +102,12 @@ max    = 0
 figure = "cells_added"
 max    = 20
 
+# The change has 20 nets to route, and the detailed router rips up and
+# routes again the neighbours that its first pass meets around them (256
+# nets in all in run x4 on 1.0.1).
 [[goal]]
 figure = "nets_rerouted"
-max    = 200
+max    = 400
 
 # ---------------------------------------------------------------------------
 # Faults

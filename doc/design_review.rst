@@ -12,7 +12,7 @@ came from a second review of the revised table load and packet rules. Findings
 R13 to R17 came from the review of the release 1.1 plan, an ECO on the
 released 1.0 layout, and R18 to R22 from the review of the release 1.2 plan,
 gated macro clocks and hold-buffer recovery in a new implementation. F1 to
-F5 came from reading release 1.2, and R23 to R27 from the review of the
+F5 came from reading release 1.2, F8 from the sign-off of release 1.0.1, and R23 to R27 from the review of the
 release 1.3 plan, the 1.25 GHz speed grade. The
 architecture was then fixed as listed. The findings are listed in the following
 table with the testbench run (``+test=NAME``) or the sign-off or flow item that
@@ -258,6 +258,13 @@ covers each.
 |         |                                          |          | fails while the GDS merge log shows a    |                                |
 |         |                                          |          | joined short-edged path.                 |                                |
 +---------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| F8      | The first sign-off of 1.0.1 (run x4)     | high     | The ECO starts a new cell that drives a  | Run x5: slack PASS on 1.0.1    |
+|         | failed setup at SS by 5.9 ps on the path |          | register or clock gate on that cell, and | (+8.8 ps), 1.1.1 and 1.2.1     |
+|         | into the new AND of readback_pending_q,  |          | repairs setup to 20 ps, since the split  | (runs/x1_crossing_eco.rst).    |
+|         | which the ECO had started at the mean of |          | old nets keep their signed-off           |                                |
+|         | its nets' pins, 25 um from the flop. Its |          | extraction in its timing.                |                                |
+|         | own timing had read +8.8 ps.             |          |                                          |                                |
++---------+------------------------------------------+----------+------------------------------------------+--------------------------------+
 | R23     | With 830 ps after three attempts, the    | high     | The SDCs stay at 800 ps and a miss would | The period figure of           |
 |         | plan signed off a slower part as 1.3.    |          | stand in signoff/pending as SIGNOFF      | report.json (0.8) and the      |
 |         |                                          |          | OPEN. No slower period is signed off.    | verdict of                     |
@@ -401,15 +408,19 @@ They are listed in the following table with the run that showed them.
 +---------------------------------------------+------------------------------------------+----------------------------------+
 | In releases 1.0 to 1.2 the readback word is | A readback is answered OK with a word of | testbench run                    |
 | reloaded at every core edge of a core       | zeros, or of another row of the bank,    | core_reset_readback (runs c1 and |
-| reset. A reset that acts after the          | when the reset pin falls 3.4 to 5.0      | c2, ``runs/r14_crossing.rst``)   |
-| acknowledge toggle and before the pkt side  | pkt_clk cycles after the header. Release |                                  |
-| samples the word replaces it.               | 1.3 loads the word only at a capture.    |                                  |
+| reset. A reset that acts after the          | when the reset pin falls 3.4 to 5.0      | c2, runs/r14_crossing.rst);      |
+| acknowledge toggle and before the pkt side  | pkt_clk cycles after the header.         | fault core_reset_word of the     |
+| samples the word replaces it.               | Releases 1.3, 1.0.1, 1.1.1 and 1.2.1     | 1.0.1 to 1.2.1 configurations    |
+|                                             | load the word only at a capture, and     | (runs x2 and x5)                 |
+|                                             | 1.0.1 to 1.2.1 take the places of 1.0 to |                                  |
+|                                             | 1.2.                                     |                                  |
 +---------------------------------------------+------------------------------------------+----------------------------------+
 | In releases 1.0 to 1.2 a pkt reset does not | The next command waits until the         | testbench run pkt_reset_readback |
-| drop a readback that waits for its serving  | readback is served or times out, up to   | (runs c1 and c2)                 |
-| edge, and the crossing stays busy with it.  | 1,024 core cycles, and a timeout sets    |                                  |
-|                                             | STATUS bit 2. Release 1.3 drops it and   |                                  |
-|                                             | ends the command at the reset.           |                                  |
+| drop a readback that waits for its serving  | readback is served or times out, up to   | (runs c1 and c2); fault          |
+| edge, and the crossing stays busy with it.  | 1,024 core cycles, and a timeout sets    | pkt_reset_wait of the 1.0.1 to   |
+|                                             | STATUS bit 2. Releases 1.3, 1.0.1, 1.1.1 | 1.2.1 configurations (runs x2    |
+|                                             | and 1.2.1 drop it and end the command at | and x5)                          |
+|                                             | the reset.                               |                                  |
 +---------------------------------------------+------------------------------------------+----------------------------------+
 | On a core reset the pkt side must see the   | The sign-off crossings check does not    | reading hdmc_packet.sv and       |
 | reset through its synchronizer no later     | judge this reconvergence of two          | hdmc_cross_core.sv               |
@@ -426,7 +437,13 @@ They are listed in the following table with the run that showed them.
 |                                             | of the specification, which took a 30 ps |                                  |
 |                                             | edge.                                    |                                  |
 +---------------------------------------------+------------------------------------------+----------------------------------+
-
+| The ECO of 1.0.1 to 1.2.1 repairs hold on   | New paths keep less hold margin than the | crossing_eco/eco.tcl and         |
+| its new paths to zero slack, and routes     | flow's 20 ps, and a neighbour that the   | route.tcl, run x5                |
+| with the trunks' double-spacing rule moved  | router rips up and routes again (up to   |                                  |
+| from the trunks to the changed nets.        | 227 in 1.0.1) is held only to the kit's  |                                  |
+|                                             | spacing from a trunk. Sign-off passed on |                                  |
+|                                             | all three.                               |                                  |
++---------------------------------------------+------------------------------------------+----------------------------------+
 
 2.1 Surviving mutants
 ---------------------

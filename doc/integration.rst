@@ -568,3 +568,43 @@ cell area                       6,106.3 um2               6,408.6 um2
 ==============================  ========================  ========================
 
 Release 1.3 is signed off (hdmc-release_1_3, run k2).
+
+13 Releases 1.0.1, 1.1.1 and 1.2.1
+==================================
+
+Releases 1.0.1, 1.1.1 and 1.2.1 take the places of releases 1.0, 1.1 and
+1.2. Each is its base release with the mend of the command crossing under a
+reset of one domain (HDMC Specification, sections 12.6 and 13), made as an
+ECO on the base release's signed-off database. Ports, pins and their order,
+outline, macro places, supplies, bumps, clocks, modes, constraints,
+registers and the latency of 9 cycles are those of the base release, and the
+block is cycle-exact to it at every port, except under a reset of one domain
+while a readback crosses, where it follows HDMC Interface, section 5.
+
+The views are written by ``make views`` into ``build/handoff_1_0_1``,
+``build/handoff_1_1_1`` and ``build/handoff_1_2_1`` with the recipe of
+section 9, and make requires their LEF to equal that of 1.0. The netlist,
+GDS, SPEF, Liberty models and timing reports are new. The scan flop
+``u_cross_core.dropped_q`` is removed, so its chain is one flop shorter than
+in the base release, and a test program must take the chain lengths from
+the release's ``scan_chains.txt``. Every other cell keeps its place, so a top
+that was balanced to the base release's views moves only by the figures
+listed below.
+
+The figures that moved are listed in the following table, from sign-off of
+run x5 on the three ECO databases and of the base releases' sign-off runs
+(``runs/signoff.csv``). The other figures of the base releases stand.
+
+==============================  ========  ========  ========  ========  ========  ========
+Figure                          1.0       1.0.1     1.1       1.1.1     1.2       1.2.1
+==============================  ========  ========  ========  ========  ========  ========
+setup at SS, func (ps)          +8.8      +8.8      +3.4      +3.3      +8.4      +7.4
+setup at SS, shift (ps)         +190.3    +190.4    +117.0    +116.2    +188.2    +187.8
+hold at FF (ps)                 +13.2     +13.2     +14.4     +14.2     +5.3      +5.4
+power on the workload (mW)      91.74     91.71     91.75     91.72     64.43     64.41
+cell area (um2)                 6,437.6   6,437.4   6,442.4   6,442.2   6,106.3   6,106.2
+length of scan chain 1          603       602       603       602       603       602
+==============================  ========  ========  ========  ========  ========  ========
+
+Releases 1.0.1, 1.1.1 and 1.2.1 are signed off (hdmc-release_1_0_1,
+hdmc-release_1_1_1 and hdmc-release_1_2_1, run x5).

@@ -77,3 +77,10 @@ k2_release_bars,1777195 (k2 and k3 files),sign-off --release,+9.80,0,+7.25,0,0,6
 m3_tracking,"fab79e5 (model, 1.1 patch)",runs/m3_spread.py --model tracking seeds 1 to 1000,,,,,,,,,,"otrack clear: offset spurs grew 8.5 to 28.8 dB; otrack set: last window 7.9 dB below to 9.7 dB above the first (578 above, 421 below), at least 11.7 dB under the input; 1.125 GHz line left on 23 draws at -92.07 dBFS; STATUS 0x0 and test tone line -4.5 dBFS in every case; seeds 1 to 100 alone 7.03 below to 7.17 above; 4.9 to 11.2 s a seed; runs/m3_tracking.csv"
 m3_adaptation,fab79e5 (model),runs/m3_spread.py --model adaptation seeds 1 to 500 at three test tones (1500 runs),,,,,,,,,,"offset spurs 2.4 to 24.7 dB lower on every draw and tone (smallest falls seed 478); image spurs -8.6 to +4.6 dB at 180 LSB 301 cycles (449 of 500 lower), -8.6 to +11.8 dB at 100 LSB 301 cycles (146), -6.2 to +13.0 dB at 100 LSB 601 cycles (55); weight error of bins 60 to 67 0.2 to 6.5 dB lower; first attempt stopped at seed 7 (weight error -4.48 and -4.49 dB between tones), second with --reuse; 37 to 104 s a run; runs/m3_adaptation.csv"
 ci_clean_clone_17,bbd6c8e,place (make test),,,,,,,,,,"make test from a fresh clone with an empty HOME passed (test: 17 passed 0 failed in 48 min 51 s) on 14 CPUs (0 to 13) with nothing else running; function_1_3 16 min 48 s, function_1_3_889 15 min 48 s, flow 19 min 45 s, function_1_2 14 min 30 s (last part to end)"
+x1,"3bf16d7 (1.0.1, 1.1.1 and 1.2.1 copies)","sign-off --only design,bench,coverage,mutants",,,,,,,,,,"function checks of the three mended copies on a machine later replaced: PASS each, bench 16 of 16; survivors as in signoff/pending"
+x2,3bf16d7 (1.0.1 copy),sign-off --only faults,,,,,,,,,,"both halves of the old RTL planted in the 1.0.1 copy: PASS 2 of 2 (pkt_reset_readback and core_reset_readback fail on them)"
+x3,3bf16d7 (1.0 eco database),1.0.1 ECO (GDS),+8.82 (ECO estimate),,+11.88 (ECO estimate),0,0,,,,,"first ECO placement: 8 cells added, 5 removed, 20 nets routed, router clean after 6 passes (17.5 min, 12 threads, 18 GB); sign-off cut off by the machine's replacement"
+x4,3bf16d7 (rebuilt bases),1.0.1 ECO and sign-off (FAIL),-5.95,-5.95,+13.23,0,0,6437.4,48967,54.5,9.91,"bases rebuilt from an empty cache, digests of 1.0, 1.1 and 1.2 equal to their records; 1.0.1 DEF equal to run x3's; signoff FAIL: setup at SS into the new AND of readback_pending_q (placed 25 um off its flop), nets_rerouted 256 against a goal of 200"
+x5_1_0_1,77dcc8e (eco.tcl places at the register),1.0.1 ECO and sign-off,+8.83,0,+13.23,0,0,6437.4,48967,54.5,9.91,"SIGNOFF PASS hdmc-release_1_0_1 30 passed; router 462 to 0 in 7 passes (20.0 min, 12 threads, 19.1 GB); 8 cells added, 5 removed, 0 moved, 247 nets rerouted; own checks pass; DEF digest recorded"
+x5_1_1_1,77dcc8e,1.1.1 ECO and sign-off,+3.28,0,+14.20,0,0,6442.2,49017,54.5,9.93,"SIGNOFF PASS hdmc-release_1_1_1 30 passed; router 106 to 0 in 5 passes (10.7 min, 12 threads, 18.3 GB); 8 cells added, 5 removed, 0 moved, 26 nets rerouted; own checks pass; DEF digest recorded"
+x5_1_2_1,77dcc8e,1.2.1 ECO and sign-off,+7.35,0,+5.44,0,0,6106.2,44068,52.3,11.48,"SIGNOFF PASS hdmc-release_1_2_1 30 passed; router 108 to 0 in 4 passes (12.6 min, 8 threads, 16.7 GB); 8 cells added, 4 removed, 0 moved, 25 nets rerouted; own checks pass with 1,012 hold buffers; DEF digest recorded"

@@ -9,7 +9,7 @@ corrected vector 9 cycles later. A sign-error LMS adapts 128 amplitude bins
 of weights held in eight fakeregfile_64x64 macros. The block is one flat
 level, `hdmc`, in ASAP7, built with OpenROAD-flow-scripts.
 
-<img src="runs/img/s8_route.png" width="200" alt="routed layout"> <img src="runs/img/e3_eco_cells.png" width="200" alt="release 1.1 ECO cells marked"> <img src="runs/img/g4_route.png" width="200" alt="release 1.2 routed layout"> <img src="runs/img/g4_macro_gates.png" width="200" alt="release 1.2 macro clock gates marked"> <img src="runs/img/k2_route.png" width="200" alt="release 1.3 routed layout, run k2">
+<img src="runs/img/s8_route.png" width="200" alt="routed layout"> <img src="runs/img/e3_eco_cells.png" width="200" alt="release 1.1 ECO cells marked"> <img src="runs/img/g4_route.png" width="200" alt="release 1.2 routed layout"> <img src="runs/img/g4_macro_gates.png" width="200" alt="release 1.2 macro clock gates marked"> <img src="runs/img/k2_route.png" width="200" alt="release 1.3 routed layout, run k2"> <img src="runs/img/x5_1_0_1_eco_cells.png" width="200" alt="release 1.0.1 ECO cells marked, run x5">
 
 ## Release 1.0
 
@@ -285,12 +285,37 @@ two fault entries that plant each half of the old RTL
 (`crossing_eco/faults/`) and require those runs to fail. The crossing reason
 of u_table.readback_word states what the mended RTL does.
 
-None of the three is signed off at this commit, so releases 1.0, 1.1 and
-1.2 stay listed with both faults (Status). On a machine that was later
-replaced (`runs/x1_crossing_eco.rst`), sign-off's function checks of the
-three copies passed with the bench at 16 of 16 (run x1), the fault check of
-1.0.1 passed 2 of 2 (run x2), and the 1.0.1 ECO routed with no violation
-(run x3), but its sign-off was cut off with the machine.
+The three are **signed off** by run x5 (`runs/x1_crossing_eco.rst`), each
+built by make in the development build with the ECO scripts of commit
+77dcc8e on its rebuilt base, whose digest equalled the record. `signoff run
+signoff/hdmc_1_X_1.toml --record` ended
+
+    SIGNOFF PASS hdmc-release_1_0_1: 30 passed; not applicable: antenna, rebuilt, levels, record
+    SIGNOFF PASS hdmc-release_1_1_1: 30 passed; not applicable: antenna, rebuilt, levels, record
+    SIGNOFF PASS hdmc-release_1_2_1: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+with frozen, goals and the fault check (2 of 2: each half of the old RTL is
+caught by its bench run) passing (excerpt `runs/excerpts/x5_signoff.txt`).
+The own checks (`make checks-1.0.1`, `checks-1.1.1`, `checks-1.2.1`: four-state
+run, scan shift along the new chain list, SLVT share, withdrawn shape, and
+for 1.2.1 the hold-buffer count, 1,012) passed on them, and the DEF digests in
+`crossing_eco/` are recorded from them. The figures against the base
+releases are listed below (sign-off of run x5 and `runs/signoff.csv`).
+
+| Figure | 1.0 | 1.0.1 | 1.1 | 1.1.1 | 1.2 | 1.2.1 |
+|---|---|---|---|---|---|---|
+| setup at SS, func and shift | +8.8, +190.3 ps | +8.8, +190.4 ps | +3.4, +117.0 ps | +3.3, +116.2 ps | +8.4, +188.2 ps | +7.4, +187.8 ps |
+| hold at FF | +13.2 ps | +13.2 ps | +14.4 ps | +14.2 ps | +5.3 ps | +5.4 ps |
+| power on the workload (TT) | 91.74 mW | 91.71 mW | 91.75 mW | 91.72 mW | 64.43 mW | 64.41 mW |
+| cell area | 6,437.6 um2 | 6,437.4 um2 | 6,442.4 um2 | 6,442.2 um2 | 6,106.3 um2 | 6,106.2 um2 |
+| cells added, removed, moved | | 8, 5, 0 | | 8, 5, 0 | | 8, 4, 0 |
+| nets rerouted (goal 400) | | 247 | | 26 | | 25 |
+| mutants caught, all and control | | 28 of 30, 18 of 20 | | 28 of 30, 18 of 20 | | 27 of 30, 18 of 20 |
+
+The first sign-off of 1.0.1 (run x4) failed setup by 5.9 ps at SS on the path
+into the new gate of readback_pending_q, which the ECO had placed halfway
+to the pkt reset synchronizer; the ECO now places a gate that feeds a
+register beside that register and repairs setup to 20 ps.
 
 ## Targets and results
 
@@ -372,10 +397,12 @@ and their shared bench gained a stronger run saturation and two runs that
 only the 1.3 lists name; their benches pass 16 of 16 with it (runs c2 and
 c4), but their whole configurations were not run again.
 
-Releases 1.0.1, 1.1.1 and 1.2.1, which mend the two crossing faults of 1.0,
-1.1 and 1.2, are open: their patch, ECO scripts, configurations, fault
-entries and CI part are in the tree, but none is signed off yet (Releases
-1.0.1, 1.1.1 and 1.2.1 above).
+Releases 1.0.1, 1.1.1 and 1.2.1 are closed and signed off (run x5,
+Releases 1.0.1, 1.1.1 and 1.2.1 above): the RTL patch of the crossing mend,
+the gate change and route scripts, the configurations with frozen tables,
+goals and fault entries, the own checks, the DEF digests, the CI part and
+the documents. They take the places of 1.0, 1.1 and 1.2, whose faults stay
+in those releases.
 
 Release 1.3 is closed and signed off (run k2, Release 1.3 above): the count
 of the 1.2 misses at 800 ps (run r13_count), the RTL patch with the crossing
@@ -388,9 +415,15 @@ the bench cannot catch, each with its reason; no target of 1.3 is pending.
 Open:
 
 - the release run: no single `make signoff` from a clean checkout has built
-  every release at the 1.3 commit (about four hours); the 1.3 layout was
-  built in the development build, its ECO stage twice (runs k2 and k3, equal
-  byte for byte);
+  every release at the 1.3 commit or later (about five hours with 1.0.1, 1.1.1
+  and 1.2.1); the 1.3 layout was built in the development build, its ECO
+  stage twice (runs k2 and k3, equal byte for byte), and the layouts of
+  1.0.1, 1.1.1 and 1.2.1 once each (run x5), so the repeatability of their
+  DEF digests is not shown (the first 1.0.1 placement gave the same DEF on
+  two machines, runs x3 and x4);
+- the hand-off views of 1.0.1, 1.1.1 and 1.2.1 (`make views-1.0.1` and so
+  on, with the LEF compared with that of 1.0) had not ended when these
+  figures were written, so none of them is shown here;
 - the starting utilization: the 1.3 synthesis fills the 1.0 outline to
   49% against the 47% target (the outline is frozen);
 - the scan hop bound: the hop lengths of this layout were not measured (run
@@ -446,9 +479,15 @@ The known weaknesses below are listed in `doc/design_review.rst`, section 2.
 - the resizer's hold-buffer message undercounts after a rolled-back insertion,
   so the flow logs' hold figures are not the count (`make hold-count` is).
 - releases 1.0, 1.1 and 1.2 keep the two crossing faults of HDMC
-  Specification, section 12.6: a readback answered OK with a wrong word after
+  Specification, section 12.6 (a readback answered OK with a wrong word after
   a core reset, and a waiting readback that outlives a pkt reset, delays the
-  next command by up to 1,024 core cycles and sets STATUS bit 2;
+  next command by up to 1,024 core cycles and sets STATUS bit 2), so an
+  integrator takes 1.0.1, 1.1.1 or 1.2.1 in their place;
+- the ECO of 1.0.1, 1.1.1 and 1.2.1 repairs hold on its new paths to zero
+  slack, not to the flow's 20 ps; its route takes the clock trunks'
+  double-spacing rule off and gives it to the changed nets, so a neighbour
+  that the router rips up and routes again (up to 227 in 1.0.1) is held only
+  to the kit's spacing from a trunk;
 - on a core reset the pkt side relies on seeing the synchronized reset no
   later than the acknowledge toggle falls, which the crossings check does not
   judge (HDMC Design Review, section 2);

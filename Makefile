@@ -158,7 +158,10 @@ VIEWS_ENV      = HDMC_VIEWS_DB=$(VIEWS_FROM)/6_final.odb HDMC_VIEWS_PLATFORM=$(P
                  HDMC_VIEWS_HANDOFF=$(HANDOFF) HDMC_VIEWS_WORK=$(VIEWS_WORK) \
                  HDMC_VIEWS_FUNC_SDC=$(VIEWS_FUNC_SDC)
 
-# Release 1.1 runs the same recipe on its own database (eco/eco.mk).
+# Each later release runs the same recipe on its own database. Its rule sets
+# these variables private, since make would otherwise pass them on to
+# views.done when it builds that as the rule's prerequisite, and write the
+# release's views in place of those of 1.0.
 define VIEWS_RECIPE
 rm -rf $(HANDOFF) $(VIEWS_WORK)
 mkdir -p $(HANDOFF)/reports $(VIEWS_WORK)

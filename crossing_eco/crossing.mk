@@ -90,9 +90,9 @@ XE$(2)_HANDOFF := $$(BUILD)/handoff_$(2)
 INPUTS_xe$(2)_views := $$(filter-out $$(ECO_RESULTS)/%,$$(INPUTS_views)) \
                        $$(XE$(2)_RESULTS)/6_final.odb $$(XE$(2)_RESULTS)/6_final.gds $$(XE$(2)_RESULTS)/6_final.v
 $$(STAMPS)/xe$(2)_views.sha: $$(STAMPS)/xe$(2)_eco.done $$(STAMPS)/views.done
-$$(STAMPS)/xe$(2)_views.done: VIEWS_FROM := $$(XE$(2)_RESULTS)
-$$(STAMPS)/xe$(2)_views.done: HANDOFF    := $$(XE$(2)_HANDOFF)
-$$(STAMPS)/xe$(2)_views.done: VIEWS_WORK := $$(ORFS_WORK)/views_$(2)
+$$(STAMPS)/xe$(2)_views.done: private VIEWS_FROM := $$(XE$(2)_RESULTS)
+$$(STAMPS)/xe$(2)_views.done: private HANDOFF    := $$(XE$(2)_HANDOFF)
+$$(STAMPS)/xe$(2)_views.done: private VIEWS_WORK := $$(ORFS_WORK)/views_$(2)
 $$(STAMPS)/xe$(2)_views.done: $$(STAMPS)/xe$(2)_views.sha
 	$$(VIEWS_RECIPE)
 	cp $$(XE$(2)_RESULTS)/scan_chains.txt $$(XE$(2)_HANDOFF)/scan_chains.txt

@@ -105,9 +105,9 @@ INPUTS_r11_views := $(filter-out $(ECO_RESULTS)/%,$(INPUTS_views)) \
 
 $(STAMPS)/r11_views.sha: $(STAMPS)/r11_eco.done $(STAMPS)/views.done
 
-$(STAMPS)/r11_views.done: VIEWS_FROM := $(R11_RESULTS)
-$(STAMPS)/r11_views.done: HANDOFF    := $(R11_HANDOFF)
-$(STAMPS)/r11_views.done: VIEWS_WORK := $(ORFS_WORK)/views_1_1
+$(STAMPS)/r11_views.done: private VIEWS_FROM := $(R11_RESULTS)
+$(STAMPS)/r11_views.done: private HANDOFF    := $(R11_HANDOFF)
+$(STAMPS)/r11_views.done: private VIEWS_WORK := $(ORFS_WORK)/views_1_1
 $(STAMPS)/r11_views.done: $(STAMPS)/r11_views.sha
 	$(VIEWS_RECIPE)
 	cp $(R11_RESULTS)/scan_chains.txt $(R11_HANDOFF)/scan_chains.txt

@@ -135,9 +135,9 @@ INPUTS_r12_views := $(filter-out $(ECO_RESULTS)/%,$(INPUTS_views)) \
 
 $(STAMPS)/r12_views.sha: $(STAMPS)/r12_eco.done $(STAMPS)/views.done
 
-$(STAMPS)/r12_views.done: VIEWS_FROM := $(R12_FINAL)
-$(STAMPS)/r12_views.done: HANDOFF    := $(R12_HANDOFF)
-$(STAMPS)/r12_views.done: VIEWS_WORK := $(ORFS_WORK)/views_1_2
+$(STAMPS)/r12_views.done: private VIEWS_FROM := $(R12_FINAL)
+$(STAMPS)/r12_views.done: private HANDOFF    := $(R12_HANDOFF)
+$(STAMPS)/r12_views.done: private VIEWS_WORK := $(ORFS_WORK)/views_1_2
 $(STAMPS)/r12_views.done: $(STAMPS)/r12_views.sha
 	$(VIEWS_RECIPE)
 	cp $(R12_FINAL)/scan_chains.txt $(R12_HANDOFF)/scan_chains.txt

@@ -178,10 +178,10 @@ INPUTS_r13_views := $(filter-out $(ECO_RESULTS)/% constraints/hdmc_func.sdc,$(IN
 
 $(STAMPS)/r13_views.sha: $(STAMPS)/r13_eco.done $(STAMPS)/views.done
 
-$(STAMPS)/r13_views.done: VIEWS_FROM := $(R13_FINAL)
-$(STAMPS)/r13_views.done: HANDOFF    := $(R13_HANDOFF)
-$(STAMPS)/r13_views.done: VIEWS_WORK := $(ORFS_WORK)/views_1_3
-$(STAMPS)/r13_views.done: VIEWS_FUNC_SDC := $(ROOT)/release_1_3/hdmc_func_1_3.sdc
+$(STAMPS)/r13_views.done: private VIEWS_FROM := $(R13_FINAL)
+$(STAMPS)/r13_views.done: private HANDOFF    := $(R13_HANDOFF)
+$(STAMPS)/r13_views.done: private VIEWS_WORK := $(ORFS_WORK)/views_1_3
+$(STAMPS)/r13_views.done: private VIEWS_FUNC_SDC := $(ROOT)/release_1_3/hdmc_func_1_3.sdc
 $(STAMPS)/r13_views.done: $(STAMPS)/r13_views.sha
 	$(VIEWS_RECIPE)
 	cp $(R13_FINAL)/scan_chains.txt $(R13_HANDOFF)/scan_chains.txt

@@ -124,6 +124,15 @@ on each: four-state run, scan shift along the new chain list (chain 1 of 602
 flops), SLVT share and withdrawn shape, and for 1.2.1 the hold-buffer count
 (1,012, as in 1.2). The DEF digests were recorded from these builds.
 
+The first ``make views-1.0.1`` on the empty build wrote the 1.0.1 views into
+the folder of 1.0.1 under the stamp of the 1.0 views, and then failed its
+LEF compare on the missing 1.0 LEF: make passes a rule's target-specific
+variables on to the prerequisites that it builds for it, here the 1.0 views.
+The variables of the views rules of 1.1 and later are now private. The
+views of 1.0, 1.0.1, 1.1.1 and 1.2.1 were then built in one call: all 24
+hand-off SDCs were within 1.0 ps of their sign-off SDCs, and the three LEFs
+equal that of 1.0.
+
 6 Not checked
 -------------
 

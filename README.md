@@ -13,6 +13,11 @@ level, `hdmc`, in ASAP7, built with OpenROAD-flow-scripts.
 
 ## Release 1.0
 
+Release 1.0 keeps the two faults of the command crossing (HDMC
+Specification, section 12.6), and release 1.0.1, its ECO with the mend, takes
+its place for integration (Releases 1.0.1, 1.1.1 and 1.2.1 below). Its
+database stays buildable as the base of that ECO.
+
 Release 1.0 is commit 5e00776, on the RTL frozen at 0a77b2a. It was signed off
 by run s8, `make signoff` from a clean checkout of that commit with `build/`
 linked to an empty cache folder, which ended
@@ -32,6 +37,11 @@ replaced machine, at commit 963fa7e, and `make release-1.1` found its
 database equal to the record.
 
 ## Release 1.1
+
+Release 1.1 keeps the two faults of the command crossing (HDMC
+Specification, section 12.6), and release 1.1.1, its ECO with the mend, takes
+its place for integration (Releases 1.0.1, 1.1.1 and 1.2.1 below). Its
+database stays buildable as the base of that ECO.
 
 Release 1.1 adds offset tracking (CONTROL bit 1, otrack) and a read-only
 REVISION register at 0x04 (HDMC Interface, section 4.1; HDMC Specification,
@@ -91,6 +101,11 @@ e3's). The record is
 | time | 52 min, full flow to the ECO database (run e3) | 28 min, copy synthesis to GDS (run e3) |
 
 ## Release 1.2
+
+Release 1.2 keeps the two faults of the command crossing (HDMC
+Specification, section 12.6), and release 1.2.1, its ECO with the mend, takes
+its place for integration (Releases 1.0.1, 1.1.1 and 1.2.1 below). Its
+database stays buildable as the base of that ECO.
 
 Release 1.2 is a new implementation of the 1.1 function that gates each
 macro clock and removes most hold buffers (HDMC Specification, section 11).
@@ -299,7 +314,11 @@ caught by its bench run) passing (excerpt `runs/excerpts/x5_signoff.txt`).
 The own checks (`make checks-1.0.1`, `checks-1.1.1`, `checks-1.2.1`: four-state
 run, scan shift along the new chain list, SLVT share, withdrawn shape, and
 for 1.2.1 the hold-buffer count, 1,012) passed on them, and the DEF digests in
-`crossing_eco/` are recorded from them. The figures against the base
+`crossing_eco/` are recorded from them. Their hand-off views (`make
+views-1.0.1`, `views-1.1.1`, `views-1.2.1`) are in `build/handoff_1_0_1`,
+`build/handoff_1_1_1` and `build/handoff_1_2_1`, each hand-off SDC timed
+against its sign-off SDC within 1.0 ps and each LEF equal to that of 1.0, with
+the scan chain list that the ECO wrote. The figures against the base
 releases are listed below (sign-off of run x5 and `runs/signoff.csv`).
 
 | Figure | 1.0 | 1.0.1 | 1.1 | 1.1.1 | 1.2 | 1.2.1 |
@@ -347,6 +366,10 @@ requirements). Every figure below is from run s8 for 1.0 and from run g4 for
 | gate simulation, equivalence | pass | gatesim 24 of 24, equiv and rtl pass | gatesim 24 of 24, equiv and rtl pass | `gatesim`, `equiv`, `rtl` |
 | scan | 8 chains, flushed on the final netlist | pass (7 chains on core_clk, 1 on pkt_clk) | pass against the 1.2 chain list | `tests/scan` |
 | CI | about 20 minutes | 11 min 54 s from a fresh clone of 53ea7a1 with an empty HOME, with the checks of the 1.1 copy | 20 min 25 s from a fresh clone of 184ab21 with an empty HOME on 7 CPUs, beside a flow on the others, with the checks of the 1.1 and 1.2 copies (12 parts) | runs ci_clean_clone_9 and ci_clean_clone_10 |
+
+Releases 1.0.1 and 1.2.1, which take the places of 1.0 and 1.2, pass
+sign-off against the same limits (run x5), and their main figures are listed
+under Releases 1.0.1, 1.1.1 and 1.2.1.
 
 The power figures and the macro paths rest on the typical-only view of the
 register file, so they are estimates. Two settings of the limits differ on
@@ -421,9 +444,6 @@ Open:
   1.0.1, 1.1.1 and 1.2.1 once each (run x5), so the repeatability of their
   DEF digests is not shown (the first 1.0.1 placement gave the same DEF on
   two machines, runs x3 and x4);
-- the hand-off views of 1.0.1, 1.1.1 and 1.2.1 (`make views-1.0.1` and so
-  on, with the LEF compared with that of 1.0) had not ended when these
-  figures were written, so none of them is shown here;
 - the starting utilization: the 1.3 synthesis fills the 1.0 outline to
   49% against the 47% target (the outline is frozen);
 - the scan hop bound: the hop lengths of this layout were not measured (run
@@ -504,7 +524,7 @@ The known weaknesses below are listed in `doc/design_review.rst`, section 2.
 | `make test` | the CI test, in two lanes side by side: sign-off's function checks (bench, coverage, mutants), the model's self-checks and the four-state run on three CPUs, for 1.0 and then for the patched copies of 1.1 and 1.2 (model and four-state run), then the bench and four-state run of the copies of 1.0.1, 1.1.1 and 1.2.1; on the others the 1.2 flow to placement with the floorplan, supply and withdrawn-shape checks and `signoff run --early`, the proof of the 1.2 synthesis against that of 1.1, and sign-off's function checks of the 1.2 copy. Each part's log is in `build/test/logs/` |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | one flow stage each (variant base); a stage reruns when the content of its inputs changes |
 | `make eco` | the ECO stage on the routed database (`flow/eco.tcl`, variant eco): SPEF-safe names and an SLVT swap of each driver over the slew limit, then the flow's final report and GDS |
-| `make views` | hand-off views of variant eco in `build/handoff/`, and those of releases 1.1, 1.2 and 1.3 in `build/handoff_1_1/`, `build/handoff_1_2/` and `build/handoff_1_3/`, each with its LEF compared with that of 1.0: GDS, LEF, Liberty per corner, netlist, SPEF per RC corner, stand-alone SDC per mode and corner (each timed against its sign-off SDC), timing and clock reports, memory list |
+| `make views` | hand-off views of variant eco in `build/handoff/`, and those of releases 1.1, 1.2, 1.3, 1.0.1, 1.1.1 and 1.2.1 in `build/handoff_1_1/` and so on, each with its LEF compared with that of 1.0: GDS, LEF, Liberty per corner, netlist, SPEF per RC corner, stand-alone SDC per mode and corner (each timed against its sign-off SDC), timing and clock reports, memory list |
 | `make release-1.1` | release 1.1: the patched copy in `build/release_1_1`, its synthesis, the digest check of the 1.0 database, the netlist change and the ECO (variant release_1_1) |
 | `make release-1.2` | release 1.2: the patched copy in `build/release_1_2`, the full flow in variant release_1_2 (`release-1.2-synth` to `release-1.2-final` stop at a stage) and the ECO stage in variant release_1_2_eco |
 | `make proof-1.2`, `function-1.2`, `model-1.2`, `fourstate-1.2` | the proof of the 1.2 synthesis against that of 1.1 (`release_1_2/equivalence.py`), and the function checks of the 1.2 copy |

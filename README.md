@@ -455,12 +455,14 @@ Open:
 - the proof is bounded (9 and 12 steps), not an induction, and the start
   that clears freeze holds both resets high after the sequence.
 
-CI at commit bbd6c8e passed 17 parts in 48 min 51 s from a fresh clone with
-an empty HOME on 14 CPUs with nothing else running (run ci_clean_clone_17),
-against the aim of about 20 minutes. The function checks of 1.3 run coverage
-and mutants at 800 ps and at 889 ps (16 min 48 s and 15 min 48 s of that run),
-and the function checks of 1.2 ran last, ending at 48 min. The later commits
-change only documents and run records, which no CI part reads.
+CI at commit bb4c56b passed 18 parts in 43 min 43 s from a fresh clone with
+an empty HOME on 14 CPUs (run ci_clean_clone_18), against the aim of about
+20 minutes; the hand-off views of four releases were built on 7 of those
+CPUs during its first 38 minutes. The new part, the bench and four-state run
+of the 1.0.1, 1.1.1 and 1.2.1 copies, took 11 min 59 s in the lane of the
+function checks of 1.0 to 1.2, and the function checks of 1.3 at 800 and 889
+ps took 14 min 34 s each. The later commits change the views rules, which no
+CI part runs, and documents.
 
 The known weaknesses below are listed in `doc/design_review.rst`, section 2.
 

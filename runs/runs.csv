@@ -85,3 +85,4 @@ x5_1_0_1,77dcc8e (eco.tcl places at the register),1.0.1 ECO and sign-off,+8.83,0
 x5_1_1_1,77dcc8e,1.1.1 ECO and sign-off,+3.28,0,+14.20,0,0,6442.2,49017,54.5,9.93,"SIGNOFF PASS hdmc-release_1_1_1 30 passed; router 106 to 0 in 5 passes (10.7 min, 12 threads, 18.3 GB); 8 cells added, 5 removed, 0 moved, 26 nets rerouted; own checks pass; DEF digest recorded"
 x5_1_2_1,77dcc8e,1.2.1 ECO and sign-off,+7.35,0,+5.44,0,0,6106.2,44068,52.3,11.48,"SIGNOFF PASS hdmc-release_1_2_1 30 passed; router 108 to 0 in 4 passes (12.6 min, 8 threads, 16.7 GB); 8 cells added, 4 removed, 0 moved, 25 nets rerouted; own checks pass with 1,012 hold buffers; DEF digest recorded"
 ci_clean_clone_18,bb4c56b,place (make test),,,,,,,,,,"make test from a fresh clone with an empty HOME passed (test: 18 passed 0 failed in 43 min 43 s) on 14 CPUs (0 to 13), with the views of 1.0, 1.0.1, 1.1.1 and 1.2.1 built on CPUs 0 to 6 during its first 38 min; crossing_eco 11 min 59 s, function_1_3 and function_1_3_889 14 min 34 s each, flow 16 min 04 s, function_1_2 12 min 40 s (last part to end)"
+x6,6c526e4 (x5 files),sign-off --release,,,,,,,,,,"signoff run signoff/hdmc_1_0_1.toml, hdmc_1_1_1.toml and hdmc_1_2_1.toml --release on the run x5 files: SIGNOFF PASS 31 passed each, recorded figures compared"

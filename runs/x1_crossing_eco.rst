@@ -133,6 +133,13 @@ views of 1.0, 1.0.1, 1.1.1 and 1.2.1 were then built in one call: all 24
 hand-off SDCs were within 1.0 ps of their sign-off SDCs, and the three LEFs
 equal that of 1.0.
 
+The release bars (run x6), ``signoff run signoff/hdmc_1_X_1.toml --release``
+on the same builds with the recorded figures compared, ended::
+
+   SIGNOFF PASS hdmc-release_1_0_1: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS hdmc-release_1_1_1: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS hdmc-release_1_2_1: 31 passed; not applicable: antenna, rebuilt, levels
+
 6 Not checked
 -------------
 

@@ -311,6 +311,9 @@ signoff/hdmc_1_X_1.toml --record` ended
 
 with frozen, goals and the fault check (2 of 2: each half of the old RTL is
 caught by its bench run) passing (excerpt `runs/excerpts/x5_signoff.txt`).
+`signoff run signoff/hdmc_1_X_1.toml --release` on the same builds then ended
+SIGNOFF PASS with 31 passed for each (not applicable: antenna, rebuilt,
+levels), the recorded figures compared (run x6).
 The own checks (`make checks-1.0.1`, `checks-1.1.1`, `checks-1.2.1`: four-state
 run, scan shift along the new chain list, SLVT share, withdrawn shape, and
 for 1.2.1 the hold-buffer count, 1,012) passed on them, and the DEF digests in
